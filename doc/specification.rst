@@ -1,0 +1,513 @@
+Aljanah-JDEC specification
+==========================
+
+Aljanah-JDEC is the progressive JPEG decoder block of a TV application
+processor. Software parses the JPEG headers and programs one scan at a time.
+The block decodes that scan's entropy-coded segment into a whole-image
+coefficient store in DRAM, through a 128-block tile cache. After the last
+scan an output pass reads every block back, dequantizes it, runs an 8x8 IDCT,
+upsamples chroma and streams 4:4:4 YCbCr MCU tiles out of the east edge.
+
+The block is hardened flat as one level, ``jdec``, on ASAP7 at a 900 MHz core
+clock (1.111 ns at SS, 0.63 V, 100 C). Ports and registers are in the
+interface description (*Aljanah-JDEC interface*), the memory macros in the
+memory map (*Aljanah-JDEC memory map*).
+
+Operation
+---------
+
+Software drives three operations, each started by one bit of CTRL and each
+ending with STATUS.DONE and the DONE interrupt:
+
+``clear``
+   Writes zeros over the frame's whole coefficient store, one 128-bit beat
+   per cycle (eight cycles a block). Every image starts with a clear, so that
+   a coefficient that no scan reaches (a truncated segment, MCU padding) is
+   zero, as in the reference decoders.
+
+``scan``
+   Decodes one scan's entropy-coded segment from the bitstream input. The
+   scan's blocks are fetched from the store where the scan refines them,
+   decoded into one of two working registers, and written back.
+
+``output``
+   Reads every block of the frame in MCU order, dequantizes it, runs the
+   IDCT, upsamples chroma and emits the MCU tiles on the pixel output.
+
+A typical image takes a clear, then one scan operation for each SOS segment
+in file order, then an output. Software writes the frame registers before the
+clear, the tables and scan registers before each scan, and nothing while
+STATUS.BUSY is set (such writes are ignored and set STATUS.CMD_ERROR).
+
+Coefficient store
+-----------------
+
+Each component has its own region of whole blocks in DRAM. A block is 128
+bytes: 64 signed 16-bit coefficients in zigzag order, little-endian, so
+coefficient ``k`` (zigzag index) is at byte offset ``2k``. The store is laid
+out over the MCU-padded frame: component ``c`` has ``COMP_STRIDE[c]`` blocks
+per row, and block (column ``bx``, row ``by``) sits at
+
+    ``COMP_BASE[c] + (by * COMP_STRIDE[c] + bx) * 128``
+
+Bases are 128-byte aligned, so a block never crosses a 4 KB boundary. In the
+cache and on the AXI bus a block is eight 128-bit beats; beat ``j`` holds
+zigzag coefficients ``8j`` to ``8j+7``, coefficient ``8j+i`` in bits
+``[16i+15:16i]``.
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+``FRAME_FORMAT.FORMAT`` gives the sampling factors (H, V) of each component:
+
+======== =========== ============= ============= ========================
+format   components  Y (H, V)      Cb, Cr (H, V) MCU in pixels
+======== =========== ============= ============= ========================
+grey     1           1, 1          none          8 x 8
+4:2:0    3           2, 2          1, 1          16 x 16
+4:2:2    3           2, 1          1, 1          16 x 8
+4:4:4    3           1, 1          1, 1          8 x 8
+======== =========== ============= ============= ========================
+
+Software sets ``FRAME_MCUS`` to ceil(width / MCU width) by ceil(height / MCU
+height), and each ``COMP_STRIDE[c]`` to at least ``FRAME_MCUS.COLS * H[c]``.
+The frame is at most 4,096 pixels wide.
+
+Scans
+-----
+
+A scan has one to three components (``SCAN_COMP.COUNT``). Each scan
+component slot ``s`` names a frame component, its DC table and its AC table.
+The scan walks "scan MCUs" in raster order, ``SCAN_SIZE.COLS`` by
+``SCAN_SIZE.ROWS``:
+
+* Interleaved (two or three components, only DC scans): a scan MCU is a frame
+  MCU, and holds for each slot in order the component's V x H blocks, row by
+  row. Block (h, v) of slot ``s`` in MCU (mx, my) is block
+  (``mx * H + h``, ``my * V + v``) of its component.
+* One component: a scan MCU is one block, and block (mx, my) of the
+  component is that block. Software sets ``SCAN_SIZE`` to the component's
+  block count, ceil(Xc / 8) by ceil(Yc / 8), where Xc = ceil(width * H /
+  Hmax) and Yc = ceil(height * V / Vmax).
+
+A one-component DC scan of a subsampled luma is not interleaved, and uses the
+second rule.
+
+Scan types
+~~~~~~~~~~
+
+``SCAN_BAND`` holds Ss, Se, Ah and Al as in the JPEG standard (ITU-T T.81,
+Annex G). Four scan types are decoded:
+
+========================== ===================== ======================== =====================
+type                       band                  fetched beats            written beats
+========================== ===================== ======================== =====================
+DC first                   Ss = Se = 0, Ah = 0   none                     beat 0
+DC refinement              Ss = Se = 0, Ah > 0   beat 0                   beat 0
+AC first                   1 <= Ss <= Se, Ah = 0 none                     first to last nonzero
+AC refinement              1 <= Ss <= Se, Ah > 0 Ss / 8 to Se / 8         Ss / 8 to Se / 8
+========================== ===================== ======================== =====================
+
+Writes carry AXI write strobes for exactly the band's coefficients, so a scan
+never changes a coefficient outside its band. An AC first scan writes only
+the beats from the one holding its first nonzero coefficient to the one
+holding its last, and nothing for a block with no nonzero coefficient in the
+band: the clear has already zeroed the rest. This keeps sparse first scans,
+whose blocks often have a single symbol and an end of band, at the symbol
+rate.
+
+Decoding follows T.81 Annex G.1.2 bit for bit:
+
+* DC first: a Huffman symbol gives the size S (0 to 11), S extra bits give
+  the difference, extended as in T.81 F.2.2.1. The component's predictor
+  adds it, and the coefficient becomes ``predictor << Al``, kept to 16 bits.
+  Predictors are zero at the scan's start and after each restart marker.
+* DC refinement: one bit per block, ``coefficient |= bit << Al``.
+* AC first: symbols RS give a zero run R and size S. S = 0 with R = 15 is a
+  run of 16 zeros (ZRL). S = 0 with R < 15 is an end-of-band run (EOBRn) of
+  ``(1 << R) + (R extra bits)`` blocks, this one included. Otherwise the
+  coefficient R zeros further on becomes ``value << Al``.
+* AC refinement: as T.81 G.1.2.3. Each symbol (R, S) with S = 0 or 1 passes
+  R zero-history coefficients and places a new coefficient of magnitude
+  ``1 << Al`` with the sign bit that follows the symbol. Every coefficient
+  that is already nonzero and is passed on the way, or lies in the band of a
+  block inside an end-of-band run, takes one correction bit: a 1 adds
+  ``1 << Al`` to its magnitude unless that bit is already set.
+
+Huffman lookup
+~~~~~~~~~~~~~~
+
+Tables arrive in the canonical form of T.81 Annex C: for each code length L
+from 1 to 16, the count of codes and the minimum code, left-justified to 16
+bits (``mincode_L << (16 - L)``), and the value list in code order. Eight
+tables are resident: four DC and four AC.
+
+A symbol is decoded in two cycles. In the first, the top 16 bits ``W`` of the
+bit window are compared with all sixteen left-justified minimum codes of the
+selected table. The winning length L is the longest with a nonzero count and
+a minimum code not above ``W``. The value index is the count of codes shorter
+than L plus ``(W >> (16 - L)) - mincode_L``. If that offset is not below the
+count of length L, or no length wins, the code is invalid. In the second
+cycle the value comes from the AC value memory (or the DC value flops), and
+the window moves by L plus the extra bits that the symbol announces: S for a
+DC difference or an AC coefficient, R for an EOBRn, one sign bit for an AC
+refinement symbol with S = 1, none for ZRL.
+
+Restart markers
+~~~~~~~~~~~~~~~
+
+With ``SCAN_RESTART.INTERVAL`` = N > 0, a restart marker follows every N scan
+MCUs except the last group. At that point the decoder drops the bits that are
+left before the marker (the padding of the last byte) and requires RSTm with
+m = (number of restarts so far) mod 8. It then clears the DC predictors and
+any end-of-band run, and continues from the next byte.
+
+Segment end and errors
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each scan reads exactly one packet from the bitstream input, from its first
+beat through the beat with ``bs_tlast``. Markers and stuffing follow T.81
+B.1.1.5: ``0xFF 0x00`` is a data byte 0xFF, ``0xFF`` followed by ``0xFF`` is
+fill, and ``0xFF`` followed by any other byte is a marker. After the scan's
+last block the decoder discards the rest of the packet, including any marker
+in it, so the next scan starts at its own first byte.
+
+The scan ends early, with STATUS.SEG_ERROR, when:
+
+* the data ends (``bs_tlast`` or a marker other than an expected restart)
+  before the last block is complete (cause 1);
+* a restart point finds another marker than the expected RSTm, or the end of
+  the packet (cause 2);
+* a code is invalid, or an AC symbol runs past Se (cause 3).
+
+Bits beyond the end of the data read as ones. The block in progress is not
+written, so it and every later block of the scan keep their earlier
+coefficients. BLOCKS reports the number of blocks that were finished. After
+the error the front end discards input through ``bs_tlast`` (unless it has
+been received already) and the cache quiesces as at every scan end, before
+DONE.
+
+Scan end
+~~~~~~~~
+
+At the end of every scan, with or without an error, and at the end of every
+clear and output pass, the cache stops issuing reads, accepts and discards
+every outstanding R beat, drains every written beat, waits for every B
+response and invalidates all slots, and only then reports done. No block is
+held across an operation boundary, and old read data never reaches a later
+scan.
+
+Abort and resets
+~~~~~~~~~~~~~~~~
+
+``CTRL.ABORT`` stops the operation in progress. The entropy decoder and
+output pass stop at once; the front end drops its buffered data and holds
+``bs_tready`` low; an offered pixel beat stays valid until accepted and no
+further beat follows. The AXI4 manager issues no new address, completes an
+open write burst with zero strobes, and accepts all outstanding R and B
+responses. STATUS.ABORTED and DONE are then set. Blocks that had been
+written to DRAM stay written. Software must stop and restart the bitstream
+source before the next scan, because the rest of the packet is not consumed.
+
+The three resets are active low and synchronous to their own clocks; the
+chip's reset controller asserts and releases them on clock edges, and the
+port flops take them without synchronizers.
+
+``rst_n`` (core)
+   Returns every core register, table and parameter to its reset value. From
+   the first edge at which it is low until it is released, ``bs_tready`` and
+   ``pix_tvalid`` are low and no register access is started. The AXI4
+   manager's transaction tracking keeps running on ``m_axi_aresetn``: it
+   issues no new address, completes an open write burst with zero strobes and
+   accepts and discards outstanding R and B responses before it takes a new
+   request. The bitstream source must be restarted before the next scan.
+
+``m_axi_aresetn``
+   Asserted by the chip only together with ``rst_n``. It resets the AXI4
+   manager's tracking, so all channel valids drop.
+
+``reg_rst_n`` (register port)
+   Resets the register port's reg_clk side only. The core decodes on. A
+   request that was in flight is abandoned; its write may or may not have
+   taken effect, and the core ends its half of the handshake on its own.
+
+Register access during a core reset: an access that the core has not
+completed when ``rst_n`` falls waits until the reset ends, and is then
+executed. An access that the core completed before ``rst_n`` fell, and whose
+acknowledge the register side has already captured, completes during the
+reset with the data read before it (the read data register is not reset and
+holds until the request falls). ``rst_n`` must stay low for at least four
+``reg_clk`` periods.
+
+Output pass
+-----------
+
+The output pass walks frame MCUs in raster order and, in each, the blocks of
+each component in order, V x H blocks row by row, as an interleaved scan
+does.
+
+Dequantizer
+~~~~~~~~~~~
+
+Each component has one of four 8-bit quantization tables
+(``FRAME_FORMAT.QTABLE[c]``). Coefficient F[v][u] (v the vertical and u the
+horizontal frequency, natural order) becomes
+
+    ``D[v][u] = saturate16(F[v][u] * Q[v][u])``
+
+where ``saturate16`` clips to -32768..32767.
+
+IDCT
+~~~~
+
+The IDCT is separable, column pass first, in integer arithmetic with the
+13-bit matrix ``M[x][u] = round(8192 * c(u) / 2 * cos((2x + 1) u pi / 16))``,
+c(0) = 1 / sqrt(2) and c(u) = 1 otherwise. Its distinct magnitudes are 2896
+(u = 0 and 4), 4017, 3784, 3406, 2276, 1567 and 799.
+
+Column pass, for each column u and output row y:
+
+    ``T[y][u] = saturate16((sum over v of M[y][v] * D[v][u] + 1024) >> 11)``
+
+Row pass, for each row y and output column x:
+
+    ``P[y][x] = clamp(((sum over u of M[x][u] * T[y][u] + 16384) >> 15) + 128, 0, 255)``
+
+``>>`` is an arithmetic shift (rounding toward minus infinity after the
+added half). The sums are exact, so the result does not depend on
+``IDCT_COLUMNS``.
+
+With ``IDCT_COLUMNS`` = 8 each pass completes one 8-point transform per
+cycle and a block takes 8 cycles; with 4 it takes two cycles a transform and
+16 a block. The IDCT emits one pixel row, a 64-bit word of eight samples
+(sample x in bits ``[8x+7:8x]``), per row transform.
+
+Upsampling
+~~~~~~~~~~
+
+4:4:4 and greyscale pass through; a greyscale frame emits Cb = Cr = 128.
+For 4:2:0 and 4:2:2 each chroma sample plane is first extended by edge
+replication, then filtered with the triangle filter of the reference
+decoders (libjpeg's "fancy" upsampling).
+
+Let ``cw = ceil(width / 2)`` be the real chroma width, ``ch`` the real chroma
+height (``ceil(height / 2)`` for 4:2:0, ``height`` for 4:2:2), and ``c(x,
+y)`` the decoded chroma sample. Define the extended sample
+
+    ``e(x, y) = c(min(max(x, 0), cw - 1), min(max(y, 0), ylimit))``
+
+where, for an output row in MCU row r, ``ylimit = min(ch - 1, 8r + 7)``: the
+row below an MCU row is not decoded yet when that row is emitted, so the last
+chroma row of each MCU row is replicated downwards.
+
+4:2:0, output pixel (X, Y), with x = X >> 1 and y = Y >> 1:
+
+* vertical sum: ``s(x') = 3 * e(x', y) + e(x', y - 1)`` if Y is even, else
+  ``3 * e(x', y) + e(x', y + 1)``;
+* ``out = (3 * s(x) + s(x - 1) + 8) >> 4`` if X is even, else
+  ``(3 * s(x) + s(x + 1) + 7) >> 4``.
+
+4:2:2, output pixel (X, Y), with x = X >> 1:
+
+* ``out = (3 * e(x, Y) + e(x - 1, Y) + 1) >> 2`` if X is even, else
+  ``(3 * e(x, Y) + e(x + 1, Y) + 2) >> 2``.
+
+Every pixel of every MCU, padding included, follows these rules, so the
+receiver crops at the frame size.
+
+Pixel output
+~~~~~~~~~~~~
+
+Each MCU is one tile, emitted row by row, each row as one beat (8 pixels
+wide) or two (16 pixels wide, left half first). A beat holds pixels X to X+7,
+pixel i in bits ``[24i+23:24i]`` as {Cr, Cb, Y}, Y in the low byte.
+``pix_tlast`` marks the last beat of each tile and ``pix_tuser`` the first
+beat of the frame. A 4:2:0 tile is 32 beats, 4:2:2 16, 4:4:4 and greyscale 8.
+
+Units
+-----
+
+Data flows from west to east, and the floorplan follows it.
+
+================== ================= =============================================================
+unit               module            function
+================== ================= =============================================================
+register port      jdec_regport      reg_clk side of the register port, four-phase handshake
+registers          jdec_csr          control, status, interrupt, frame, scan and table registers
+bitstream front    jdec_bsfe         input skid buffer, unstuffing, markers, bit window
+entropy decoder    jdec_entropy      Huffman lookup, four scan types, EOB runs, restarts, working
+                                     registers, AC value memory
+coefficient cache  jdec_ccache       four bank groups, arbitration, 4-cycle read, block sequencing,
+                                     fill and drain streams
+AXI4 manager       jdec_axi_mgr      128-bit bursts, write strobes, outstanding-response tracking
+dequantizer        jdec_dequant      de-zigzag, quantization memories, IDCT_COLUMNS products a cycle
+IDCT               jdec_idct         column pass, transpose buffer, row pass, round and clamp
+MCU buffer         jdec_mcubuf       two ping-pong MCU buffers of two MCUs each, chroma edge capture
+upsampler          jdec_upsample     chroma line buffers, triangle filter, 192-bit output
+================== ================= =============================================================
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+All unit boundaries are in the core clock. Valid and ready follow the
+AXI4-Stream rule (a transfer on a cycle with both high; valid and payload
+stay until taken). The tables below list the signals as seen from the
+sender.
+
+Front end to entropy decoder (bit window):
+
+============== ===== ===========================================================
+signal         bits  meaning
+============== ===== ===========================================================
+win_data       32    next 32 bits of unstuffed data, the next bit in bit 31;
+                     bits beyond ``win_count`` read as ones
+win_count      6     valid bits in ``win_data``, 0 to 32
+win_end        1     no bit follows those in the window before the data end
+win_end_kind   2     what ended the data: restart, other marker or ``bs_tlast``
+win_rst_index  3     m of RSTm, with ``win_end_kind`` = restart
+win_consume    6     (from the decoder) bits taken this cycle, at most win_count;
+                     the shifted window shows in the next cycle
+restart_take   1     (from the decoder) pulse: drop the restart marker and go on
+scan_stop      1     (from the decoder) pulse: discard through ``bs_tlast``
+============== ===== ===========================================================
+
+Cache to entropy decoder:
+
+============== ===== ===========================================================
+signal         bits  meaning
+============== ===== ===========================================================
+eb_valid/ready       next block of the scan, in scan order, its fetch complete
+eb_slot        7     cache slot that holds it
+eb_comp        2     scan component slot of the block
+eb_mcu_last    1     last block of its scan MCU
+eb_scan_last   1     last block of the scan
+ld_valid/ready       (from the decoder) read request: beat ``ld_beat`` of slot
+                     ``ld_slot`` for working register ``ld_tag``; taken into the
+                     cache's request register
+ld_data_valid  1     read beat, from the staging register, 3 edges after the
+                     request register; the working register takes it on the 4th
+ld_data_beat   3
+ld_data_tag    1
+ld_data        128
+st_valid/ready       (from the decoder) write of one beat of a slot
+st_slot, st_beat, st_data
+sb_valid/ready       (from the decoder) the block's write-back, after its beats:
+                     slot, first and last beat to send to DRAM, or empty
+sb_slot, sb_first, sb_last, sb_empty
+ent_finished   1     (from the decoder) the last block has been handed back, or
+                     the scan ended with an error; the cache quiesces
+============== ===== ===========================================================
+
+Cache to dequantizer (output pass): beats of each block in order 0 to 7,
+``ob_valid`` with ``ob_beat``, ``ob_data``, and with every beat the block's
+``ob_comp``, ``ob_block`` (index inside the MCU), ``ob_mcu_last`` and
+``ob_frame_last``. The dequantizer has two block buffers and no ready: the
+cache holds a credit count, two at the start of the output pass, spends one
+when it issues beat 0 of a block, and gets one back on each ``ob_free``
+pulse.
+
+Dequantizer to IDCT: ``dq_valid``/``dq_ready``, ``dq_coef``
+(``IDCT_COLUMNS`` x 16 bits, D[v][u] for v = ``IDCT_COLUMNS * dq_part + i``),
+``dq_column`` (u), ``dq_part``, and the block's ``dq_comp``, ``dq_block``,
+``dq_mcu_last``, ``dq_frame_last``.
+
+IDCT to MCU buffer: ``px_valid``/``px_ready``, ``px_row`` (y), ``px_data``
+(64 bits), and ``px_comp``, ``px_block``, ``px_mcu_last``,
+``px_frame_last``.
+
+Registers to the units: ``op_start`` (pulse) with ``op_kind``, ``op_abort``
+(pulse), ``busy_scan`` and ``busy_output`` (levels, from start until DONE),
+and the frame, scan and table registers as levels, held while busy. Units to
+registers: ``bsfe_done``, ``ent_done`` with ``ent_error`` (cause) and
+``ent_blocks``, ``cache_done``, ``out_done`` (pulses).
+
+Memories and the cache
+----------------------
+
+The coefficient cache holds 128 blocks in four bank groups. Each group is a
+pair of 256 x 64 macros side by side at one address, 256 x 128 bits. Beat k
+of cache slot b lives in group ``(k + b) mod 4`` at word ``2b + k / 4``, so
+consecutive blocks' DC beats fall in different groups. Slots are used in
+ring order: block n of an operation goes to slot n mod 128.
+
+Each group is arbitrated on its own, one access a cycle, between the fill
+(R beats from DRAM, behind a small skid buffer), the read (to a working
+register or the dequantizer), the write-back from a working register, and
+the drain (W beats to DRAM). A multi-beat read takes each beat when its group
+is free, so no request locks more than one group.
+
+Cache read pipeline, from the request register to the working register, four
+cycles without contention:
+
+===== =============================================================
+edge  register
+===== =============================================================
+0     request register (slot, beat, tag), beside the cache control
+1     macro address and enable, at the bank group
+2     macro read data through the group-to-lane mux, beside the group
+3     staging register, across the block's length
+4     working register (entropy decoder) or block buffer (dequantizer)
+===== =============================================================
+
+Contention comes from the arbiter only, never from the pipeline.
+``FIGURE cache_read_latency`` is the number of edges from the one that loads
+the request register to the one that loads the working register, measured by
+the cache's unit testbench with no other stream active; it must be 4.
+
+Rates
+-----
+
+The entropy decoder takes one Huffman symbol every two cycles on first scans,
+and one correction bit per cycle on AC refinement scans. Block changes cost
+no cycle: one working register is decoded while the other is written back and
+reloaded. DC refinement scans carry one bit per block, so the cache's block
+handling sets their rate.
+
+The figures are measured by the top-level testbench in steady state at the
+bitstream port, over a window inside a long scan, with a memory model that
+returns one beat per cycle after a fixed latency and with ``pix_tready``
+always high. Over a window of C cycles in which the decoder takes the bits of
+S symbols and B correction bits:
+
+* ``FIGURE symbol_cycles`` = C / S on an AC first scan;
+* ``FIGURE correction_bit_cycles`` = (C - 2 S) / B on an AC refinement scan;
+* ``FIGURE output_block_cycles`` = cycles per block over the output pass of
+  a 4:2:0 frame, from the first to the last pixel beat, divided by the block
+  count; it must be at most ``64 / IDCT_COLUMNS``;
+* ``FIGURE idct_columns`` = ``IDCT_COLUMNS``.
+
+Where a refinement scan's blocks carry fewer correction bits than their
+fetch takes beats (a sparse block), the memory, at one beat per cycle, sets
+the rate instead, and the workload avoids such blocks in its window.
+
+Clocks and modes
+----------------
+
+======== ========= ======================= ===================================
+clock    port      period                  domain
+======== ========= ======================= ===================================
+core     clk       1.111 ns (func),        every unit but the register port's
+                   10 ns (shift)           reg_clk side
+register reg_clk   10 ns                   about 100 flops, asynchronous to clk
+======== ========= ======================= ===================================
+
+Two modes are constrained: ``func`` and ``shift``. In shift, ``scan_mode`` =
+1 switches the reg_clk flops onto clk through ``jdec_clock_mux``, so every
+chain is on one clock and needs no lockup latch, and ``scan_en`` = 1. Both
+are held by case analysis in each mode's constraints.
+
+The register port crosses between the clocks with a four-phase handshake:
+the request level and the acknowledge level each pass a two-flop synchronizer
+(``jdec_sync``), and address, write data and read data are held stable while
+the level that qualifies them is high.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, in 12 chains balanced within 10%, stitched by
+location after the first global placement in horizontal strips from
+``scan_in`` on the west edge to ``scan_out`` on the east edge. No chain ends
+on a synchronizer's first stage. The front end, entropy decoder, dequantizer,
+IDCT and upsampler each have one clock gate (``jdec_clock_gate``, with its
+test enable on ``scan_en``), enabled while their operation is busy and forced
+open while ``rst_n`` is asserted, so that gated flops see the reset.

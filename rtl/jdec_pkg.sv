@@ -1,0 +1,85 @@
+package jdec_pkg;
+
+  // sizing
+  localparam int IDCT_COLUMNS = 8;
+
+  // AXI4 manager
+  localparam int AXI_ADDR_BITS = 40;
+  localparam int AXI_DATA_BITS = 128;
+  localparam int AXI_ID_BITS = 4;
+
+  // coefficient cache
+  localparam int CACHE_SLOTS = 128;
+  localparam int CACHE_GROUPS = 4;
+  localparam int BEATS_PER_BLOCK = 8;
+
+  // operations started from CTRL
+  typedef enum logic [1:0] {
+    OP_NONE = 2'd0,
+    OP_CLEAR = 2'd1,
+    OP_SCAN = 2'd2,
+    OP_OUTPUT = 2'd3
+  } op_kind_t;
+
+  // frame formats
+  typedef enum logic [1:0] {
+    FMT_GREY = 2'd0,
+    FMT_420 = 2'd1,
+    FMT_422 = 2'd2,
+    FMT_444 = 2'd3
+  } frame_format_t;
+
+  // bitstream front end: what ended the data in the window
+  typedef enum logic [1:0] {
+    END_NONE = 2'd0,
+    END_RESTART = 2'd1,
+    END_MARKER = 2'd2,
+    END_LAST = 2'd3
+  } data_end_t;
+
+  // frame registers, held while busy
+  typedef struct packed {
+    logic [15:0] width;
+    logic [15:0] height;
+    logic [15:0] mcu_cols;
+    logic [15:0] mcu_rows;
+    frame_format_t format;
+    logic [2:0][1:0] qtable;
+    logic [2:0][32:0] base;
+    logic [2:0][15:0] stride;
+  } frame_cfg_t;
+
+  // scan registers, held while busy
+  typedef struct packed {
+    logic [1:0] count;
+    logic [2:0][1:0] component;
+    logic [2:0][1:0] dc_table;
+    logic [2:0][1:0] ac_table;
+    logic [5:0] ss;
+    logic [5:0] se;
+    logic [3:0] ah;
+    logic [3:0] al;
+    logic [15:0] cols;
+    logic [15:0] rows;
+    logic [15:0] restart_interval;
+  } scan_cfg_t;
+
+  // Huffman code tables: index 0-3 DC tables, 4-7 AC tables; length L at [L-1]
+  typedef struct packed {
+    logic [7:0][15:0][15:0] mincode;
+    logic [7:0][15:0][8:0] count;
+    logic [7:0][15:0][8:0] below;
+  } huff_codes_t;
+
+  // DC values: table, index 0 to 11
+  typedef logic [3:0][11:0][3:0] dc_values_t;
+
+  // scan end causes, as in STATUS.ERROR_CAUSE
+  typedef enum logic [1:0] {
+    CAUSE_NONE = 2'd0,
+    CAUSE_DATA_END = 2'd1,
+    CAUSE_RESTART = 2'd2,
+    CAUSE_BAD_CODE = 2'd3
+  } error_cause_t;
+
+endpackage
