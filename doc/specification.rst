@@ -231,13 +231,14 @@ port flops take them without synchronizers.
    request that was in flight is abandoned; its write may or may not have
    taken effect, and the core ends its half of the handshake on its own.
 
-Register access during a core reset: an access that the core has not
-completed when ``rst_n`` falls waits until the reset ends, and is then
-executed. An access that the core completed before ``rst_n`` fell, and whose
-acknowledge the register side has already captured, completes during the
-reset with the data read before it (the read data register is not reset and
-holds until the request falls). ``rst_n`` must stay low for at least four
-``reg_clk`` periods.
+Register access during a core reset: no access is performed while
+``rst_n`` is low. An access that the core has not performed when ``rst_n``
+falls waits until the reset ends, and is then performed. The core's
+acknowledge level, its request synchronizer and the read data register are
+not reset by ``rst_n``, so an access that the core performed just before the
+reset is still acknowledged, during the reset if need be, with the data read
+before it, and is never performed twice. This is the one acknowledge that
+can rise while ``rst_n`` is low.
 
 Output pass
 -----------
@@ -389,11 +390,11 @@ ld_data_valid  1     read beat, from the staging register, 3 edges after the
 ld_data_beat   3
 ld_data_tag    1
 ld_data        128
-st_valid/ready       (from the decoder) write of one beat of a slot
-st_slot, st_beat, st_data
+st_valid/ready       (from the decoder) write of beat ``st_beat`` of slot
+                     ``st_slot`` with ``st_data`` (7, 3 and 128 bits)
 sb_valid/ready       (from the decoder) the block's write-back, after its beats:
-                     slot, first and last beat to send to DRAM, or empty
-sb_slot, sb_first, sb_last, sb_empty
+                     ``sb_slot``, the first and last beat to send to DRAM
+                     (``sb_first``, ``sb_last``), or ``sb_empty``
 ent_finished   1     (from the decoder) the last block has been handed back, or
                      the scan ended with an error; the cache quiesces
 ============== ===== ===========================================================

@@ -1,0 +1,114 @@
+Aljanah-JDEC design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below held for the plan as first written, and the fix is
+now part of the specification. The last column names the testbench run, unit
+test or flow run that covers it; runs are named by their plusargs
+(``test=NAME``) as in the testbench README.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two single-port MCU buffers used as a plain ping-pong starve the horizontal chroma filter: emitting a 4:2:0 MCU takes 48 reads in 48 cycles while its right neighbour fills the other buffer, so the output pass falls to 10.7 to 16 cycles a block.
+     - serious
+     - Each buffer holds two MCUs, assigned in pairs (A, A, B, B); MCU n is emitted while n+2 is written; the writer captures each MCU's chroma column 0 in flops.
+     - test=workload, output_block_cycles at most 64 / IDCT_COLUMNS; test=formats
+   * - R2
+     - A whole-block cache read that locks all four bank groups blocks the fill stream: 10 cycles a block in the output pass and AC first scans, 12 in AC refinement.
+     - serious
+     - Each group is arbitrated alone; a multi-beat read takes each beat when its group is free; fill beats wait in a skid buffer.
+     - test=workload figures; cache unit test with fill and read at full rate
+   * - R3
+     - With the row pass first the IDCT emits pixel columns, while the buffer word and the output beat are pixel rows (8 buffer accesses a cycle).
+     - serious
+     - Column pass first, row pass second; quantization words are indexed {table, column}.
+     - pixel comparison with the model in every output run; output_block_cycles
+   * - R4
+     - The Pillow cross-check of the model fails on the last output row of each MCU row, where the plan replicates and Pillow filters with the next row.
+     - serious (verif.)
+     - Pillow is compared on every other row; those rows are held to the replication rule.
+     - the model's own test against Pillow
+   * - R5
+     - An EOBRn symbol is followed by R run bits that a shift of L plus the magnitude size leaves out, so every run of two or more blocks is misdecoded.
+     - minor
+     - The loop shifts by L plus the bits that the symbol announces.
+     - test=restarts (EOB runs of each length class); the model's unit test up to 32,767
+   * - R6
+     - With reset synchronizers the ports stay live for about three edges after rst_n falls.
+     - minor
+     - Resets are synchronous to their own clocks and reach the port flops directly.
+     - test=reset_core, test=reset_reg
+   * - R7
+     - Stale DRAM coefficients from the previous image survive a first scan that ends early, or MCU padding that a non-interleaved scan never reaches.
+     - serious
+     - Each image starts with a clear of its store; no coverage mask.
+     - test=pattern (store filled with a pattern; truncated first scan in test=errors)
+   * - R8
+     - Clock-gated units never see the synchronous reset, so          se pix_tvalid can stay high after reset.
+     - rious   Ev
+     - ery clock gate is open while rst_n is asserted.            th
+     - e four-state simulation (no unknown control output after reset); test=reset_core
+   * - R9
+     - A core reset alone breaks AXI4 on the shared fabric: after it, new W beats complete an old burst and stale R beats are taken as fills.
+     - serious
+     - The manager's tracking has its own reset (m_axi_aresetn); on rst_n alone it finishes open bursts with zero strobes and sinks outstanding responses; CTRL.ABORT does the same.
+     - test=reset_core against a memory model that is not reset; test=errors (abort)
+   * - R10
+     - Back-to-back scans: a block still cached from the previous scan holds zeros outside that scan's band, and a drained block may be read back before its write completes.
+     - serious
+     - At every scan end the cache drains, waits for every B response and invalidates before DONE.
+     - test=back_to_back (delayed B responses)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Reads still outstanding when a refinement scan ends early reach the next scan's slots as its blocks.
+     - serious
+     - At every scan end, errors included, the cache stops issuing reads and accepts and discards every outstanding R beat before it invalidates.
+     - cache unit test (early end with a long read latency); test=back_to_back
+   * - S2
+     - Sparse AC first scans (one coefficient and an end of band a block) need eight write beats a block for two symbols, so the symbol rate halves.
+     - serious
+     - AC first scans write only the beats from the first to the last nonzero coefficient, and nothing for an empty block.
+     - test=workload symbol_cycles on sparse and dense first scans
+   * - S3
+     - The rest of a failed segment is taken as the start of the next scan.
+     - serious
+     - After a segment error the front end discards input through bs_tlast; after abort or rst_n software restarts the source.
+     - test=errors
+   * - S4
+     - Chroma filtering mixes padding samples into the last visible column and row.
+     - serious
+     - Chroma is replicated at the real chroma width and height before filtering.
+     - test=pattern (padding unlike the edge)
+   * - S5
+     - In scan capture the register-port flops run on clk, and the crossing paths between them and the core flops have no hold check in either constrained mode.
+     - serious
+     - A capture timing check with scan_mode = 1 and scan_en = 0 at the 10 ns clock, with hold closed at SS and FF.
+     - open: the capture mode is not yet constrained (listed in signoff/pending)
+   * - S6
+     - A core reset can return an acknowledge for an access that the reset then repeats after it ends.
+     - minor
+     - The acknowledge, its request synchronizer and the read data t register are not reset by rst_n, so an access performed before the reset completes once, and never twice.
+     - est=reset_reg, regport unit test
