@@ -1,0 +1,58 @@
+// Huffman code registers: minimum code and count for every table and code
+// length, and the count of codes shorter than each length. The shorter-code
+// counts are a chain of registered adders, one length per stage, so they
+// settle 15 cycles after a count is written.
+module jdec_csr_huff
+  import jdec_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [6:0]        index,
+  input  logic              write,
+  input  logic [24:0]       write_data,
+  output logic [24:0]       read_data,
+
+  output huff_codes_t       huff_codes
+);
+
+  logic [7:0][15:0][15:0] mincode;
+  logic [7:0][15:0][8:0] count;
+  logic [7:0][14:0][8:0] below;
+
+  // minimum codes and counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mincode <= '0;
+      count <= '0;
+    end else if (write) begin
+      mincode[index[6:4]][index[3:0]] <= write_data[15:0];
+      count[index[6:4]][index[3:0]] <= write_data[24:16];
+    end
+  end
+
+  // codes shorter than each length, length l + 1 in below[t][l]
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      below <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        below[t][0] <= count[t][0];
+        for (int l = 1; l < 15; l++) begin
+          below[t][l] <= below[t][l - 1] + count[t][l];
+        end
+      end
+    end
+  end
+
+  assign read_data = {count[index[6:4]][index[3:0]], mincode[index[6:4]][index[3:0]]};
+
+  assign huff_codes.mincode = mincode;
+  assign huff_codes.count = count;
+
+  // no code is shorter than length 1
+  for (genvar t = 0; t < 8; t++) begin : g_below
+    assign huff_codes.below[t] = {below[t], 9'd0};
+  end
+
+endmodule
