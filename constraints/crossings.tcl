@@ -1,0 +1,35 @@
+# Register port crossings. reg_clk and clk are asynchronous, so each crossing
+# is bounded to one core period without clock latency, and hold is not
+# checked across it. Names are leaf pins, as the flat layout has them.
+
+set sync_inputs [get_pins {*.stage1$*/D}]
+set core_registers [all_registers -clock clk]
+set port_registers [all_registers -clock reg_clk]
+
+# Request level into the core's synchronizer: a level that is held until it
+# is acknowledged, so only its delay to the first stage matters.
+set_max_delay 1111 -ignore_clock_latency -from $port_registers -to $sync_inputs
+# Request level: the synchronizer settles it, so no hold check applies.
+set_false_path -hold -from $port_registers -to $sync_inputs
+
+# Acknowledge and interrupt levels into the register port's synchronizers,
+# held like the request.
+set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $sync_inputs
+# Acknowledge and interrupt levels: settled by their synchronizers.
+set_false_path -hold -from $core_registers -to $sync_inputs
+
+# Request write, address and data stay still from before the request level
+# rises until the acknowledge comes back, and the core reads them only after
+# its synchronized request, two or more core cycles later.
+set request_held [get_pins {u_regport.request_write*/CLK u_regport.request_address*/CLK u_regport.request_data*/CLK}]
+set_max_delay 1111 -ignore_clock_latency -from $request_held -to [get_clocks clk]
+# Request held data: stable while the core samples it.
+set_false_path -hold -from $request_held -to [get_clocks clk]
+
+# Read data stays still from before the acknowledge level rises until the
+# request falls, and the register port samples it only after its
+# synchronized acknowledge.
+set acknowledge_held [get_pins {u_csr.ack_data*/CLK}]
+set_max_delay 1111 -ignore_clock_latency -from $acknowledge_held -to [get_clocks reg_clk]
+# Acknowledge held data: stable while the register port samples it.
+set_false_path -hold -from $acknowledge_held -to [get_clocks reg_clk]

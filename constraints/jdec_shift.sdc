@@ -1,0 +1,24 @@
+# Scan shift mode
+
+set clk_period 10000
+source constraints/clocks.tcl
+
+# Shift holds scan_mode and scan_en high, so the register port's flops run on
+# clk, and every reset is held inactive.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n m_axi_aresetn reg_rst_n}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# every port at 40% of the shift clock
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set data_inputs [get_ports -filter "direction == input" {m_axi_* bs_* pix_* reg_rst_n reg_req reg_we reg_addr* reg_wdata* rst_n scan_*}]
+set_input_delay {*}$clk_outside -max 4000 $data_inputs
+set_input_delay {*}$clk_outside -min 0 $data_inputs
+set_output_delay {*}$clk_outside -max 4000 [all_outputs]
+set_output_delay {*}$clk_outside -min 0 [all_outputs]
+
+
