@@ -1,0 +1,42 @@
+# Synthesis of jdec for gatesyn, at the slow corner.
+# Run from the project's root: gatesyn tools/synth.tcl OUT_DIR TOP SDC MACRO_LIB_LIST RTL_FILES..
+
+lassign $argv out_dir top sdc macro_list
+set rtl_files [lrange $argv 4 end]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count 4
+
+# LVT for flops and most logic, SLVT combinational cells for speed; macros last
+set libs {}
+foreach group {SIMPLE AO OA INVBUF} {
+  lappend libs [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach group {SIMPLE AO OA INVBUF} {
+  lappend libs [glob $lib_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib.gz]
+}
+set list_file [open $macro_list]
+lappend libs {*}[split [string trim [read $list_file]] "\n"]
+close $list_file
+read_liberty {*}$libs
+
+# Flops must have a scan twin (SDFH) for the swap after the floorplan, so no
+# DFFHQx4, negative-edge or asynchronous flops and no latches. Clock gates
+# come only from the wrappers, and the weakest sizes are left out as in the
+# platform.
+set_dont_use {*DFFHQx4* *DFFL* *DFFASRHQN* *DHL* *DLL* *SDF* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Registers keep their names and stay even where constant or equal, so that
+# the register-by-register checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize
+report_results
+report_cell_usage
+write_netlist $out_dir/$top.v
