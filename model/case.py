@@ -1,0 +1,100 @@
+"""Test case builder: runs the model along the program it writes."""
+
+import os
+
+from . import registers as reg
+from .decoder import decode_scan
+from .frame import Store
+from .output import beat_line, pixel_beats
+
+NONE_INDEX = (1 << 64) - 1
+
+
+class Case:
+    def __init__(self, name, base, store_bytes, seed):
+        self.name = name
+        self.program = reg.Program()
+        self.store = Store(base, store_bytes)
+        self.store.fill_pattern(seed)
+        self.store_init = self.store.words()
+        self.packets = []
+        self.packet_kinds = []
+        self.stats = []
+        self.pixels = []
+        self.results = []
+        self.dc_tables = [None] * 4
+        self.ac_tables = [None] * 4
+        self.frame = None
+        self.program.read(reg.ID, reg.ID_VALUE)
+        self.program.write(reg.IRQ_ENABLE, 1)
+
+    def set_frame(self, frame, qtables):
+        self.frame = frame
+        self.qtables = qtables
+        self.program.frame(frame)
+
+    def clear(self):
+        self.store.clear(self.frame)
+        self.program.run(reg.CLEAR, reg.status(reg.CLEAR))
+
+    def scan(self, scan, tables, packet, expect_cause=None):
+        """Decode one packet; returns the model's scan result."""
+        self.program.scan(self.frame, scan, tables)
+        for (kind, index), table in tables.items():
+            if kind == "dc":
+                self.dc_tables[index] = table
+            else:
+                self.ac_tables[index] = table
+        result = decode_scan(self.frame, scan, self.dc_tables, self.ac_tables, packet, self.store)
+        if expect_cause is not None and result.cause != expect_cause:
+            raise ValueError("%s: scan %d ended with cause %d (%s), expected %d" % (
+                self.name, len(self.packets), result.cause, result.detail, expect_cause))
+        self.program.run(reg.SCAN, reg.status(reg.SCAN, result.cause))
+        self.program.read(reg.BLOCKS, result.blocks)
+        self.packets.append(bytes(packet))
+        self.packet_kinds.append(scan.kind())
+        self.results.append(result)
+        for symbols, corrections in zip(result.symbols, result.corrections):
+            self.stats.append((symbols << 8) | corrections)
+        return result
+
+    def output(self):
+        for index in sorted(set(self.frame.qtables)):
+            self.program.quant(index, self.qtables[index])
+        self.pixels += pixel_beats(self.frame, self.store, self.qtables)
+        self.program.run(reg.OUTPUT, reg.status(reg.OUTPUT))
+
+    def longest(self, kind):
+        best = None
+        for index, packet in enumerate(self.packets):
+            if self.packet_kinds[index] == kind:
+                if best is None or len(packet) > len(self.packets[best]):
+                    best = index
+        return NONE_INDEX if best is None else best
+
+    def write(self, folder):
+        self.program.end()
+        os.makedirs(folder, exist_ok=True)
+        stream = [format(byte, "02x") for packet in self.packets for byte in packet]
+        layout = [
+            self.store.base,
+            len(self.store.memory) // 16,
+            len(self.pixels),
+            len(self.packets),
+            self.longest("ac_first"),
+            self.longest("ac_refine"),
+            self.frame.block_count(),
+        ]
+        files = {
+            "program.hex": self.program.lines(),
+            "stream.hex": stream,
+            "packets.hex": [format(len(packet), "08x") for packet in self.packets],
+            "stats.hex": [format(value, "04x") for value in self.stats],
+            "layout.hex": [format(value, "016x") for value in layout],
+            "store_init.hex": self.store_init,
+            "store_expect.hex": self.store.words(),
+            "pixels.hex": [beat_line(beat) for beat in self.pixels],
+        }
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
