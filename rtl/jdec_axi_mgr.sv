@@ -1,0 +1,342 @@
+// AXI4 manager of the coefficient store: INCR bursts of 16-byte beats with ID
+// 0, at most eight beats each, from request queues into registers next to the
+// pins. A write burst opens when its address is presented and takes its beats
+// from the write buffer. The tracking (valids at the pins, the open burst and
+// the outstanding counts) is reset only by m_axi_aresetn. While rst_n is low,
+// or after a quiesce request, the manager drains: it presents no new address,
+// finishes the open write burst with zero strobes, and accepts and drops the
+// outstanding R beats and B responses before it takes a new request.
+module jdec_axi_mgr (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         m_axi_aresetn,
+
+  // write address
+  output logic [3:0]   m_axi_awid,
+  output logic [39:0]  m_axi_awaddr,
+  output logic [7:0]   m_axi_awlen,
+  output logic [2:0]   m_axi_awsize,
+  output logic [1:0]   m_axi_awburst,
+  output logic         m_axi_awvalid,
+  input  logic         m_axi_awready,
+
+  // write data
+  output logic [127:0] m_axi_wdata,
+  output logic [15:0]  m_axi_wstrb,
+  output logic         m_axi_wlast,
+  output logic         m_axi_wvalid,
+  input  logic         m_axi_wready,
+
+  // write response; ID and response are not checked
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]   m_axi_bid,
+  input  logic [1:0]   m_axi_bresp,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic         m_axi_bvalid,
+  output logic         m_axi_bready,
+
+  // read address
+  output logic [3:0]   m_axi_arid,
+  output logic [39:0]  m_axi_araddr,
+  output logic [7:0]   m_axi_arlen,
+  output logic [2:0]   m_axi_arsize,
+  output logic [1:0]   m_axi_arburst,
+  output logic         m_axi_arvalid,
+  input  logic         m_axi_arready,
+
+  // read data
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]   m_axi_rid,
+  input  logic [1:0]   m_axi_rresp,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [127:0] m_axi_rdata,
+  input  logic         m_axi_rlast,
+  input  logic         m_axi_rvalid,
+  output logic         m_axi_rready,
+
+  // cache: read bursts and their beats
+  input  logic         read_valid,
+  output logic         read_ready,
+  input  logic [39:4]  read_address,
+  input  logic [2:0]   read_length,
+  output logic         fill_valid,
+  output logic [127:0] fill_data,
+  input  logic [2:0]   fill_room,
+
+  // cache: write bursts and their beats
+  input  logic         write_valid,
+  output logic         write_ready,
+  input  logic [39:4]  write_address,
+  input  logic [2:0]   write_length,
+  input  logic         beat_valid,
+  input  logic [127:0] beat_data,
+  input  logic [15:0]  beat_strobe,
+  output logic [2:0]   beat_count,
+
+  // cache: abort and end of operation
+  input  logic         quiesce,
+  output logic         idle
+);
+
+  localparam int WRITE_BUFFER = 5;
+
+  logic        tracking_reset;
+  logic        queue_reset;
+  logic        flushing;
+  logic        draining;
+  logic        clean;
+
+  logic [1:0][35:0] read_queue_address;
+  logic [1:0][2:0]  read_queue_length;
+  logic [1:0]  read_queue_count;
+  logic        read_queue_head;
+  logic        read_queue_tail;
+  logic        read_load;
+  logic [7:0]  reads_outstanding;
+  logic        read_beat_valid;
+  logic        read_beat_last;
+  logic        read_beat_drop;
+
+  logic [1:0][35:0] write_queue_address;
+  logic [1:0][2:0]  write_queue_length;
+  logic [1:0]  write_queue_count;
+  logic        write_queue_head;
+  logic        write_queue_tail;
+  logic        write_load;
+  logic [7:0]  writes_outstanding;
+  logic        response_valid;
+
+  logic [WRITE_BUFFER-1:0][143:0] buffer;
+  logic [2:0]  buffer_head;
+  logic [2:0]  buffer_tail;
+  logic        buffer_push;
+  logic        beat_load;
+  logic [3:0]  beats_left;
+
+  assign tracking_reset = !m_axi_aresetn;
+  assign queue_reset = !rst_n || !m_axi_aresetn || draining;
+  assign draining = flushing || quiesce || !rst_n;
+
+  // fixed burst attributes
+  assign m_axi_awid = 4'd0;
+  assign m_axi_awsize = 3'd4;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_arid = 4'd0;
+  assign m_axi_arsize = 3'd4;
+  assign m_axi_arburst = 2'b01;
+
+  // read queue
+  assign read_ready = (read_queue_count != 2'd2) && !flushing;
+  assign read_load = (read_queue_count != 2'd0) && (!m_axi_arvalid || m_axi_arready)
+                     && !draining && (reads_outstanding != 8'hff);
+
+  always_ff @(posedge clk) begin
+    if (queue_reset) begin
+      read_queue_count <= '0;
+      read_queue_head <= 1'b0;
+      read_queue_tail <= 1'b0;
+    end else begin
+      if (read_valid && read_ready) begin
+        read_queue_tail <= !read_queue_tail;
+      end
+      if (read_load) begin
+        read_queue_head <= !read_queue_head;
+      end
+      read_queue_count <= read_queue_count + {1'b0, read_valid && read_ready} - {1'b0, read_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_ready) begin
+      read_queue_address[read_queue_tail] <= read_address;
+      read_queue_length[read_queue_tail] <= read_length;
+    end
+  end
+
+  // read address at the pins
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_arvalid <= 1'b0;
+    end else if (read_load) begin
+      m_axi_arvalid <= 1'b1;
+    end else if (m_axi_arready) begin
+      m_axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      m_axi_araddr <= {read_queue_address[read_queue_head], 4'd0};
+      m_axi_arlen <= {5'd0, read_queue_length[read_queue_head]};
+    end
+  end
+
+  // read data at the pins
+  // rready promises the cache's buffer room for the beat in the register, the
+  // one that rready may take this cycle, and the next one.
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_rready <= 1'b0;
+      read_beat_valid <= 1'b0;
+      read_beat_last <= 1'b0;
+      read_beat_drop <= 1'b0;
+    end else begin
+      m_axi_rready <= draining
+                      || ({1'b0, read_beat_valid} + {1'b0, m_axi_rready} + 2'd1 <= fill_room);
+      read_beat_valid <= m_axi_rvalid && m_axi_rready;
+      read_beat_last <= m_axi_rlast;
+      read_beat_drop <= draining;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid && m_axi_rready) begin
+      fill_data <= m_axi_rdata;
+    end
+  end
+
+  assign fill_valid = read_beat_valid && !read_beat_drop;
+
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      reads_outstanding <= '0;
+    end else begin
+      reads_outstanding <= reads_outstanding + {7'd0, read_load}
+                           - {7'd0, read_beat_valid && read_beat_last};
+    end
+  end
+
+  // write queue
+  assign write_ready = (write_queue_count != 2'd2) && !flushing;
+  assign write_load = (write_queue_count != 2'd0) && (!m_axi_awvalid || m_axi_awready)
+                      && !draining && (writes_outstanding != 8'hff)
+                      && ((beats_left == 4'd0) || ((beats_left == 4'd1) && beat_load));
+
+  always_ff @(posedge clk) begin
+    if (queue_reset) begin
+      write_queue_count <= '0;
+      write_queue_head <= 1'b0;
+      write_queue_tail <= 1'b0;
+    end else begin
+      if (write_valid && write_ready) begin
+        write_queue_tail <= !write_queue_tail;
+      end
+      if (write_load) begin
+        write_queue_head <= !write_queue_head;
+      end
+      write_queue_count <= write_queue_count + {1'b0, write_valid && write_ready}
+                           - {1'b0, write_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid && write_ready) begin
+      write_queue_address[write_queue_tail] <= write_address;
+      write_queue_length[write_queue_tail] <= write_length;
+    end
+  end
+
+  // write address at the pins
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_awvalid <= 1'b0;
+    end else if (write_load) begin
+      m_axi_awvalid <= 1'b1;
+    end else if (m_axi_awready) begin
+      m_axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      m_axi_awaddr <= {write_queue_address[write_queue_head], 4'd0};
+      m_axi_awlen <= {5'd0, write_queue_length[write_queue_head]};
+    end
+  end
+
+  // write buffer
+  assign buffer_push = beat_valid && !draining;
+
+  always_ff @(posedge clk) begin
+    if (queue_reset) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      beat_count <= '0;
+    end else begin
+      if (buffer_push) begin
+        buffer_tail <= (buffer_tail == 3'(WRITE_BUFFER - 1)) ? 3'd0 : buffer_tail + 3'd1;
+      end
+      if (beat_load) begin
+        buffer_head <= (buffer_head == 3'(WRITE_BUFFER - 1)) ? 3'd0 : buffer_head + 3'd1;
+      end
+      beat_count <= beat_count + {2'd0, buffer_push} - {2'd0, beat_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer[buffer_tail] <= {beat_strobe, beat_data};
+    end
+  end
+
+  // write data at the pins; while draining the open burst ends with zero strobes
+  assign beat_load = (beats_left != 4'd0) && (!m_axi_wvalid || m_axi_wready)
+                     && (draining || (beat_count != 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_wvalid <= 1'b0;
+      beats_left <= '0;
+    end else begin
+      if (beat_load) begin
+        m_axi_wvalid <= 1'b1;
+      end else if (m_axi_wready) begin
+        m_axi_wvalid <= 1'b0;
+      end
+      beats_left <= beats_left - {3'd0, beat_load}
+                    + (write_load ? {1'b0, write_queue_length[write_queue_head]} + 4'd1 : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      m_axi_wlast <= (beats_left == 4'd1);
+      if (draining) begin
+        m_axi_wdata <= '0;
+        m_axi_wstrb <= '0;
+      end else begin
+        {m_axi_wstrb, m_axi_wdata} <= buffer[buffer_head];
+      end
+    end
+  end
+
+  // write responses
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_bready <= 1'b0;
+      response_valid <= 1'b0;
+      writes_outstanding <= '0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      response_valid <= m_axi_bvalid && m_axi_bready;
+      writes_outstanding <= writes_outstanding + {7'd0, write_load} - {7'd0, response_valid};
+    end
+  end
+
+  // drain until nothing is open or outstanding
+  assign clean = !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid && (beats_left == 4'd0)
+                 && (reads_outstanding == 8'd0) && (writes_outstanding == 8'd0)
+                 && !read_beat_valid && !response_valid;
+
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      flushing <= 1'b0;
+    end else begin
+      flushing <= draining && !(clean && rst_n && !quiesce);
+    end
+  end
+
+  assign idle = clean && !flushing && (read_queue_count == 2'd0) && (write_queue_count == 2'd0)
+                && (beat_count == 3'd0);
+
+endmodule
