@@ -48,7 +48,7 @@ class ScanResult:
         self.cause = CAUSE_NONE
         self.detail = ""
         self.writes = []
-        self.fetches = []
+        self.eob_runs = []
         self.symbols = [0] * packet_length
         self.corrections = [0] * packet_length
 
@@ -76,6 +76,8 @@ class ScanDecoder:
         start = self.reader.byte_index()
         length, value = table.lookup(window)
         if length > self.reader.available():
+            if value is None:
+                raise SegmentError(CAUSE_DATA_END, "invalid code at data end")
             raise SegmentError(CAUSE_DATA_END, "code")
         if value is None:
             raise SegmentError(CAUSE_BAD_CODE, "invalid code")
@@ -121,6 +123,7 @@ class ScanDecoder:
                 if run < 15:
                     extra = self.bits(run, "extra bits") if run else 0
                     self.eobrun = (1 << run) + extra - 1
+                    self.result.eob_runs.append(self.eobrun + 1)
                     break
                 if k + 15 > scan.se:
                     raise SegmentError(CAUSE_BAD_CODE, "zero run past Se")
@@ -156,6 +159,7 @@ class ScanDecoder:
                     if run < 15:
                         extra = self.bits(run, "extra bits") if run else 0
                         self.eobrun = (1 << run) + extra
+                        self.result.eob_runs.append(self.eobrun)
                         break
                 elif size == 1:
                     sign = self.bits(1, "sign bit")

@@ -2,7 +2,7 @@
 
 from .bitstream import BitWriter
 from .frame import YUV420, YUV422, ceil_div
-from .huffman import optimal_table
+from .huffman import HuffmanTable, optimal_table
 from .output import MATRIX, ZIGZAG
 
 LUMA_QUANT = [
@@ -26,6 +26,15 @@ CHROMA_QUANT = [
     99, 99, 99, 99, 99, 99, 99, 99,
     99, 99, 99, 99, 99, 99, 99, 99,
 ]
+
+
+# T.81 Annex K.3 DC tables, for scans coded without optimal tables
+DC_LUMA_COUNTS = [0, 1, 5, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0]
+DC_CHROMA_COUNTS = [0, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0]
+
+
+def fixed_dc_table(chroma=False):
+    return HuffmanTable(DC_CHROMA_COUNTS if chroma else DC_LUMA_COUNTS, list(range(12)))
 
 
 def scaled_quant(base, quality):
@@ -240,7 +249,7 @@ class ScanEncoder:
             if self.eobrun == 0x7FFF or len(self.pending) > MAX_CORRECTION_BITS - 64 + 1:
                 self.emit_eobrun()
 
-    def run(self):
+    def run(self, invalid_after=None):
         frame = self.frame
         scan = self.scan
         encode = getattr(self, scan.kind())
@@ -248,6 +257,7 @@ class ScanEncoder:
         self.predictor = [0] * len(scan.components)
         self.eobrun = 0
         self.pending = []
+        self.blocks = 0
         restarts = 0
         for index, mcu in enumerate(scan.mcus(frame)):
             if scan.restart and index and index % scan.restart == 0:
@@ -256,7 +266,14 @@ class ScanEncoder:
                 restarts += 1
                 self.predictor = [0] * len(scan.components)
             for slot, component, bx, by in mcu:
+                if invalid_after is not None and self.blocks == invalid_after:
+                    # ones from here on form no valid code
+                    self.emit_eobrun()
+                    self.sink.bits(0xFFFFFF, 24)
+                    self.sink.finish()
+                    return
                 encode(self.coefficients[component][by][bx], slot)
+                self.blocks += 1
         self.emit_eobrun()
         self.sink.finish()
 
@@ -268,12 +285,15 @@ def scan_tables(frame, scan, coefficients):
     return {key: optimal_table(counts) for key, counts in sink.frequencies.items()}
 
 
-def encode_scan(frame, scan, coefficients, tables=None):
-    """Entropy-coded segment of one scan and the tables it uses."""
+def encode_scan(frame, scan, coefficients, tables=None, invalid_after=None):
+    """Entropy-coded segment of one scan and the tables it uses.
+
+    With invalid_after = n, the segment holds n blocks and then ones.
+    """
     if tables is None:
         tables = scan_tables(frame, scan, coefficients)
     sink = StreamSink(tables)
-    ScanEncoder(frame, scan, coefficients, sink).run()
+    ScanEncoder(frame, scan, coefficients, sink).run(invalid_after)
     return bytes(sink.writer.data), tables
 
 

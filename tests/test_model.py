@@ -12,8 +12,8 @@ sys.path.insert(0, ROOT)
 
 from model.bitstream import BitReader, BitWriter, END_LAST, END_MARKER, END_RESTART, Segment
 from model.decoder import CAUSE_BAD_CODE, CAUSE_DATA_END, CAUSE_RESTART, decode_scan
-from model.encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, jpeg_file, quantize_frame,
-                           scaled_quant, standard_script)
+from model.encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, jpeg_file,
+                           quantize_frame, scaled_quant, standard_script)
 from model.frame import GREY, YUV420, YUV422, YUV444, Frame, Scan, Store
 from model.huffman import HuffmanTable, optimal_table
 from model.images import synthetic
@@ -23,9 +23,6 @@ BASE = 0x12_3400_0000
 
 # Pillow's libjpeg uses its own IDCT, so samples may differ by this much
 TOLERANCE = 2
-
-STANDARD_DC_COUNTS = [0, 1, 5, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0]
-
 
 def table_set(tables):
     dc = [None] * 4
@@ -161,7 +158,7 @@ def test_last_row_differs_from_pillow():
 
 
 def test_standard_dc_table():
-    table = HuffmanTable(STANDARD_DC_COUNTS, list(range(12)))
+    table = fixed_dc_table()
     assert table.encode(0) == (0b00, 2)
     assert table.encode(1) == (0b010, 3)
     assert table.encode(5) == (0b110, 3)
