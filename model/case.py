@@ -4,6 +4,7 @@ import os
 
 from . import registers as reg
 from .decoder import decode_scan
+from .encoder import jpeg_file
 from .frame import Store
 from .output import beat_line, pixel_beats
 
@@ -22,6 +23,7 @@ class Case:
         self.stats = []
         self.pixels = []
         self.results = []
+        self.clean_scans = []
         self.dc_tables = [None] * 4
         self.ac_tables = [None] * 4
         self.frame = None
@@ -51,6 +53,8 @@ class Case:
                 self.name, len(self.packets), result.cause, result.detail, expect_cause))
         self.program.run(reg.SCAN, reg.status(reg.SCAN, result.cause))
         self.program.read(reg.BLOCKS, result.blocks)
+        if result.cause == 0:
+            self.clean_scans.append((scan, (bytes(packet), tables)))
         self.packets.append(bytes(packet))
         self.packet_kinds.append(scan.kind())
         self.results.append(result)
@@ -63,6 +67,12 @@ class Case:
             self.program.quant(index, self.qtables[index])
         self.pixels += pixel_beats(self.frame, self.store, self.qtables)
         self.program.run(reg.OUTPUT, reg.status(reg.OUTPUT))
+
+    def jpeg(self):
+        """The frame's scans that ended without error, as a JPEG file."""
+        scans = [scan for scan, segment in self.clean_scans]
+        segments = [segment for scan, segment in self.clean_scans]
+        return jpeg_file(self.frame, self.qtables, scans, segments)
 
     def longest(self, kind):
         best = None

@@ -10,6 +10,7 @@ from PIL import Image
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
+from model import gen_cases
 from model.bitstream import BitReader, BitWriter, END_LAST, END_MARKER, END_RESTART, Segment
 from model.decoder import CAUSE_BAD_CODE, CAUSE_DATA_END, CAUSE_RESTART, decode_scan
 from model.encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, jpeg_file,
@@ -139,6 +140,45 @@ def test_against_pillow(fmt, width, height, restart, seed):
                     expected = replicated(frame, chroma, cw, ch, x, y)
                     worst = max(worst, abs(model[c][y][x] - expected))
         assert worst <= TOLERANCE
+
+
+@pytest.mark.parametrize("fmt,width,height", [(YUV420, 50, 38), (YUV422, 44, 36), (GREY, 20, 12)])
+def test_store_holds_quantized_coefficients(fmt, width, height):
+    frame = Frame(fmt, width, height, BASE)
+    qtables = [scaled_quant(LUMA_QUANT, 90), scaled_quant(CHROMA_QUANT, 90)]
+    image = synthetic(width, height, frame.mcu_cols * frame.mcu_width,
+                      frame.mcu_rows * frame.mcu_height, 8, noise=30)
+    scans = standard_script(frame.components, restart=1)
+    coefficients, store, segments = encode_and_decode(frame, qtables, image, scans)
+    for c in range(frame.components):
+        for by in range(frame.block_rows[c]):
+            for bx in range(frame.stride[c]):
+                expected = list(coefficients[c][by][bx])
+                if bx >= frame.real_cols[c] or by >= frame.real_rows[c]:
+                    expected[1:] = [0] * 63
+                assert store.read_block(frame.block_address(c, bx, by)) == expected
+    gap = frame.base[1] - 128 - BASE if frame.components > 1 else None
+    if gap is not None:
+        assert bytes(store.memory[gap:gap + 128]) != bytes(128)
+
+
+def test_write_strobes_follow_band():
+    frame, qtables, coefficients = small_frame()
+    store = Store(BASE, frame.store_bytes)
+    for scan in [Scan([0, 1, 2], 0, 0, 0, 1), Scan([0, 1, 2], 0, 0, 1, 0),
+                 Scan([0], 3, 20, 0, 1), Scan([0], 3, 20, 1, 0)]:
+        packet, tables = encode_scan(frame, scan, coefficients)
+        dc, ac = table_set(tables)
+        result = decode_scan(frame, scan, dc, ac, packet, store)
+        assert result.cause == 0
+        for write in result.writes:
+            if scan.ss == 0:
+                assert (write.first, write.last, write.indices) == (0, 0, [0])
+            elif scan.ah:
+                assert (write.first, write.last) == (0, 2)
+                assert write.indices == list(range(3, 21))
+            elif not write.empty:
+                assert set(write.indices) <= set(range(3, 21))
 
 
 def test_last_row_differs_from_pillow():
@@ -366,6 +406,64 @@ def test_beat_order(fmt, beats):
         beats * (tile + 1) - 1 for tile in range(tiles)]
     expected = 128 | (128 << 8) | (128 << 16)
     assert all(beat[2] == sum(expected << (24 * i) for i in range(8)) for beat in output)
+
+
+def beat_planes(frame, lines):
+    """Y, Cb, Cr planes of the padded frame from pixels.hex lines."""
+    width = frame.mcu_cols * frame.mcu_width
+    height = frame.mcu_rows * frame.mcu_height
+    result = [[[None] * width for _ in range(height)] for _ in range(3)]
+    beats = iter(lines)
+    for my in range(frame.mcu_rows):
+        for mx in range(frame.mcu_cols):
+            for row in range(frame.mcu_height):
+                for half in range(frame.mcu_width // 8):
+                    value = int(next(beats), 16)
+                    last_beat = row == frame.mcu_height - 1 and half == frame.mcu_width // 8 - 1
+                    assert (value >> 192) & 1 == last_beat
+                    assert (value >> 193) & 1 == (my == mx == row == half == 0)
+                    for i in range(8):
+                        pixel = value >> (24 * i)
+                        for c in range(3):
+                            Y = my * frame.mcu_height + row
+                            X = mx * frame.mcu_width + 8 * half + i
+                            result[c][Y][X] = (pixel >> (8 * c)) & 0xFF
+    assert next(beats, None) is None
+    return result
+
+
+@pytest.mark.parametrize("name", ["workload", "format_422", "format_444", "grey", "padding",
+                                  "resident", "restarts", "eob_runs"])
+def test_case_pixels_against_pillow(name):
+    case = getattr(gen_cases, name)()
+    frame = case.frame
+    with open(os.path.join(ROOT, "tests", "cases", name, "pixels.hex")) as handle:
+        lines = handle.read().split()
+    planes = beat_planes(frame, lines)
+    reference = pillow_planes(case.jpeg(), frame.components)
+    worst = 0
+    for c in range(len(reference)):
+        for y in range(frame.height):
+            if c and frame.format == YUV420 and y % 16 == 15:
+                continue
+            for x in range(frame.width):
+                worst = max(worst, abs(planes[c][y][x] - reference[c][x, y]))
+    assert worst <= TOLERANCE
+    if frame.format == GREY:
+        assert all(value == 128 for row in planes[1] + planes[2] for value in row)
+    if frame.format in (YUV420, YUV422):
+        stored = [[[case.store.read_block(frame.block_address(c, bx, by))
+                    for bx in range(frame.stride[c])]
+                   for by in range(frame.block_rows[c])]
+                  for c in range(3)]
+        worst = 0
+        for c in (1, 2):
+            chroma, cw, ch = chroma_reference(frame, case.qtables, stored, c)
+            for y in range(frame.height):
+                for x in range(frame.width):
+                    expected = replicated(frame, chroma, cw, ch, x, y)
+                    worst = max(worst, abs(planes[c][y][x] - expected))
+        assert worst <= TOLERANCE
 
 
 def test_cases_are_current():
