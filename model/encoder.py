@@ -1,7 +1,7 @@
 """Progressive JPEG encoder for the project's synthetic test images."""
 
 from .bitstream import BitWriter
-from .frame import YUV420, YUV422, ceil_div
+from .frame import Scan
 from .huffman import HuffmanTable, optimal_table
 from .output import MATRIX, ZIGZAG
 
@@ -299,8 +299,6 @@ def encode_scan(frame, scan, coefficients, tables=None, invalid_after=None):
 
 def standard_script(components, restart=0, dc_tables=(0, 1, 1), ac_tables=(0, 1, 1)):
     """libjpeg's standard progressive script (jpeg_simple_progression)."""
-    from .frame import Scan
-
     if components == 1:
         return [
             Scan([0], 0, 0, 0, 1, dc_tables[:1], restart=restart),

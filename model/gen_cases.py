@@ -4,16 +4,16 @@ import argparse
 import os
 
 from .case import Case
+from .decoder import decode_scan
 from .encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, quantize_frame,
                       scaled_quant, standard_script)
-from .frame import GREY, YUV420, YUV422, YUV444, Frame, Scan
+from .frame import GREY, YUV420, YUV422, YUV444, Frame, Scan, Store
+from .images import synthetic
 
 BASE = 0x12_3400_0000
 
 
 def padded_image(frame, seed, **options):
-    from .images import synthetic
-
     return synthetic(frame.width, frame.height, frame.mcu_cols * frame.mcu_width,
                      frame.mcu_rows * frame.mcu_height, seed, **options)
 
@@ -53,7 +53,7 @@ def single_frame_case(name, frame, qtables, image, scans, seed, fixed=None):
 
 
 def format_422():
-    frame = Frame(YUV422, 44, 36, BASE)
+    frame = Frame(YUV422, 40, 36, BASE)
     scans = [
         Scan([0], 0, 0, 0, 1, [0]),
         Scan([1, 2], 0, 0, 0, 1, [2, 3]),
@@ -207,9 +207,6 @@ def eob_runs():
 def cut_point(frame, scan, tables, packet, store, marker):
     """First byte past the middle where cutting (or a marker) ends the data
     inside a symbol's extra bits or a refinement bit."""
-    from .decoder import decode_scan
-    from .frame import Store
-
     dc = [None] * 4
     ac = [None] * 4
     for (kind, index), table in tables.items():
