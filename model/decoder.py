@@ -29,10 +29,16 @@ class SegmentError(Exception):
 
 
 class BlockWrite:
-    """One block's write-back: beats first..last with band strobes, or empty."""
+    """One block's fetch and write-back.
 
-    def __init__(self, address, first, last, indices):
+    fetch is the (first, last) beat range read before decoding, or None; the
+    write sends beats first..last with strobes for indices, or nothing when
+    first is None.
+    """
+
+    def __init__(self, address, fetch, first, last, indices):
         self.address = address
+        self.fetch = fetch
         self.first = first
         self.last = last
         self.indices = indices
@@ -201,6 +207,7 @@ class ScanDecoder:
             band = [0]
         else:
             band = list(range(scan.ss, scan.se + 1))
+        fetch = {"dc_refine": (0, 0), "ac_refine": (scan.ss >> 3, scan.se >> 3)}.get(kind)
         mcus = scan.mcus(frame)
         try:
             for index, mcu in enumerate(mcus):
@@ -231,7 +238,7 @@ class ScanDecoder:
                     else:
                         indices = [k for k in band if first <= k >> 3 <= last]
                     self.store.write_coefficients(address, block, indices)
-                    self.result.writes.append(BlockWrite(address, first, last, indices))
+                    self.result.writes.append(BlockWrite(address, fetch, first, last, indices))
                     self.result.blocks += 1
         except SegmentError as error:
             self.result.cause = error.cause

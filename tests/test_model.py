@@ -172,6 +172,7 @@ def test_write_strobes_follow_band():
         result = decode_scan(frame, scan, dc, ac, packet, store)
         assert result.cause == 0
         for write in result.writes:
+            assert write.fetch == {"dc_refine": (0, 0), "ac_refine": (0, 2)}.get(scan.kind())
             if scan.ss == 0:
                 assert (write.first, write.last, write.indices) == (0, 0, [0])
             elif scan.ah:
