@@ -1,0 +1,1058 @@
+// Entropy decoder. A symbol takes two cycles: the length compare registers the
+// value index into the AC value memory, then the value decides the window
+// shift and the coefficient. Coefficient values are finished in two further
+// stages (extend, then predictor and Al scaling) and written into one of two
+// working registers, while the other is written back and reloaded through
+// the cache. Refinement scans walk the nonzero mask of the working register,
+// one correction bit per cycle.
+module jdec_entropy
+  import jdec_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // operation control and tables
+  input  logic         op_start,
+  input  op_kind_t     op_kind,
+  input  logic         op_abort,
+  input  scan_cfg_t    scan_cfg,
+  input  huff_codes_t  huff_codes,
+  input  dc_values_t   dc_values,
+
+  // AC value memory port, used while idle
+  input  logic         acv_request,
+  input  logic         acv_write,
+  input  logic [7:0]   acv_index,
+  input  logic [31:0]  acv_write_data,
+  output logic [31:0]  acv_read_data,
+
+  // bit window
+  input  logic [31:0]  win_data,
+  input  logic [5:0]   win_count,
+  input  logic         win_end,
+  input  data_end_t    win_end_kind,
+  input  logic [2:0]   win_rst_index,
+  output logic [5:0]   win_consume,
+  output logic         restart_take,
+  output logic         scan_stop,
+
+  // blocks from the cache
+  input  logic         eb_valid,
+  output logic         eb_ready,
+  input  logic [6:0]   eb_slot,
+  input  logic [1:0]   eb_comp,
+  input  logic         eb_mcu_last,
+  input  logic         eb_scan_last,
+
+  // working register loads
+  output logic         ld_valid,
+  input  logic         ld_ready,
+  output logic [6:0]   ld_slot,
+  output logic [2:0]   ld_beat,
+  output logic         ld_tag,
+  input  logic         ld_data_valid,
+  input  logic [2:0]   ld_data_beat,
+  input  logic         ld_data_tag,
+  input  logic [127:0] ld_data,
+
+  // write-back
+  output logic         st_valid,
+  input  logic         st_ready,
+  output logic [6:0]   st_slot,
+  output logic [2:0]   st_beat,
+  output logic [127:0] st_data,
+  output logic         sb_valid,
+  input  logic         sb_ready,
+  output logic [6:0]   sb_slot,
+  output logic [2:0]   sb_first,
+  output logic [2:0]   sb_last,
+  output logic         sb_empty,
+  output logic         ent_finished,
+
+  // scan result
+  output logic         ent_done,
+  output error_cause_t ent_error,
+  output logic [23:0]  ent_blocks
+);
+
+  typedef enum logic [1:0] {
+    SCAN_DC_FIRST = 2'd0,
+    SCAN_DC_REFINE = 2'd1,
+    SCAN_AC_FIRST = 2'd2,
+    SCAN_AC_REFINE = 2'd3
+  } scan_kind_t;
+
+  typedef enum logic [2:0] {
+    D_IDLE = 3'd0,
+    D_RUN = 3'd1,
+    D_SYMBOL = 3'd2,
+    D_WALK = 3'd3,
+    D_RESTART = 3'd4,
+    D_STOP = 3'd5,
+    D_FINISH = 3'd6
+  } decode_state_t;
+
+  typedef enum logic [2:0] {
+    W_EMPTY = 3'd0,
+    W_FETCH = 3'd1,
+    W_READY = 3'd2,
+    W_SETTLE = 3'd3,
+    W_STORE = 3'd4,
+    W_SEAL = 3'd5
+  } register_state_t;
+
+  typedef enum logic [2:0] {
+    X_NONE = 3'd0,
+    X_DC_FIRST = 3'd1,
+    X_DC_REFINE = 3'd2,
+    X_AC_FIRST = 3'd3,
+    X_NEW = 3'd4,
+    X_CORRECT = 3'd5,
+    X_RUN = 3'd6
+  } write_kind_t;
+
+  // scan parameters, taken at the start
+  scan_kind_t  kind_q;
+  logic [5:0]  ss_q;
+  logic [5:0]  se_q;
+  logic [3:0]  al_q;
+  logic [15:0] plus_q;
+  logic [15:0] minus_q;
+  logic [63:0] from_ss_q;
+  logic [63:0] to_se_q;
+  logic [1:0]  ac_lane_q;
+  logic [2:0]  fetch_first_q;
+  logic [2:0]  fetch_last_q;
+
+  logic        ac_scan;
+  logic        refine_scan;
+
+  assign ac_scan = kind_q[1];
+  assign refine_scan = kind_q[0];
+
+  // decoder state
+  decode_state_t state_q;
+  logic        dec_ptr_q;
+  logic        mid_q;
+  logic [6:0]  k_q;
+  logic [63:0] from_k_q;
+  logic [6:0]  target_q;
+  logic        band_end_q;
+  logic        place_q;
+  logic        sign_q;
+  logic [14:0] run_q;
+  logic        run_pending_q;
+  logic [2:0][15:0] predictor_q;
+  logic [15:0] mcu_count_q;
+  logic [2:0]  restart_index_q;
+  logic        error_q;
+  logic        dropped_q;
+  logic        error_tag_q;
+  logic        error_ended_q;
+  error_cause_t cause_q;
+  logic [23:0] blocks_q;
+  logic        stop_q;
+  logic        finished_q;
+  logic        done_q;
+
+  // working register bookkeeping
+  register_state_t [1:0] wstate_q;
+  logic [1:0][6:0]  slot_q;
+  logic [1:0][1:0]  comp_q;
+  logic [1:0]       mcu_last_q;
+  logic [1:0]       scan_last_q;
+  logic [1:0][2:0]  request_beat_q;
+  logic [1:0]       request_done_q;
+  logic [1:0][3:0]  arrived_q;
+  logic [1:0]       settle_q;
+  logic [1:0][2:0]  beat_low_q;
+  logic [1:0][2:0]  beat_high_q;
+  logic [1:0]       written_q;
+  logic [1:0][2:0]  store_beat_q;
+  logic             fill_ptr_q;
+  logic             fetch_ptr_q;
+  logic             store_ptr_q;
+  logic [3:0]       outstanding_q;
+
+  // table selection
+  logic [2:0]       table_q;
+  logic [15:0][15:0] mincode_q;
+  logic [15:0]      nonempty_q;
+
+  // lookup results
+  logic             found_q;
+  logic [4:0]       length_q;
+  logic [7:0]       index_q;
+  logic [15:0]      mincode_win_q;
+  logic [16:0]      limit_win_q;
+
+  // write pipeline
+  write_kind_t      x_kind_q;
+  logic             x_tag_q;
+  logic [5:0]       x_index_q;
+  logic [15:0]      x_bits_q;
+  logic [3:0]       x_size_q;
+  logic [1:0]       x_comp_q;
+  write_kind_t      y_kind_q;
+  logic             y_tag_q;
+  logic [5:0]       y_index_q;
+  logic [15:0]      y_value_q;
+  logic [1:0]       y_comp_q;
+
+  logic scan_begin;
+  logic running;
+
+  assign scan_begin = op_start && (op_kind == OP_SCAN);
+  assign running = (state_q != D_IDLE);
+
+  // band thermometers
+  logic [63:0] from_ss_next;
+  logic [63:0] to_se_next;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      from_ss_next[i] = 6'(i) >= scan_cfg.ss;
+      to_se_next[i] = 6'(i) <= scan_cfg.se;
+    end
+  end
+
+  // working registers
+  logic [1:0]        wreg_clear;
+  logic [1:0]        wreg_load;
+  logic [1:0]        wreg_write;
+  logic [5:0]        wreg_write_index;
+  logic [15:0]       wreg_write_data;
+  logic [1:0][127:0] wreg_read_data;
+  logic [1:0][15:0]  wreg_coef;
+  logic [1:0][63:0]  wreg_nonzero;
+
+  for (genvar i = 0; i < 2; i++) begin : g_wreg
+    jdec_entropy_wreg u_wreg (
+      .clk         (clk),
+      .clear       (wreg_clear[i]),
+      .load        (wreg_load[i]),
+      .load_beat   (ld_data_beat),
+      .load_data   (ld_data),
+      .write       (wreg_write[i]),
+      .write_index (wreg_write_index),
+      .write_data  (wreg_write_data),
+      .read_beat   (store_beat_q[i]),
+      .read_data   (wreg_read_data[i]),
+      .coef_index  (x_index_q),
+      .coef_data   (wreg_coef[i]),
+      .nonzero     (wreg_nonzero[i])
+    );
+  end
+
+  logic        cur_ready;
+  logic [63:0] cur_mask;
+
+  assign cur_ready = (wstate_q[dec_ptr_q] == W_READY);
+  assign cur_mask = wreg_nonzero[dec_ptr_q];
+
+  // window levels
+  logic win_full;
+  logic win_bit;
+
+  assign win_full = win_count[5] || win_end;
+  assign win_bit = (win_count != 6'd0) || win_end;
+
+  // Huffman table of the block decoded next cycle
+  logic       table_ptr;
+  logic [2:0] table_next;
+
+  assign table_ptr = dec_ptr_q ^ (state_q == D_SYMBOL);
+
+  always_comb begin
+    if (ac_scan) begin
+      table_next = {1'b1, scan_cfg.ac_table[0]};
+    end else begin
+      table_next = {1'b0, scan_cfg.dc_table[comp_q[table_ptr]]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_q <= table_next;
+    mincode_q <= huff_codes.mincode[table_next];
+    for (int l = 0; l < 16; l++) begin
+      nonempty_q[l] <= |huff_codes.count[table_next][l];
+    end
+  end
+
+  // length compare and value index
+  logic        found;
+  logic [4:0]  length;
+  logic [7:0]  index;
+  logic [15:0] mincode_win;
+  logic [16:0] limit_win;
+
+  jdec_entropy_lookup u_lookup (
+    .window      (win_data[31:16]),
+    .mincode     (mincode_q),
+    .nonempty    (nonempty_q),
+    .count       (huff_codes.count[table_q]),
+    .below       (huff_codes.below[table_q]),
+    .found       (found),
+    .length      (length),
+    .index       (index),
+    .mincode_win (mincode_win),
+    .limit_win   (limit_win)
+  );
+
+  always_ff @(posedge clk) begin
+    found_q <= found;
+    length_q <= length;
+    index_q <= index;
+    mincode_win_q <= mincode_win;
+    limit_win_q <= limit_win;
+  end
+
+  // AC value memory
+  logic        value_enable;
+  logic        value_write;
+  logic [7:0]  value_address;
+  logic [31:0] value_read;
+
+  assign value_enable = running ? (ac_scan && (state_q == D_RUN || state_q == D_WALK)) : acv_request;
+  assign value_write = !running && acv_write;
+  assign value_address = running ? index : acv_index;
+
+  jdec_sram_256x32 u_values (
+    .clk        (clk),
+    .enable     (value_enable),
+    .write      (value_write),
+    .address    (value_address),
+    .write_data (acv_write_data),
+    .read_data  (value_read)
+  );
+
+  assign acv_read_data = value_read;
+
+  // symbol cycle
+  logic [7:0]  symbol;
+  logic [3:0]  run_length;
+  logic [3:0]  size;
+  logic [3:0]  dc_size;
+  logic [15:0] after_code;
+  logic [15:0] code_offset;
+  logic        code_ok;
+  logic [4:0]  extra;
+  logic [5:0]  symbol_consume;
+  logic        symbol_short;
+  logic [5:0]  room;
+  logic        is_eob;
+  logic        is_zrl;
+
+  assign symbol = value_read[8*ac_lane_q +: 8];
+  assign run_length = symbol[7:4];
+  assign size = symbol[3:0];
+  always_comb begin
+    dc_size = 4'd0;
+    for (int i = 0; i < 12; i++) begin
+      if (index_q[3:0] == 4'(i)) begin
+        dc_size = dc_values[table_q[1:0]][i];
+      end
+    end
+  end
+  assign after_code = win_data[5'd31 - length_q -: 16];
+  assign code_offset = win_data[31:16] - mincode_win_q;
+  assign is_eob = (size == 4'd0) && (run_length != 4'd15);
+  assign is_zrl = (size == 4'd0) && (run_length == 4'd15);
+  assign room = se_q - k_q[5:0];
+
+  always_comb begin
+    code_ok = found_q && ({1'b0, code_offset} < limit_win_q);
+    if (!ac_scan) begin
+      code_ok = code_ok && (index_q < 8'd12);
+    end
+
+    case (kind_q)
+      SCAN_DC_FIRST: extra = {1'b0, dc_size};
+      SCAN_AC_FIRST: extra = is_zrl ? 5'd0 : (is_eob ? {1'b0, run_length} : {1'b0, size});
+      default: extra = is_zrl ? 5'd0 : (is_eob ? {1'b0, run_length} : 5'd1);
+    endcase
+  end
+
+  assign symbol_consume = {1'b0, length_q} + {1'b0, extra};
+  assign symbol_short = win_end && (code_ok ? (symbol_consume > win_count) : (win_count < 6'd16));
+
+  // refinement walk over the nonzero mask
+  logic        walk_start;
+  logic [63:0] walk_from;
+  logic [6:0]  walk_target;
+  logic        walk_band_end;
+  logic [63:0] walk_to_target;
+  logic [63:0] walk_masked;
+  logic [63:0] walk_prefix;
+  logic [63:0] walk_past;
+  logic [63:0] walk_first;
+  logic        walk_any;
+  logic        walk_more;
+  logic [5:0]  walk_position;
+  logic [63:0] rest_masked;
+
+  always_comb begin
+    logic running_or;
+    running_or = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      running_or = running_or | walk_masked[i];
+      walk_prefix[i] = running_or;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      walk_to_target[i] = 7'(i) <= walk_target;
+    end
+    walk_masked = cur_mask & walk_from & walk_to_target & to_se_q;
+
+    walk_past = {walk_prefix[62:0], 1'b0};
+    walk_any = walk_prefix[63];
+    walk_first = walk_masked & ~walk_past;
+    walk_more = |(walk_masked & walk_past);
+
+    walk_position = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      walk_position = walk_position | ({6{walk_first[i]}} & 6'(i));
+    end
+  end
+
+  assign walk_start = (state_q == D_RUN) && !error_q && cur_ready && (kind_q == SCAN_AC_REFINE) && in_run;
+  assign walk_from = walk_start ? from_ss_q : from_k_q;
+  assign walk_target = walk_start ? {1'b0, se_q} : target_q;
+  assign walk_band_end = walk_start || band_end_q;
+  assign rest_masked = cur_mask & from_k_q & to_se_q;
+
+  // next positions after a refinement symbol
+  logic [63:0] after_target;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      after_target[i] = 7'(i) > walk_target;
+    end
+  end
+
+  // block-level events
+  logic in_run;
+  logic restart_due;
+
+  assign in_run = ac_scan && !mid_q && ((run_q != 15'd0) || run_pending_q);
+  assign restart_due = (scan_cfg.restart_interval != 16'd0) && mcu_last_q[dec_ptr_q]
+                       && ((mcu_count_q + 16'd1) == scan_cfg.restart_interval);
+
+  // decoder step
+  decode_state_t state_next;
+  logic          block_end;
+  logic          error_now;
+  error_cause_t  cause_now;
+  logic          run_take;
+  logic          run_load;
+  logic [5:0]    consume;
+  logic          take_restart;
+  write_kind_t   x_kind_next;
+  logic [5:0]    x_index_next;
+  logic [15:0]   x_bits_next;
+  logic [3:0]    x_size_next;
+  logic [6:0]    k_next;
+  logic [63:0]   from_k_next;
+  logic [6:0]    target_next;
+  logic          band_end_next;
+  logic          place_next;
+  logic          sign_next;
+  logic          mid_next;
+  logic          walk_step;
+
+  always_comb begin
+    state_next = state_q;
+    block_end = 1'b0;
+    error_now = 1'b0;
+    cause_now = CAUSE_NONE;
+    run_take = 1'b0;
+    run_load = 1'b0;
+    consume = 6'd0;
+    take_restart = 1'b0;
+    x_kind_next = X_NONE;
+    x_index_next = 6'd0;
+    x_bits_next = after_code;
+    x_size_next = 4'd0;
+    k_next = k_q;
+    from_k_next = from_k_q;
+    target_next = target_q;
+    band_end_next = band_end_q;
+    place_next = place_q;
+    sign_next = sign_q;
+    mid_next = mid_q;
+    walk_step = 1'b0;
+
+    case (state_q)
+      D_RUN: begin
+        if (!error_q && cur_ready) begin
+          case (kind_q)
+            SCAN_DC_REFINE: begin
+              if (win_bit) begin
+                if (win_count == 6'd0) begin
+                  error_now = 1'b1;
+                  cause_now = CAUSE_DATA_END;
+                end else begin
+                  consume = 6'd1;
+                  block_end = 1'b1;
+                  if (win_data[31]) begin
+                    x_kind_next = X_DC_REFINE;
+                  end
+                end
+              end
+            end
+            SCAN_AC_FIRST: begin
+              if (in_run) begin
+                run_take = 1'b1;
+                block_end = 1'b1;
+              end else if (win_full) begin
+                state_next = D_SYMBOL;
+                mid_next = 1'b1;
+              end
+            end
+            SCAN_AC_REFINE: begin
+              if (in_run) begin
+                run_take = 1'b1;
+                mid_next = 1'b1;
+                walk_step = 1'b1;
+              end else if (win_full) begin
+                state_next = D_SYMBOL;
+                mid_next = 1'b1;
+              end
+            end
+            default: begin
+              if (win_full) begin
+                state_next = D_SYMBOL;
+                mid_next = 1'b1;
+              end
+            end
+          endcase
+        end
+      end
+
+      D_SYMBOL: begin
+        consume = symbol_consume;
+        if (symbol_short) begin
+          error_now = 1'b1;
+          cause_now = CAUSE_DATA_END;
+        end else if (!code_ok) begin
+          error_now = 1'b1;
+          cause_now = CAUSE_BAD_CODE;
+        end
+
+        case (kind_q)
+          SCAN_AC_FIRST: begin
+            if (is_eob) begin
+              block_end = 1'b1;
+              if (run_length != 4'd0) begin
+                run_load = 1'b1;
+                x_kind_next = X_RUN;
+                x_size_next = run_length;
+              end
+            end else if (is_zrl) begin
+              if (room < 6'd15) begin
+                error_now = 1'b1;
+                cause_now = CAUSE_BAD_CODE;
+              end
+              block_end = (room == 6'd15);
+              k_next = k_q + 7'd16;
+              state_next = D_RUN;
+            end else begin
+              if ({2'd0, run_length} > room) begin
+                error_now = 1'b1;
+                cause_now = CAUSE_BAD_CODE;
+              end
+              block_end = ({2'd0, run_length} == room);
+              x_kind_next = X_AC_FIRST;
+              x_index_next = k_q[5:0] + {2'd0, run_length};
+              x_size_next = size;
+              k_next = k_q + {3'd0, run_length} + 7'd1;
+              state_next = D_RUN;
+            end
+          end
+          SCAN_AC_REFINE: begin
+            if (is_eob) begin
+              if (run_length != 4'd0) begin
+                run_load = 1'b1;
+                x_kind_next = X_RUN;
+                x_size_next = run_length;
+              end
+              if (|rest_masked) begin
+                state_next = D_WALK;
+                target_next = {1'b0, se_q};
+                band_end_next = 1'b1;
+              end else begin
+                block_end = 1'b1;
+              end
+            end else begin
+              state_next = D_WALK;
+              target_next = k_q + {3'd0, run_length};
+              band_end_next = 1'b0;
+              place_next = !is_zrl;
+              sign_next = after_code[15];
+            end
+          end
+          default: begin
+            block_end = 1'b1;
+            x_kind_next = X_DC_FIRST;
+            x_size_next = dc_size;
+          end
+        endcase
+      end
+
+      D_WALK: begin
+        if (!error_q) begin
+          walk_step = 1'b1;
+        end
+      end
+
+      D_RESTART: begin
+        if (!error_q && x_kind_q == X_NONE && y_kind_q == X_NONE) begin
+          if (!win_end) begin
+            consume = win_count;
+          end else if (win_end_kind == END_RESTART && win_rst_index == restart_index_q) begin
+            take_restart = 1'b1;
+            state_next = D_RUN;
+          end else begin
+            error_now = 1'b1;
+            cause_now = CAUSE_RESTART;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // one walk step: a correction bit for the next nonzero coefficient, or
+    // the target zero coefficient when none lies before it
+    if (walk_step) begin
+      if (walk_any) begin
+        if (win_bit) begin
+          if (win_count == 6'd0) begin
+            error_now = 1'b1;
+            cause_now = CAUSE_DATA_END;
+          end else begin
+            consume = 6'd1;
+            if (win_data[31]) begin
+              x_kind_next = X_CORRECT;
+              x_index_next = walk_position;
+            end
+            from_k_next = walk_past;
+            target_next = walk_target + 7'd1;
+            band_end_next = walk_band_end;
+            state_next = D_WALK;
+            block_end = walk_band_end && !walk_more;
+          end
+        end else begin
+          from_k_next = walk_from;
+          target_next = walk_target;
+          band_end_next = walk_band_end;
+          state_next = D_WALK;
+        end
+      end else if (walk_band_end) begin
+        block_end = 1'b1;
+      end else if (walk_target > {1'b0, se_q}) begin
+        error_now = 1'b1;
+        cause_now = CAUSE_BAD_CODE;
+      end else begin
+        if (place_q) begin
+          x_kind_next = X_NEW;
+          x_index_next = walk_target[5:0];
+          x_bits_next = {sign_q, 15'd0};
+        end
+        k_next = walk_target + 7'd1;
+        from_k_next = after_target;
+        if (walk_target == {1'b0, se_q}) begin
+          block_end = 1'b1;
+        end else if (win_full) begin
+          // this cycle's lookup already saw the window after the last bit
+          state_next = D_SYMBOL;
+        end else begin
+          state_next = D_RUN;
+        end
+      end
+    end
+
+    // end of a block
+    if (block_end) begin
+      mid_next = 1'b0;
+      k_next = {1'b0, ss_q};
+      from_k_next = from_ss_q;
+      if (scan_last_q[dec_ptr_q]) begin
+        state_next = D_STOP;
+      end else if (restart_due) begin
+        state_next = D_RESTART;
+      end else begin
+        state_next = D_RUN;
+      end
+    end
+
+    if (error_now) begin
+      state_next = D_STOP;
+    end
+  end
+
+  assign win_consume = consume;
+
+  // decoder registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= D_IDLE;
+      dec_ptr_q <= 1'b0;
+      mid_q <= 1'b0;
+      run_pending_q <= 1'b0;
+      mcu_count_q <= 16'd0;
+      restart_index_q <= 3'd0;
+      error_q <= 1'b0;
+      error_tag_q <= 1'b0;
+      error_ended_q <= 1'b0;
+      cause_q <= CAUSE_NONE;
+      stop_q <= 1'b0;
+      finished_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      stop_q <= 1'b0;
+      done_q <= 1'b0;
+      if (op_abort) begin
+        state_q <= D_IDLE;
+        run_pending_q <= 1'b0;
+        error_q <= 1'b0;
+        finished_q <= 1'b0;
+      end else if (scan_begin) begin
+        state_q <= D_RUN;
+        dec_ptr_q <= 1'b0;
+        mid_q <= 1'b0;
+        run_pending_q <= 1'b0;
+        mcu_count_q <= 16'd0;
+        restart_index_q <= 3'd0;
+        error_q <= 1'b0;
+        cause_q <= CAUSE_NONE;
+        finished_q <= 1'b0;
+      end else if (running) begin
+        if (state_q == D_STOP) begin
+          if (wstate_q[0] == W_EMPTY && wstate_q[1] == W_EMPTY && outstanding_q == 4'd0 && dropped_q == error_q) begin
+            state_q <= D_FINISH;
+            stop_q <= 1'b1;
+            finished_q <= 1'b1;
+          end
+        end else if (state_q == D_FINISH) begin
+          state_q <= D_IDLE;
+          done_q <= 1'b1;
+        end else begin
+          state_q <= state_next;
+        end
+
+        mid_q <= mid_next;
+        if (block_end) begin
+          dec_ptr_q <= !dec_ptr_q;
+          if (restart_due) begin
+            mcu_count_q <= 16'd0;
+          end else if (mcu_last_q[dec_ptr_q]) begin
+            mcu_count_q <= mcu_count_q + 16'd1;
+          end
+        end
+
+        if (run_load) begin
+          run_pending_q <= 1'b1;
+        end else if (x_kind_q == X_RUN) begin
+          run_pending_q <= 1'b0;
+        end
+
+        if (take_restart) begin
+          restart_index_q <= restart_index_q + 3'd1;
+          run_pending_q <= 1'b0;
+        end
+
+        if (error_now && !error_q) begin
+          error_q <= 1'b1;
+          error_tag_q <= dec_ptr_q;
+          error_ended_q <= block_end;
+          cause_q <= cause_now;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_begin) begin
+      k_q <= {1'b0, scan_cfg.ss};
+      from_k_q <= from_ss_next;
+    end else begin
+      k_q <= k_next;
+      from_k_q <= from_k_next;
+    end
+    target_q <= target_next;
+    band_end_q <= band_end_next;
+    place_q <= place_next;
+    sign_q <= sign_next;
+  end
+
+  assign restart_take = take_restart;
+  assign scan_stop = stop_q;
+  assign ent_finished = finished_q;
+  assign ent_done = done_q;
+  assign ent_error = cause_q;
+  assign ent_blocks = blocks_q;
+
+  always_ff @(posedge clk) begin
+    if (scan_begin) begin
+      kind_q <= scan_kind_t'({scan_cfg.ss != 6'd0, scan_cfg.ah != 4'd0});
+      ss_q <= scan_cfg.ss;
+      se_q <= scan_cfg.se;
+      al_q <= scan_cfg.al;
+      plus_q <= 16'd1 << scan_cfg.al;
+      minus_q <= 16'hFFFF << scan_cfg.al;
+      from_ss_q <= from_ss_next;
+      to_se_q <= to_se_next;
+      ac_lane_q <= scan_cfg.ac_table[0];
+      fetch_first_q <= scan_cfg.ss[5:3];
+      fetch_last_q <= scan_cfg.se[5:3];
+    end
+  end
+
+  // end-of-band run
+  logic [15:0] x_raw;
+  logic [15:0] x_extended;
+  logic [14:0] x_run_length;
+
+  assign x_raw = (x_size_q == 4'd0) ? 16'd0 : (x_bits_q >> (5'd16 - {1'b0, x_size_q}));
+  assign x_extended = x_bits_q[15] ? x_raw : (x_raw - ((16'd1 << x_size_q) - 16'd1));
+  assign x_run_length = (15'd1 << x_size_q) + x_raw[14:0] - 15'd1;
+
+  always_ff @(posedge clk) begin
+    if (scan_begin || take_restart) begin
+      run_q <= 15'd0;
+    end else if (x_kind_q == X_RUN) begin
+      run_q <= x_run_length - {14'd0, run_take};
+    end else if (run_take) begin
+      run_q <= run_q - 15'd1;
+    end
+  end
+
+  // write pipeline: extend, then scale and write
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_abort || scan_begin) begin
+      x_kind_q <= X_NONE;
+      y_kind_q <= X_NONE;
+    end else begin
+      x_kind_q <= x_kind_next;
+      y_kind_q <= (x_kind_q == X_RUN) ? X_NONE : x_kind_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x_tag_q <= dec_ptr_q;
+    x_index_q <= x_index_next;
+    x_bits_q <= x_bits_next;
+    x_size_q <= x_size_next;
+    x_comp_q <= comp_q[dec_ptr_q];
+
+    y_tag_q <= x_tag_q;
+    y_index_q <= x_index_q;
+    y_comp_q <= x_comp_q;
+    case (x_kind_q)
+      X_DC_FIRST, X_AC_FIRST: y_value_q <= x_extended;
+      X_NEW: y_value_q <= x_bits_q[15] ? plus_q : minus_q;
+      default: y_value_q <= wreg_coef[x_tag_q];
+    endcase
+  end
+
+  logic [15:0] dc_sum;
+
+  assign dc_sum = predictor_q[y_comp_q] + y_value_q;
+
+  always_comb begin
+    case (y_kind_q)
+      X_DC_FIRST: wreg_write_data = dc_sum << al_q;
+      X_AC_FIRST: wreg_write_data = y_value_q << al_q;
+      X_CORRECT: wreg_write_data = ((y_value_q & plus_q) != 16'd0) ? y_value_q
+                                   : (y_value_q + (y_value_q[15] ? minus_q : plus_q));
+      X_DC_REFINE: wreg_write_data = y_value_q | plus_q;
+      default: wreg_write_data = y_value_q;
+    endcase
+  end
+
+  assign wreg_write_index = y_index_q;
+
+  always_ff @(posedge clk) begin
+    if (scan_begin || take_restart) begin
+      predictor_q <= '0;
+    end else if (y_kind_q == X_DC_FIRST) begin
+      predictor_q[y_comp_q] <= dc_sum;
+    end
+  end
+
+  // working register control
+  logic        accept;
+  logic        request;
+  logic [1:0]  arriving;
+  logic [3:0]  fetch_beats;
+
+  assign eb_ready = running && !error_q && (state_q != D_STOP) && (state_q != D_FINISH)
+                    && (wstate_q[fill_ptr_q] == W_EMPTY);
+  assign accept = eb_valid && eb_ready;
+
+  assign ld_valid = running && !error_q && refine_scan && (wstate_q[fetch_ptr_q] == W_FETCH)
+                    && !request_done_q[fetch_ptr_q];
+  assign ld_slot = slot_q[fetch_ptr_q];
+  assign ld_beat = request_beat_q[fetch_ptr_q];
+  assign ld_tag = fetch_ptr_q;
+  assign request = ld_valid && ld_ready;
+
+  assign fetch_beats = {1'b0, fetch_last_q} - {1'b0, fetch_first_q} + 4'd1;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      arriving[i] = ld_data_valid && (ld_data_tag == 1'(i)) && (wstate_q[i] == W_FETCH);
+      wreg_load[i] = arriving[i];
+      wreg_clear[i] = accept && (fill_ptr_q == 1'(i)) && !refine_scan;
+      wreg_write[i] = (y_kind_q != X_NONE) && (y_tag_q == 1'(i));
+    end
+  end
+
+  assign st_valid = (wstate_q[store_ptr_q] == W_STORE);
+  assign st_slot = slot_q[store_ptr_q];
+  assign st_beat = store_beat_q[store_ptr_q];
+  assign st_data = wreg_read_data[store_ptr_q];
+
+  assign sb_valid = (wstate_q[store_ptr_q] == W_SEAL);
+  assign sb_slot = slot_q[store_ptr_q];
+  assign sb_first = beat_low_q[store_ptr_q];
+  assign sb_last = beat_high_q[store_ptr_q];
+  assign sb_empty = !written_q[store_ptr_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_abort || scan_begin) begin
+      wstate_q[0] <= W_EMPTY;
+      wstate_q[1] <= W_EMPTY;
+      fill_ptr_q <= 1'b0;
+      fetch_ptr_q <= 1'b0;
+      store_ptr_q <= 1'b0;
+      outstanding_q <= 4'd0;
+      dropped_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        fill_ptr_q <= !fill_ptr_q;
+      end
+      if (request && request_beat_q[fetch_ptr_q] == fetch_last_q) begin
+        fetch_ptr_q <= !fetch_ptr_q;
+      end
+      outstanding_q <= outstanding_q + {3'd0, request} - {3'd0, ld_data_valid && outstanding_q != 4'd0};
+
+      for (int i = 0; i < 2; i++) begin
+        case (wstate_q[i])
+          W_EMPTY: begin
+            if (accept && fill_ptr_q == 1'(i)) begin
+              wstate_q[i] <= W_FETCH;
+            end
+          end
+          W_FETCH: begin
+            if (request_done_q[i] && ({1'b0, arrived_q[i]} + {4'd0, arriving[i]}) == {1'b0, (refine_scan ? fetch_beats : 4'd0)}) begin
+              wstate_q[i] <= W_READY;
+            end
+          end
+          W_READY: begin
+            if (block_end && dec_ptr_q == 1'(i)) begin
+              wstate_q[i] <= W_SETTLE;
+            end
+          end
+          W_SETTLE: begin
+            if (settle_q[i]) begin
+              wstate_q[i] <= (kind_q == SCAN_AC_FIRST && !written_q[i]) ? W_SEAL : W_STORE;
+            end
+          end
+          W_STORE: begin
+            if (st_ready && store_ptr_q == 1'(i) && store_beat_q[i] == beat_high_q[i]) begin
+              wstate_q[i] <= W_SEAL;
+            end
+          end
+          W_SEAL: begin
+            if (sb_ready && store_ptr_q == 1'(i)) begin
+              wstate_q[i] <= W_EMPTY;
+            end
+          end
+          default: begin
+            wstate_q[i] <= W_EMPTY;
+          end
+        endcase
+      end
+
+      if (sb_valid && sb_ready) begin
+        store_ptr_q <= !store_ptr_q;
+      end
+
+      // after an error the block in progress and every later block are dropped
+      if (error_q && !dropped_q) begin
+        dropped_q <= 1'b1;
+        for (int i = 0; i < 2; i++) begin
+          if (wstate_q[i] == W_FETCH || wstate_q[i] == W_READY
+              || (wstate_q[i] == W_SETTLE && 1'(i) == error_tag_q && error_ended_q)) begin
+            wstate_q[i] <= W_EMPTY;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || scan_begin) begin
+      blocks_q <= 24'd0;
+    end else if (sb_valid && sb_ready) begin
+      blocks_q <= blocks_q + 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (accept && fill_ptr_q == 1'(i)) begin
+        slot_q[i] <= eb_slot;
+        comp_q[i] <= eb_comp;
+        mcu_last_q[i] <= eb_mcu_last;
+        scan_last_q[i] <= eb_scan_last;
+        request_beat_q[i] <= fetch_first_q;
+        request_done_q[i] <= !refine_scan;
+        arrived_q[i] <= 4'd0;
+        written_q[i] <= (kind_q != SCAN_AC_FIRST);
+        if (kind_q == SCAN_AC_FIRST) begin
+          beat_low_q[i] <= 3'd0;
+          beat_high_q[i] <= 3'd0;
+        end else begin
+          beat_low_q[i] <= ac_scan ? fetch_first_q : 3'd0;
+          beat_high_q[i] <= ac_scan ? fetch_last_q : 3'd0;
+        end
+      end else begin
+        if (request && fetch_ptr_q == 1'(i)) begin
+          request_beat_q[i] <= request_beat_q[i] + 3'd1;
+          if (request_beat_q[i] == fetch_last_q) begin
+            request_done_q[i] <= 1'b1;
+          end
+        end
+        if (arriving[i]) begin
+          arrived_q[i] <= arrived_q[i] + 4'd1;
+        end
+        if (y_kind_q == X_AC_FIRST && y_tag_q == 1'(i)) begin
+          written_q[i] <= 1'b1;
+          beat_high_q[i] <= y_index_q[5:3];
+          if (!written_q[i]) begin
+            beat_low_q[i] <= y_index_q[5:3];
+          end
+        end
+      end
+
+      if (wstate_q[i] == W_SETTLE) begin
+        settle_q[i] <= 1'b1;
+      end else begin
+        settle_q[i] <= 1'b0;
+      end
+
+      if (wstate_q[i] == W_SETTLE) begin
+        store_beat_q[i] <= beat_low_q[i];
+      end else if (st_valid && st_ready && store_ptr_q == 1'(i)) begin
+        store_beat_q[i] <= store_beat_q[i] + 3'd1;
+      end
+    end
+  end
+
+endmodule
