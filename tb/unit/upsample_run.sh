@@ -1,0 +1,75 @@
+#!/bin/sh
+# Builds the MCU buffer and upsampler unit testbench and runs every case.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/upsample"
+cases="$build/cases"
+mkdir -p "$cases"
+
+# format width height seed
+while read -r format width height seed; do
+  python3 "$root/tb/unit/upsample_ref.py" "$format" "$width" "$height" \
+    "$cases/${format}_${width}x${height}" --seed "$seed" || exit 1
+done <<EOF
+420 16 16 1
+420 32 32 2
+420 37 21 3
+420 14 40 4
+420 80 9 5
+420 128 32 6
+420 49 47 7
+422 35 13 8
+422 16 8 9
+422 64 16 10
+444 20 12 11
+444 64 16 12
+grey 20 17 13
+grey 64 16 14
+EOF
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module upsample_tb \
+  -Mdir "$build/obj" -o upsample_tb \
+  "$root/rtl/jdec_pkg.sv" \
+  "$root/tb/models/fakeram7_128x64.v" "$root/tb/models/fakeram_256x64.v" \
+  "$root/rtl/jdec_sram_128x64.sv" "$root/rtl/jdec_sram_256x64.sv" \
+  "$root/rtl/jdec_mcubuf.sv" "$root/rtl/jdec_upsample_chroma.sv" \
+  "$root/rtl/jdec_upsample_filter.sv" "$root/rtl/jdec_upsample.sv" \
+  "$root/tb/unit/upsample_tb.sv" > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
+  echo "BENCH FAIL: build"
+  exit 1
+}
+
+failed=0
+runs=0
+
+run() {
+  name=$1
+  shift
+  runs=$((runs + 1))
+  if ! timeout 60 "$build/obj/upsample_tb" "$@" > "$build/$name.log" 2>&1 \
+    || ! grep "^BENCH" "$build/$name.log" | tail -1 | grep -q "^BENCH PASS"; then
+    failed=$((failed + 1))
+    echo "MISS $name"
+    grep -m 5 -E "ERROR|BENCH" "$build/$name.log"
+  fi
+  grep -h "^FIGURE" "$build/$name.log" | sed "s/^/$name: /"
+}
+
+for folder in "$cases"/*; do
+  case_name=$(basename "$folder")
+  run "${case_name}_full" +case="$folder"
+  run "${case_name}_stall" +case="$folder" +ready=60 +valid=70 +seed=3
+  run "${case_name}_slow" +case="$folder" +ready=20 +valid=100 +seed=5
+done
+run abort_420 +case="$cases/420_37x21" +ready=50 +abort=21 +seed=7
+run abort_422 +case="$cases/422_35x13" +ready=100 +abort=5
+run reset_420 +case="$cases/420_49x47" +ready=70 +reset=40 +seed=9
+
+if [ "$failed" -eq 0 ]; then
+  echo "BENCH PASS ($runs runs)"
+else
+  echo "BENCH FAIL ($failed of $runs runs)"
+  exit 1
+fi
