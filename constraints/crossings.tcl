@@ -33,3 +33,19 @@ set acknowledge_held [get_pins {u_csr.ack_data*/CLK}]
 set_max_delay 1111 -ignore_clock_latency -from $acknowledge_held -to [get_clocks reg_clk]
 # Acknowledge held data: stable while the register port samples it.
 set_false_path -hold -from $acknowledge_held -to [get_clocks reg_clk]
+
+# Scan chains pass between the two clocks' flops where a strip holds both.
+# In function scan_en is 0, so no scan data input is read; in shift every
+# flop runs on clk. The chains exist only from the layout's scan step on.
+set port_scan_inputs [get_pins -quiet -of_objects $port_registers -filter "name == SI"]
+set core_scan_inputs [get_pins -quiet -of_objects $core_registers -filter "name == SI"]
+if {[llength $port_scan_inputs]} {
+  # Scan into the register port's flops: unread in function.
+  set_max_delay 1111 -ignore_clock_latency -from [concat $core_registers [get_ports scan_in*]] -to $port_scan_inputs
+  # Scan into the register port's flops: no hold check across the clocks.
+  set_false_path -hold -from [concat $core_registers [get_ports scan_in*]] -to $port_scan_inputs
+  # Scan out of the register port's flops: unread in function.
+  set_max_delay 1111 -ignore_clock_latency -from $port_registers -to [concat $core_scan_inputs [get_ports scan_out*]]
+  # Scan out of the register port's flops: no hold check across the clocks.
+  set_false_path -hold -from $port_registers -to [concat $core_scan_inputs [get_ports scan_out*]]
+}

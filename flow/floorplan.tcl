@@ -1,0 +1,178 @@
+# Floorplan: outline from the scan-inserted cell area, macros by the data
+# flow from west to east, rows, taps and pins.
+
+source flow/setup.tcl
+
+read_verilog build/synth/jdec.v
+link_design jdec
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Areas by query. Flops count at their scan twin's size, since the swap
+# follows the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Outline. The core height is a multiple of 2.16 um, so that rows (0.27 um)
+# and M4 tracks (0.048 um) meet the macros' pins at both core edges; the die
+# is 4:1 with a 2.16 um margin, and the height is the one whose core comes
+# nearest 52% utilization.
+set utilization 0.52
+set margin 2.16
+set grid 2.16
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set best_gap 1.0
+for {set steps 30} {$steps <= 60} {incr steps} {
+  set height [expr {$steps * $grid}]
+  set die_height [expr {$height + 2 * $margin}]
+  set width [expr {4 * $die_height - 2 * $margin}]
+  set gap [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
+  if {$gap < $best_gap} {
+    set best_gap $gap
+    set core_height $height
+    set core_width $width
+  }
+}
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+puts [format "floorplan: %d flops, cells %.0f um2 after scan, macros %.0f um2" $flop_count $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+# Macros. Each is found by its wrapper's place in the hierarchy and set flush
+# with the north or south core edge, N or FN only, on the site grid.
+proc macro_named {pattern} {
+  set found [get_cells -quiet $pattern]
+  if {[llength $found] != 1} {
+    error "floorplan: $pattern matches [llength $found] macros"
+  }
+  return [get_full_name $found]
+}
+
+proc macros_named {pattern} {
+  lsort [lmap cell [get_cells -quiet $pattern] { get_full_name $cell }]
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc put_macro {name x edge orientation} {
+  global core_bottom core_top
+  lassign [macro_size $name] width height
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  return [expr {$x + $width}]
+}
+
+# Lengths along the block, from the plan: port logic, entropy decoder.
+set port_length 25.0
+set entropy_length 35.0
+
+# Keep-out around every macro, for pin access and taps
+set halo 1.08
+
+# The AC value SRAM sits on the south edge at the east end of the entropy
+# decoder, its pins facing west to the window logic. No 42 um macro stands
+# north of it.
+set value_ram [macro_named *u_value_ram*.u_macro]
+lassign [macro_size $value_ram] value_width
+put_macro $value_ram [expr {$core_left + $port_length + $entropy_length - $value_width - $halo}] south R0
+
+# Coefficient cache: four groups along the north edge. Each group is a pair,
+# the first mirrored (FN) so that both macros' pins face a shared channel.
+set cache_left [expr {$core_left + $port_length + $entropy_length}]
+set channel 10.8
+set x $cache_left
+for {set group 0} {$group < 4} {incr group} {
+  set pair [macros_named *group*${group}*.u_macro]
+  if {[llength $pair] != 2} {
+    error "floorplan: cache group $group has [llength $pair] macros"
+  }
+  set x [put_macro [lindex $pair 0] $x north MY]
+  set x [put_macro [lindex $pair 1] [expr {$x + $channel}] north R0]
+  set x [expr {$x + 2 * $halo}]
+}
+set cache_right [expr {$x - 2 * $halo}]
+puts [format "floorplan: cache from %.2f to %.2f um" $cache_left $cache_right]
+
+# Quantization tables on the south edge below the last group, where the
+# dequantizer feeds the IDCT; a mirrored pair around a shared channel.
+set quant_tables [macros_named *quant*.u_macro]
+lassign [macro_size [lindex $quant_tables 0]] quant_width
+set x [expr {$cache_right - 2 * $quant_width - $channel}]
+set x [put_macro [lindex $quant_tables 0] $x south MY]
+put_macro [lindex $quant_tables 1] [expr {$x + $channel}] south R0
+
+# Output stage against the east pins: MCU buffers on the north edge, chroma
+# line buffers on the south edge, each a mirrored pair, with the upsampler
+# between them. A strip at the east edge is left for the pixel registers.
+# The IDCT takes the full height between the cache and the output stage.
+set output_strip 5.4
+set mcu_buffers [macros_named *mcu*.u_macro]
+set line_buffers [macros_named *line*.u_macro]
+lassign [macro_size [lindex $line_buffers 0]] buffer_width
+set output_left [expr {$core_right - $output_strip - 2 * $buffer_width - $channel}]
+set x [put_macro [lindex $mcu_buffers 0] $output_left north MY]
+put_macro [lindex $mcu_buffers 1] [expr {$x + $channel}] north R0
+set x [put_macro [lindex $line_buffers 0] $output_left south MY]
+put_macro [lindex $line_buffers 1] [expr {$x + $channel}] south R0
+puts [format "floorplan: IDCT from %.2f to %.2f um, output stage to %.2f um" \
+  $cache_right $output_left $core_right]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# rows and taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# Pins: ports on the west edge, pixels and scan outputs on the east, none on
+# north or south; M4 and M6.
+set east_pins [get_ports {pix_* scan_out*}]
+set west_pins [get_ports {m_axi_* bs_* reg_* clk rst_n scan_en scan_mode scan_in*}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*
+
+save_stage 1_floorplan

@@ -1,0 +1,76 @@
+# Synthesis through detailed placement for jdec, and the flow's own checks.
+# Included by the top Makefile from the project's root.
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+RTL_FILES ?= rtl/jdec_pkg.sv $(filter-out rtl/jdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(wildcard constraints/*)
+FLOW_SETUP := flow/setup.tcl $(FLOW_DIR)/macros.lef.list
+
+# Each stage keeps its log; a failed stage shows the end of it.
+define run_stage
+	$(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/$(2).log; exit 1)
+endef
+
+.PHONY: synth floorplan place global-place flow-ci flow-pictures check-floorplan check-floorplan-fault check-withdrawn-fault
+
+# macro views, without withdrawn macros
+$(FLOW_DIR)/macros.lef.list $(FLOW_DIR)/macros.lib.list: flow/macro_list.sh $(wildcard rtl/jdec_sram_*.sv)
+	flow/macro_list.sh $(PLATFORM_DIR) $(FLOW_DIR)
+
+synth: $(SYNTH_DIR)/jdec.v
+$(SYNTH_DIR)/jdec.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(FLOW_DIR)/macros.lib.list
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) jdec constraints/jdec_func.sdc $(FLOW_DIR)/macros.lib.list $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	cp constraints/jdec_func.sdc $(SYNTH_DIR)/jdec.sdc
+	flow/check_withdrawn.sh $@
+
+floorplan: $(FLOW_DIR)/2_power.odb
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/jdec.v flow/floorplan.tcl $(FLOW_SETUP)
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/1_floorplan.odb flow/power.tcl
+	$(call run_stage,flow/power.tcl,2_power)
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_power.odb flow/scan_swap.tcl
+	$(call run_stage,flow/scan_swap.tcl,3_scan_swap)
+
+global-place: $(FLOW_DIR)/4_global_place.odb
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/global_place.tcl $(CONSTRAINTS)
+	$(call run_stage,flow/global_place.tcl,4_global_place)
+
+place: $(FLOW_DIR)/5_detail_place.odb
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl
+	$(call run_stage,flow/detail_place.tcl,5_detail_place)
+	flow/check_withdrawn.sh $(FLOW_DIR)/5_detail_place.def
+
+# CI: the flow through global placement, held to its constraints, macros
+# and supplies, then its netlist against the RTL and the early sign-off.
+flow-ci: $(FLOW_DIR)/4_global_place.odb
+	$(call run_stage,flow/check_design.tcl,check_design)
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/check_design.log
+	flow/check_withdrawn.sh $(FLOW_DIR)/4_global_place.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv
+	signoff run signoff/jdec.toml --early $(FLOW_DIR)/4_global_place.def
+
+# pictures of the floorplan and the placed block
+flow-pictures: $(FLOW_DIR)/5_detail_place.odb
+	PICTURE_DEF=$(FLOW_DIR)/2_power.def PICTURE_PNG=$(FLOW_DIR)/floorplan.png $(PICTURE) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$(FLOW_DIR)/placement.png $(PICTURE) flow/picture.tcl
+
+# the placed block against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/5_detail_place.odb
+	CHECK_DEF=$(FLOW_DIR)/5_detail_place.def $(CHECK) scripts/check_floorplan.tcl
+
+# A copy of the placed DEF with one cache macro turned to S: the check must fail.
+check-floorplan-fault: $(FLOW_DIR)/5_detail_place.odb
+	sed '0,/\(fakeram_256x64 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/s//\1 S ;/' \
+	  $(FLOW_DIR)/5_detail_place.def > $(FLOW_DIR)/fault_rotated.def
+	! CHECK_DEF=$(FLOW_DIR)/fault_rotated.def $(CHECK) scripts/check_floorplan.tcl
+
+# A netlist with a withdrawn macro: the check must fail.
+check-withdrawn-fault: $(SYNTH_DIR)/jdec.v
+	sed '0,/fakeram_256x64 /s//fakeram_256x128 /' $(SYNTH_DIR)/jdec.v > $(SYNTH_DIR)/fault_withdrawn.v
+	! flow/check_withdrawn.sh $(SYNTH_DIR)/fault_withdrawn.v

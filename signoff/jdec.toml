@@ -1,0 +1,60 @@
+include = "signoff/jdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/jdec.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jdec_shift.sdc"]
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# scan flops and chains come in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level"]
+reason = "request level, held until the acknowledge returns, into the core's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.acknowledge_level", "u_csr.irq_level"]
+reason = "acknowledge and interrupt levels into the register port's synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data"]
+reason = "held from before request_level rises until the acknowledge; the core loads them after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_data"]
+reason = "held from before acknowledge_level rises until the request falls; the register port loads it after its synchronized acknowledge"
