@@ -36,7 +36,8 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# stages guide the equivalence check
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
 write_netlist $out_dir/$top.v
