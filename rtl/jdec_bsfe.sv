@@ -1,7 +1,7 @@
 // Bitstream front end. Input beats land in a two-entry port buffer, are
 // classified byte by byte (stuffing, fill, restart and other markers), packed
-// into a refill register and appended to a 96-bit bit window whose top 32 bits
-// the entropy decoder sees. The window never holds a bit past a marker; after
+// into a refill register and appended to a 128-bit bit window whose top 32
+// bits the entropy decoder sees. The window never holds a bit past a marker; after
 // a restart marker it waits for restart_take, after scan_stop it discards the
 // rest of the packet through bs_tlast.
 module jdec_bsfe
@@ -72,9 +72,9 @@ module jdec_bsfe
   data_end_t   refill_end_q;
   logic [2:0]  refill_rst_q;
 
-  // bit window, next bit in bit 95, ones past the valid bits
-  logic [95:0] window_q;
-  logic [6:0]  count_q;
+  // bit window, next bit in bit 127, ones past the valid bits
+  logic [127:0] window_q;
+  logic [7:0]  count_q;
   logic        ended_q;
   data_end_t   end_kind_q;
   logic [2:0]  rst_index_q;
@@ -160,7 +160,8 @@ module jdec_bsfe
   logic class_has_data;
   data_end_t head_end;
 
-  assign take = refill_valid_q && (count_q <= 7'd32) && (mode_q == MODE_RUN) && !ended_q;
+  // refill at 64 bits or fewer, so that a 31-bit symbol never waits
+  assign take = refill_valid_q && (count_q <= 8'd64) && (mode_q == MODE_RUN) && !ended_q;
   assign refill_free = !refill_valid_q || take;
   assign compact_fire = class_valid_q && refill_free;
   assign class_free = !class_valid_q || compact_fire;
@@ -197,42 +198,42 @@ module jdec_bsfe
   end
 
   // window merge, then shift by the bits consumed
-  logic [95:0] refill_aligned;
-  logic [95:0] merged;
-  logic [95:0] shifted;
-  logic [6:0]  merged_count;
-  logic [7:0]  remaining;
+  logic [127:0] refill_aligned;
+  logic [127:0] merged;
+  logic [127:0] shifted;
+  logic [7:0]  merged_count;
+  logic [8:0]  remaining;
 
-  assign refill_aligned = ~({~refill_data_q, 32'd0} >> count_q[5:0]);
+  assign refill_aligned = ~({~refill_data_q, 64'd0} >> count_q[6:0]);
   assign merged = take ? (window_q & refill_aligned) : window_q;
-  assign merged_count = take ? (count_q + {refill_bytes_q, 3'd0}) : count_q;
+  assign merged_count = take ? (count_q + {1'b0, refill_bytes_q, 3'd0}) : count_q;
 
   // bit 0 of the consume count arrives last, so it steers the last stage
   always_comb begin
-    logic [95:0] stage;
+    logic [127:0] stage;
     stage = merged;
     if (win_consume[5]) begin
-      stage = {stage[63:0], 32'hFFFF_FFFF};
+      stage = {stage[95:0], 32'hFFFF_FFFF};
     end
     if (win_consume[4]) begin
-      stage = {stage[79:0], 16'hFFFF};
+      stage = {stage[111:0], 16'hFFFF};
     end
     if (win_consume[3]) begin
-      stage = {stage[87:0], 8'hFF};
+      stage = {stage[119:0], 8'hFF};
     end
     if (win_consume[2]) begin
-      stage = {stage[91:0], 4'hF};
+      stage = {stage[123:0], 4'hF};
     end
     if (win_consume[1]) begin
-      stage = {stage[93:0], 2'b11};
+      stage = {stage[125:0], 2'b11};
     end
     if (win_consume[0]) begin
-      stage = {stage[94:0], 1'b1};
+      stage = {stage[126:0], 1'b1};
     end
     shifted = stage;
   end
 
-  assign remaining = {1'b0, merged_count} - {2'd0, win_consume};
+  assign remaining = {1'b0, merged_count} - {3'd0, win_consume};
 
   // port buffer and ready
   logic [1:0] count_after;
@@ -402,20 +403,20 @@ module jdec_bsfe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_q <= '1;
-      count_q <= 7'd0;
+      count_q <= 8'd0;
       ended_q <= 1'b0;
       end_kind_q <= END_NONE;
       rst_index_q <= 3'd0;
     end else if (flush || restart_take) begin
       window_q <= '1;
-      count_q <= 7'd0;
+      count_q <= 8'd0;
       ended_q <= 1'b0;
       end_kind_q <= END_NONE;
       rst_index_q <= 3'd0;
     end else begin
       window_q <= shifted;
       // a consume past the count only follows a decode error
-      count_q <= remaining[7] ? 7'd0 : remaining[6:0];
+      count_q <= remaining[8] ? 8'd0 : remaining[7:0];
       if (take && refill_end_q != END_NONE) begin
         ended_q <= 1'b1;
         end_kind_q <= refill_end_q;
@@ -424,9 +425,9 @@ module jdec_bsfe
     end
   end
 
-  assign win_data = window_q[95:64];
-  assign win_count = (count_q >= 7'd32) ? 6'd32 : count_q[5:0];
-  assign win_end = ended_q && (count_q <= 7'd32);
+  assign win_data = window_q[127:96];
+  assign win_count = (count_q >= 8'd32) ? 6'd32 : count_q[5:0];
+  assign win_end = ended_q && (count_q <= 8'd32);
   assign win_end_kind = end_kind_q;
   assign win_rst_index = rst_index_q;
 

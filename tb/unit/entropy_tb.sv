@@ -1,0 +1,579 @@
+// Unit testbench of the bitstream front end and entropy decoder, with a cache stand-in.
+module entropy_tb;
+  import jdec_pkg::*;
+
+  localparam int MAX_BLOCKS = 512;
+  localparam int MAX_BEATS = 4096;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = !clk;
+
+  // operation control
+  logic         op_start = 1'b0;
+  op_kind_t     op_kind = OP_NONE;
+  logic         op_abort = 1'b0;
+  scan_cfg_t    scan_cfg;
+  huff_codes_t  huff_codes;
+  dc_values_t   dc_values;
+
+  logic         acv_request = 1'b0;
+  logic         acv_write = 1'b0;
+  logic [7:0]   acv_index = 8'd0;
+  logic [31:0]  acv_write_data = 32'd0;
+  logic [31:0]  acv_read_data;
+
+  // bitstream input
+  logic [63:0]  bs_tdata = 64'd0;
+  logic [7:0]   bs_tkeep = 8'd0;
+  logic         bs_tlast = 1'b0;
+  logic         bs_tvalid = 1'b0;
+  logic         bs_tready;
+
+  // window
+  logic [31:0]  win_data;
+  logic [5:0]   win_count;
+  logic         win_end;
+  data_end_t    win_end_kind;
+  logic [2:0]   win_rst_index;
+  logic [5:0]   win_consume;
+  logic         restart_take;
+  logic         scan_stop;
+  logic         bsfe_done;
+
+  // cache side
+  logic         eb_valid = 1'b0;
+  logic         eb_ready;
+  logic [6:0]   eb_slot = 7'd0;
+  logic [1:0]   eb_comp = 2'd0;
+  logic         eb_mcu_last = 1'b0;
+  logic         eb_scan_last = 1'b0;
+  logic         ld_valid;
+  logic         ld_ready = 1'b0;
+  logic [6:0]   ld_slot;
+  logic [2:0]   ld_beat;
+  logic         ld_tag;
+  logic         ld_data_valid = 1'b0;
+  logic [2:0]   ld_data_beat = 3'd0;
+  logic         ld_data_tag = 1'b0;
+  logic [127:0] ld_data = 128'd0;
+  logic         st_valid;
+  logic         st_ready = 1'b0;
+  logic [6:0]   st_slot;
+  logic [2:0]   st_beat;
+  logic [127:0] st_data;
+  logic         sb_valid;
+  logic         sb_ready = 1'b0;
+  logic [6:0]   sb_slot;
+  logic [2:0]   sb_first;
+  logic [2:0]   sb_last;
+  logic         sb_empty;
+  logic         ent_finished;
+  logic         ent_done;
+  error_cause_t ent_error;
+  logic [23:0]  ent_blocks;
+
+  jdec_bsfe u_bsfe (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .bs_tdata      (bs_tdata),
+    .bs_tkeep      (bs_tkeep),
+    .bs_tlast      (bs_tlast),
+    .bs_tvalid     (bs_tvalid),
+    .bs_tready     (bs_tready),
+    .op_start      (op_start),
+    .op_kind       (op_kind),
+    .op_abort      (op_abort),
+    .bsfe_done     (bsfe_done),
+    .win_data      (win_data),
+    .win_count     (win_count),
+    .win_end       (win_end),
+    .win_end_kind  (win_end_kind),
+    .win_rst_index (win_rst_index),
+    .win_consume   (win_consume),
+    .restart_take  (restart_take),
+    .scan_stop     (scan_stop)
+  );
+
+  jdec_entropy u_entropy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .op_start       (op_start),
+    .op_kind        (op_kind),
+    .op_abort       (op_abort),
+    .scan_cfg       (scan_cfg),
+    .huff_codes     (huff_codes),
+    .dc_values      (dc_values),
+    .acv_request    (acv_request),
+    .acv_write      (acv_write),
+    .acv_index      (acv_index),
+    .acv_write_data (acv_write_data),
+    .acv_read_data  (acv_read_data),
+    .win_data       (win_data),
+    .win_count      (win_count),
+    .win_end        (win_end),
+    .win_end_kind   (win_end_kind),
+    .win_rst_index  (win_rst_index),
+    .win_consume    (win_consume),
+    .restart_take   (restart_take),
+    .scan_stop      (scan_stop),
+    .eb_valid       (eb_valid),
+    .eb_ready       (eb_ready),
+    .eb_slot        (eb_slot),
+    .eb_comp        (eb_comp),
+    .eb_mcu_last    (eb_mcu_last),
+    .eb_scan_last   (eb_scan_last),
+    .ld_valid       (ld_valid),
+    .ld_ready       (ld_ready),
+    .ld_slot        (ld_slot),
+    .ld_beat        (ld_beat),
+    .ld_tag         (ld_tag),
+    .ld_data_valid  (ld_data_valid),
+    .ld_data_beat   (ld_data_beat),
+    .ld_data_tag    (ld_data_tag),
+    .ld_data        (ld_data),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_slot        (st_slot),
+    .st_beat        (st_beat),
+    .st_data        (st_data),
+    .sb_valid       (sb_valid),
+    .sb_ready       (sb_ready),
+    .sb_slot        (sb_slot),
+    .sb_first       (sb_first),
+    .sb_last        (sb_last),
+    .sb_empty       (sb_empty),
+    .ent_finished   (ent_finished),
+    .ent_done       (ent_done),
+    .ent_error      (ent_error),
+    .ent_blocks     (ent_blocks)
+  );
+
+  // case contents
+  int          block_count;
+  int          beat_count;
+  logic [1:0]  block_comp [MAX_BLOCKS];
+  logic        block_mcu_last [MAX_BLOCKS];
+  logic [15:0] store [MAX_BLOCKS][64];
+  logic [15:0] expect_store [MAX_BLOCKS][64];
+  logic [63:0] beat_data [MAX_BEATS];
+  logic [7:0]  beat_keep [MAX_BEATS];
+  logic        beat_last [MAX_BEATS];
+  int          expect_blocks;
+  int          expect_cause;
+  logic [31:0] ac_words [256];
+  bit          gaps;
+  int          errors = 0;
+
+  // cache stand-in state
+  logic [127:0] slot_data [128][8];
+  int           offer_index;
+  int           seal_index;
+  int           stored_beats;
+  int           next_store_beat;
+  logic [2:0]   ld_pipe_beat [3];
+  logic         ld_pipe_tag [3];
+  logic [6:0]   ld_pipe_slot [3];
+  logic         ld_pipe_valid [3];
+  bit           running = 1'b0;
+
+  function automatic bit in_band(int k);
+    return k >= int'(scan_cfg.ss) && k <= int'(scan_cfg.se);
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 20) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endtask
+
+  // block offer
+  always @(posedge clk) begin
+    if (running) begin
+      if (eb_valid && eb_ready) begin
+        offer_index <= offer_index + 1;
+        eb_valid <= 1'b0;
+      end
+      if (!(eb_valid && !eb_ready)) begin
+        int n;
+        n = (eb_valid && eb_ready) ? offer_index + 1 : offer_index;
+        if (n < block_count && (!gaps || ($urandom % 4) != 0)) begin
+          eb_valid <= 1'b1;
+          eb_slot <= 7'(n % 128);
+          eb_comp <= block_comp[n];
+          eb_mcu_last <= block_mcu_last[n];
+          eb_scan_last <= (n == block_count - 1);
+          for (int j = 0; j < 8; j++) begin
+            for (int i = 0; i < 8; i++) begin
+              slot_data[n % 128][j][16*i +: 16] <= store[n][8*j + i];
+            end
+          end
+        end else begin
+          eb_valid <= 1'b0;
+        end
+      end
+    end else begin
+      eb_valid <= 1'b0;
+    end
+  end
+
+  // reads: the staging register shows data three edges after the request register
+  always @(posedge clk) begin
+    ld_ready <= running && (!gaps || ($urandom % 3) != 0);
+    ld_pipe_valid[0] <= ld_valid && ld_ready;
+    ld_pipe_beat[0] <= ld_beat;
+    ld_pipe_tag[0] <= ld_tag;
+    ld_pipe_slot[0] <= ld_slot;
+    for (int i = 1; i < 3; i++) begin
+      ld_pipe_valid[i] <= ld_pipe_valid[i-1];
+      ld_pipe_beat[i] <= ld_pipe_beat[i-1];
+      ld_pipe_tag[i] <= ld_pipe_tag[i-1];
+      ld_pipe_slot[i] <= ld_pipe_slot[i-1];
+    end
+    ld_data_valid <= ld_pipe_valid[1];
+    ld_data_beat <= ld_pipe_beat[1];
+    ld_data_tag <= ld_pipe_tag[1];
+    ld_data <= slot_data[ld_pipe_slot[1]][ld_pipe_beat[1]];
+    if (ld_valid && ld_ready) begin
+      if (scan_cfg.ah == 4'd0) begin
+        fail("load in a first scan");
+      end
+      if (int'(ld_beat) < int'(scan_cfg.ss) / 8 || int'(ld_beat) > int'(scan_cfg.se) / 8) begin
+        fail($sformatf("load of beat %0d outside the band", ld_beat));
+      end
+    end
+  end
+
+  // write-back
+  always @(posedge clk) begin
+    st_ready <= running && (!gaps || ($urandom % 3) != 0);
+    sb_ready <= running && (!gaps || ($urandom % 3) != 0);
+    if (st_valid && st_ready) begin
+      slot_data[st_slot][st_beat] <= st_data;
+      if (int'(st_beat) != next_store_beat && stored_beats != 0) begin
+        fail($sformatf("store beat %0d out of order", st_beat));
+      end
+      next_store_beat <= int'(st_beat) + 1;
+      stored_beats <= stored_beats + 1;
+    end
+    if (sb_valid && sb_ready) begin
+      int n;
+      n = seal_index;
+      seal_index <= seal_index + 1;
+      stored_beats <= 0;
+      if (sb_slot != 7'(n % 128)) begin
+        fail($sformatf("block %0d sealed in slot %0d", n, sb_slot));
+      end
+      if (!sb_empty) begin
+        if (stored_beats != int'(sb_last) - int'(sb_first) + 1) begin
+          fail($sformatf("block %0d: %0d beats stored for %0d..%0d", n, stored_beats, sb_first, sb_last));
+        end
+        for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
+          for (int i = 0; i < 8; i++) begin
+            if (in_band(8*j + i)) begin
+              store[n][8*j + i] = slot_data[sb_slot][j][16*i +: 16];
+            end
+          end
+        end
+      end else if (stored_beats != 0) begin
+        fail("empty block with stored beats");
+      end
+    end
+  end
+
+  // bitstream
+  int beat_index;
+
+  always @(posedge clk) begin
+    if (bs_tvalid && bs_tready) begin
+      beat_index <= beat_index + 1;
+    end
+    if (!(bs_tvalid && !bs_tready)) begin
+      int b;
+      b = (bs_tvalid && bs_tready) ? beat_index + 1 : beat_index;
+      if (running && b < beat_count && (!gaps || ($urandom % 4) != 0)) begin
+        bs_tvalid <= 1'b1;
+        bs_tdata <= beat_data[b];
+        bs_tkeep <= beat_keep[b];
+        bs_tlast <= beat_last[b];
+      end else begin
+        bs_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // rate counters
+  int symbol_cycles;
+  int bit_cycles;
+  int first_cycle;
+  int last_cycle;
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (running) begin
+      if (u_entropy.state_q == 3'd2) begin
+        symbol_cycles <= symbol_cycles + 1;
+      end
+      if ((u_entropy.state_q == 3'd3 || u_entropy.state_q == 3'd1) && win_consume == 6'd1
+          && scan_cfg.ah != 4'd0 && scan_cfg.ss != 6'd0) begin
+        bit_cycles <= bit_cycles + 1;
+      end
+      if (win_consume != 6'd0) begin
+        if (first_cycle < 0) begin
+          first_cycle <= cycle;
+        end
+        last_cycle <= cycle;
+      end
+    end
+  end
+
+  // case file
+  task automatic load_case(string path);
+    int fd;
+    string key;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int v [12];
+    int code;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    beat_count = 0;
+    huff_codes = '0;
+    dc_values = '0;
+    scan_cfg = '0;
+    forever begin
+      code = $fscanf(fd, "%s", key);
+      if (code != 1 || key == "end") begin
+        break;
+      end
+      case (key)
+        "scan": begin
+          code = $fscanf(fd, "%d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5]);
+          code = $fscanf(fd, "%d %d %d %d %d %d", v[6], v[7], v[8], v[9], v[10], v[11]);
+          scan_cfg.ss = 6'(v[0]);
+          scan_cfg.se = 6'(v[1]);
+          scan_cfg.ah = 4'(v[2]);
+          scan_cfg.al = 4'(v[3]);
+          scan_cfg.count = 2'(v[4]);
+          scan_cfg.dc_table[0] = 2'(v[5]);
+          scan_cfg.dc_table[1] = 2'(v[6]);
+          scan_cfg.dc_table[2] = 2'(v[7]);
+          scan_cfg.ac_table[0] = 2'(v[8]);
+          scan_cfg.restart_interval = 16'(v[9]);
+          block_count = v[10];
+          gaps = v[11] != 0;
+        end
+        "huff": begin
+          code = $fscanf(fd, "%d %d %d %d %d", a, b, c, d, e);
+          huff_codes.mincode[a][b] = 16'(c);
+          huff_codes.count[a][b] = 9'(d);
+          huff_codes.below[a][b] = 9'(e);
+        end
+        "dcval": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c);
+          dc_values[a][b] = 4'(c);
+        end
+        "acval": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          ac_words[a] = 32'(b);
+        end
+        "block": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c);
+          block_comp[a] = 2'(b);
+          block_mcu_last[a] = c != 0;
+        end
+        "before": begin
+          code = $fscanf(fd, "%d", a);
+          for (int k = 0; k < 64; k++) begin
+            code = $fscanf(fd, "%d", b);
+            store[a][k] = 16'(b);
+          end
+        end
+        "after": begin
+          code = $fscanf(fd, "%d", a);
+          for (int k = 0; k < 64; k++) begin
+            code = $fscanf(fd, "%d", b);
+            expect_store[a][k] = 16'(b);
+          end
+        end
+        "beat": begin
+          code = $fscanf(fd, "%d %d %d", a, b, c);
+          beat_data[beat_count] = {32'(a), 32'(b)};
+          beat_keep[beat_count] = 8'(c);
+          beat_last[beat_count] = c[8];
+          beat_count++;
+        end
+        "result": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          expect_blocks = a;
+          expect_cause = b;
+        end
+        default: begin
+          $fatal(1, "unknown key %s in %s", key, path);
+        end
+      endcase
+    end
+    $fclose(fd);
+  endtask
+
+  // AC values through the idle port, then read back
+  task automatic write_values();
+    for (int i = 0; i < 256; i++) begin
+      @(negedge clk);
+      acv_request = 1'b1;
+      acv_write = 1'b1;
+      acv_index = 8'(i);
+      acv_write_data = ac_words[i];
+    end
+    @(negedge clk);
+    acv_request = 1'b0;
+    acv_write = 1'b0;
+    for (int i = 0; i < 256; i += 37) begin
+      @(negedge clk);
+      acv_request = 1'b1;
+      acv_index = 8'(i);
+      @(negedge clk);
+      acv_request = 1'b0;
+      if (acv_read_data != ac_words[i]) begin
+        fail($sformatf("AC value %0d read back %h", i, acv_read_data));
+      end
+    end
+  endtask
+
+  task automatic run_case(string name, string dir);
+    int timeout;
+    int done_blocks;
+    error_cause_t done_cause;
+    bit bsfe_seen;
+    bit stop_seen;
+    int mismatches;
+    load_case({dir, "/", name, ".case"});
+    write_values();
+    offer_index = 0;
+    seal_index = 0;
+    stored_beats = 0;
+    beat_index = 0;
+    symbol_cycles = 0;
+    bit_cycles = 0;
+    first_cycle = -1;
+    last_cycle = 0;
+    @(negedge clk);
+    op_start = 1'b1;
+    op_kind = OP_SCAN;
+    running = 1'b1;
+    @(negedge clk);
+    op_start = 1'b0;
+    op_kind = OP_NONE;
+
+    timeout = 0;
+    bsfe_seen = 1'b0;
+    stop_seen = 1'b0;
+    done_blocks = -1;
+    done_cause = CAUSE_NONE;
+    while ((done_blocks < 0 || !bsfe_seen) && timeout < 200000) begin
+      @(posedge clk);
+      timeout++;
+      if (scan_stop) begin
+        stop_seen = 1'b1;
+      end
+      if (bsfe_done) begin
+        bsfe_seen = 1'b1;
+        if (!stop_seen) begin
+          fail("front end done before scan_stop");
+        end
+      end
+      if (ent_done) begin
+        done_blocks = int'(ent_blocks);
+        done_cause = ent_error;
+        if (!ent_finished) begin
+          fail("ent_done without ent_finished");
+        end
+      end
+    end
+    running = 1'b0;
+    repeat (8) @(posedge clk);
+
+    if (timeout >= 200000) begin
+      fail($sformatf("%s: timeout (done %0d, front end %0d)", name, done_blocks, bsfe_seen));
+    end
+    if (done_blocks != expect_blocks) begin
+      fail($sformatf("%s: %0d blocks finished, expected %0d", name, done_blocks, expect_blocks));
+    end
+    if (int'(done_cause) != expect_cause) begin
+      fail($sformatf("%s: cause %0d, expected %0d", name, done_cause, expect_cause));
+    end
+    if (seal_index != expect_blocks) begin
+      fail($sformatf("%s: %0d blocks written back, expected %0d", name, seal_index, expect_blocks));
+    end
+    mismatches = 0;
+    for (int n = 0; n < block_count; n++) begin
+      for (int k = 0; k < 64; k++) begin
+        if (store[n][k] !== expect_store[n][k]) begin
+          mismatches++;
+          if (mismatches < 6) begin
+            fail($sformatf("%s: block %0d coefficient %0d is %0d, expected %0d", name, n, k,
+                           $signed(store[n][k]), $signed(expect_store[n][k])));
+          end
+        end
+      end
+    end
+    $display("%-18s blocks %4d cause %0d cycles %6d symbols %5d bits %5d mismatches %0d",
+             name, done_blocks, done_cause, last_cycle - first_cycle + 1, symbol_cycles, bit_cycles,
+             mismatches);
+    if (name == "rate_dc_first" || name == "rate_dc_refine") begin
+      $display("RATE %s block_cycles %0.3f", name, real'(last_cycle - first_cycle + 1) / real'(done_blocks));
+    end
+    if (name == "rate_ac_first") begin
+      $display("RATE symbol_cycles %0.3f", real'(last_cycle - first_cycle + 1) / real'(symbol_cycles));
+    end
+    if (name == "rate_ac_refine") begin
+      $display("RATE correction_bit_cycles %0.3f",
+               real'(last_cycle - first_cycle + 1 - 2 * symbol_cycles) / real'(bit_cycles));
+    end
+  endtask
+
+  initial begin
+    string dir;
+    string names [$];
+    string line;
+    int fd;
+    if (!$value$plusargs("cases=%s", dir)) begin
+      dir = "build/entropy/cases";
+    end
+    fd = $fopen({dir, "/cases.txt"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "no case list in %s", dir);
+    end
+    while ($fscanf(fd, "%s", line) == 1) begin
+      names.push_back(line);
+    end
+    $fclose(fd);
+
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (bs_tready) begin
+      fail("bs_tready high outside a scan");
+    end
+
+    foreach (names[i]) begin
+      run_case(names[i], dir);
+    end
+
+    if (errors == 0) begin
+      $display("BENCH PASS (%0d cases)", names.size());
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
+    end
+  end
+
+endmodule
