@@ -2,9 +2,9 @@
 // word a cycle, upsamples chroma with the triangle filter and emits the MCU
 // tile on the pixel port. A 4:2:0 MCU is read in 48 cycles (two chroma rows
 // ahead of the luma rows that use them), a 4:2:2 MCU in 32, 4:4:4 in 24 and
-// greyscale in 8. The read, capture and filter stages stop together when the
+// greyscale in 8. The request, read and capture stages stop together when the
 // output skid register is full; while stopped the memories repeat the read
-// of the stopped stage, so their read data stays valid.
+// stage's access, so their read data stays valid.
 module jdec_upsample
   import jdec_pkg::*;
 (
@@ -60,6 +60,8 @@ module jdec_upsample
     logic       frame_last;
     logic       line_read_cb;
     logic       line_read_cr;
+    logic       line_next_cb;
+    logic       line_next_cr;
     logic       line_write;
     logic [7:0] line_address;
   } token_t;
@@ -86,6 +88,7 @@ module jdec_upsample
   logic          last_column;
   logic          last_row;
   logic          frame_last_mcu;
+  logic          next_above;
   logic [2:0]    available;
   logic          start_ok;
   logic          mcu_start;
@@ -238,22 +241,21 @@ module jdec_upsample
     token.frame_first = first_beat && luma;
     token.frame_last = mcu_end && frame_last_mcu;
     if (format == FMT_420) begin
-      token.line_read_cb = (step == 3'd0) && (phase == 3'd0) && !token.top && !last_column;
-      token.line_read_cr = (step == 3'd0) && (phase == 3'd1) && !token.top && !last_column;
+      token.line_read_cb = (step == 3'd0) && (phase == 3'd0) && !token.top;
+      token.line_read_cr = (step == 3'd0) && (phase == 3'd1) && !token.top;
       token.line_write = (step == 3'd7) && (phase == 3'd2) && !last_row;
-      if ((step == 3'd7) && (phase == 3'd6) && last_column && !last_row) begin
-        token.line_read_cb = 1'b1;
-      end
-      if ((step == 3'd7) && (phase == 3'd7) && last_column && !last_row) begin
-        token.line_read_cr = 1'b1;
-      end
+      token.line_next_cb = (step == 3'd7) && (phase == 3'd6) && next_above;
+      token.line_next_cr = (step == 3'd7) && (phase == 3'd7) && next_above;
     end
-    if (step == 3'd0) begin
-      token.line_address = mcu_x[7:0] + 8'd1;
-    end else if (phase == 3'd2) begin
+    if ((step == 3'd7) && phase[2]) begin
+      token.line_address = last_column ? 8'd1 : mcu_x[7:0] + 8'd2;
+    end else begin
       token.line_address = mcu_x[7:0];
     end
   end
+
+  // the next MCU takes a row above: read its right neighbour's word ahead
+  assign next_above = last_column ? !last_row : (mcu_y != 16'd0);
 
   // last chroma column and row inside the last MCU
   assign width_low = frame_cfg.width[3:1] - {2'b00, !frame_cfg.width[0]};
@@ -331,8 +333,10 @@ module jdec_upsample
 
   // while stopped the memories repeat the read stage's access
   assign pins_valid = hold ? stage_read.valid : request.valid;
-  assign pins_line_read_cb = hold ? stage_read.line_read_cb : request.line_read_cb;
-  assign pins_line_read_cr = hold ? stage_read.line_read_cr : request.line_read_cr;
+  assign pins_line_read_cb = hold ? stage_read.line_read_cb || stage_read.line_next_cb
+                                  : request.line_read_cb || request.line_next_cb;
+  assign pins_line_read_cr = hold ? stage_read.line_read_cr || stage_read.line_next_cr
+                                  : request.line_read_cr || request.line_next_cr;
   assign pins_line_write = hold ? stage_read.line_write : request.line_write;
   assign pins_line_address = hold ? stage_read.line_address : request.line_address;
 
@@ -342,6 +346,7 @@ module jdec_upsample
 
   assign line_enable[0] = pins_valid && (pins_line_read_cb || pins_line_write);
   assign line_enable[1] = pins_valid && (pins_line_read_cr || pins_line_write);
+
   assign line_write[0] = pins_valid && pins_line_write;
   assign line_write[1] = pins_valid && pins_line_write;
 
@@ -371,7 +376,7 @@ module jdec_upsample
     .unclamped_row   (stage_read.unclamped_row),
     .read_data       (mb_read_data),
     .edge_column     (mb_edge_cb),
-    .line_load       (stage_read.valid && stage_read.line_read_cb),
+    .next_load       (stage_read.valid && stage_read.line_next_cb),
     .line_read_data  (line_read_data[0]),
     .line_write_data (line_write_data[0]),
     .half            (stage_read.half),
@@ -394,7 +399,7 @@ module jdec_upsample
     .unclamped_row   (stage_read.unclamped_row),
     .read_data       (mb_read_data),
     .edge_column     (mb_edge_cr),
-    .line_load       (stage_read.valid && stage_read.line_read_cr),
+    .next_load       (stage_read.valid && stage_read.line_next_cr),
     .line_read_data  (line_read_data[1]),
     .line_write_data (line_write_data[1]),
     .half            (stage_read.half),

@@ -1,8 +1,9 @@
 // Chroma rows of one component for the upsampler. Each row read from the MCU
 // buffer is clamped at the real chroma width and extended to ten samples with
 // the left neighbour's last column and the right neighbour's column 0. Two
-// rows are held (A and B) for the vertical sums, the row above the MCU row
-// comes from the line buffer word kept in line_word. The left neighbour's
+// rows are held (A and B) for the vertical sums. The row above the MCU row is
+// read from the line buffer with the first chroma row, and its right
+// neighbour sample was read ahead into next_sample. The left neighbour's
 // column is kept by unclamped row, because rows below the frame repeat the
 // last real row and are loaded more than once.
 module jdec_upsample_chroma
@@ -25,7 +26,7 @@ module jdec_upsample_chroma
   input  logic [63:0]      edge_column,
 
   // line buffer
-  input  logic             line_load,
+  input  logic             next_load,
   input  logic [63:0]      line_read_data,
   output logic [63:0]      line_write_data,
 
@@ -50,10 +51,10 @@ module jdec_upsample_chroma
   logic [9:0][7:0] row_b;
   logic [7:0][7:0] last_column;
   logic [7:0]      above_last_column;
-  logic [63:0]     line_word;
+  logic [7:0]      next_sample;
 
   assign word = read_data;
-  assign above_word = line_word;
+  assign above_word = line_read_data;
   assign edge_rows = edge_column;
 
   // clamp at the chroma width
@@ -75,7 +76,7 @@ module jdec_upsample_chroma
 
   assign above_extended[0] = left ? above_last_column : above_clamped[0];
   assign above_extended[8:1] = above_clamped;
-  assign above_extended[9] = right ? line_read_data[7:0] : above_clamped[7];
+  assign above_extended[9] = right ? next_sample : above_clamped[7];
 
   always_ff @(posedge clk) begin
     if (advance && load) begin
@@ -93,8 +94,8 @@ module jdec_upsample_chroma
   end
 
   always_ff @(posedge clk) begin
-    if (advance && line_load) begin
-      line_word <= line_read_data;
+    if (advance && next_load) begin
+      next_sample <= line_read_data[7:0];
     end
   end
 
