@@ -1,11 +1,12 @@
 // AXI4 manager of the coefficient store: INCR bursts of 16-byte beats with ID
 // 0, at most eight beats each, from request queues into registers next to the
-// pins. A write burst opens when its address is presented and takes its beats
-// from the write buffer. The tracking (valids at the pins, the open burst and
-// the outstanding counts) is reset only by m_axi_aresetn. While rst_n is low,
-// or after a quiesce request, the manager drains: it presents no new address,
-// finishes the open write burst with zero strobes, and accepts and drops the
-// outstanding R beats and B responses before it takes a new request.
+// pins. A write burst opens when its address is presented, and the open
+// bursts take their beats from the write buffer in order. The tracking (valids
+// at the pins, the open bursts and the outstanding counts) is reset only by
+// m_axi_aresetn. While rst_n is low, or while the cache asks for a quiesce,
+// the manager drains: it presents no new address, finishes the open write
+// bursts with zero strobes, and accepts and drops the outstanding R beats and
+// B responses before it takes a new request.
 module jdec_axi_mgr (
   input  logic         clk,
   input  logic         rst_n,
@@ -79,6 +80,7 @@ module jdec_axi_mgr (
 );
 
   localparam int WRITE_BUFFER = 5;
+  localparam int OPEN_BURSTS = 8;
 
   logic        tracking_reset;
   logic        queue_reset;
@@ -111,7 +113,12 @@ module jdec_axi_mgr (
   logic [2:0]  buffer_tail;
   logic        buffer_push;
   logic        beat_load;
-  logic [3:0]  beats_left;
+  logic [OPEN_BURSTS-1:0][2:0] open_length;
+  logic [2:0]  open_head;
+  logic [2:0]  open_tail;
+  logic [3:0]  open_count;
+  logic [2:0]  open_beat;
+  logic        open_last;
 
   assign tracking_reset = !m_axi_aresetn;
   assign queue_reset = !rst_n || !m_axi_aresetn || draining;
@@ -210,7 +217,7 @@ module jdec_axi_mgr (
   assign write_ready = (write_queue_count != 2'd2) && !flushing;
   assign write_load = (write_queue_count != 2'd0) && (!m_axi_awvalid || m_axi_awready)
                       && !draining && (writes_outstanding != 8'hff)
-                      && ((beats_left == 4'd0) || ((beats_left == 4'd1) && beat_load));
+                      && (open_count != 4'(OPEN_BURSTS));
 
   always_ff @(posedge clk) begin
     if (queue_reset) begin
@@ -279,28 +286,52 @@ module jdec_axi_mgr (
     end
   end
 
-  // write data at the pins; while draining the open burst ends with zero strobes
-  assign beat_load = (beats_left != 4'd0) && (!m_axi_wvalid || m_axi_wready)
+  // open bursts, in the order of their addresses
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      open_head <= '0;
+      open_tail <= '0;
+      open_count <= '0;
+      open_beat <= '0;
+    end else begin
+      if (write_load) begin
+        open_tail <= open_tail + 3'd1;
+      end
+      if (beat_load) begin
+        open_beat <= open_last ? 3'd0 : open_beat + 3'd1;
+        if (open_last) begin
+          open_head <= open_head + 3'd1;
+        end
+      end
+      open_count <= open_count + {3'd0, write_load} - {3'd0, beat_load && open_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      open_length[open_tail] <= write_queue_length[write_queue_head];
+    end
+  end
+
+  assign open_last = (open_beat == open_length[open_head]);
+
+  // write data at the pins; while draining the open bursts end with zero strobes
+  assign beat_load = (open_count != 4'd0) && (!m_axi_wvalid || m_axi_wready)
                      && (draining || (beat_count != 3'd0));
 
   always_ff @(posedge clk) begin
     if (tracking_reset) begin
       m_axi_wvalid <= 1'b0;
-      beats_left <= '0;
-    end else begin
-      if (beat_load) begin
-        m_axi_wvalid <= 1'b1;
-      end else if (m_axi_wready) begin
-        m_axi_wvalid <= 1'b0;
-      end
-      beats_left <= beats_left - {3'd0, beat_load}
-                    + (write_load ? {1'b0, write_queue_length[write_queue_head]} + 4'd1 : 4'd0);
+    end else if (beat_load) begin
+      m_axi_wvalid <= 1'b1;
+    end else if (m_axi_wready) begin
+      m_axi_wvalid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      m_axi_wlast <= (beats_left == 4'd1);
+      m_axi_wlast <= open_last;
       if (draining) begin
         m_axi_wdata <= '0;
         m_axi_wstrb <= '0;
@@ -324,7 +355,7 @@ module jdec_axi_mgr (
   end
 
   // drain until nothing is open or outstanding
-  assign clean = !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid && (beats_left == 4'd0)
+  assign clean = !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid && (open_count == 4'd0)
                  && (reads_outstanding == 8'd0) && (writes_outstanding == 8'd0)
                  && !read_beat_valid && !response_valid;
 

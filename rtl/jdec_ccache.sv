@@ -3,7 +3,8 @@
 // Block n of an operation takes slot n mod 128; three sequencers walk the same
 // block order for the fetch, the hand-off and the drain, and four counters of
 // blocks (allocated, filled, handed off, freed) tie them together. Reads win
-// their group and take four edges from the request register to the consumer.
+// their group and take four edges from the request register to the consumer;
+// fill beats come next, then write-back and drain.
 // At the end of every operation the cache drops late fill beats, drains every
 // written beat and waits for the AXI4 manager to go idle before it is done.
 module jdec_ccache
@@ -138,6 +139,10 @@ module jdec_ccache
   logic        hand_mcu_last;
   logic        hand_last;
   logic        hand_ready;
+  logic [7:0]  filled_count;
+  logic [7:0]  late_count;
+  logic [7:0]  filled_late;
+  logic        late_offer;
 
   // drain sequencer and drain
   logic        drain_block_valid;
@@ -373,7 +378,25 @@ module jdec_ccache
   );
 
   // hand-off to the entropy decoder or the dequantizer
-  assign hand_ready = hand_valid && (handed != filled);
+  // A block is offered one cycle late while late_offer is set. It flips when
+  // a fill beat loses its group to a read: in a one-beat scan the read of a
+  // block follows its fill by the decoder's fixed delay, so the two would
+  // meet in every block, and one cycle of skew parts them for good.
+  assign filled_count = filled - handed;
+  assign late_count = filled_late - handed;
+  assign hand_ready = hand_valid && (late_offer ? ((late_count != 8'd0) && (late_count <= 8'd128))
+                                                : (filled_count != 8'd0));
+
+  always_ff @(posedge clk) begin
+    filled_late <= filled;
+    if (!rst_n || start) begin
+      late_offer <= 1'b0;
+    end else if (scanning && fill_beat_valid[0] && request_valid
+                 && (request_group == fill_beat_group[0])) begin
+      late_offer <= !late_offer;
+    end
+  end
+
   assign eb_valid = running && scanning && hand_ready;
   assign eb_slot = handed[6:0];
   assign eb_comp = hand_slot;
@@ -576,6 +599,11 @@ module jdec_ccache
     .read_valid     (request_valid),
     .read_group     (request_group),
     .read_word      ({request_slot, request_beat[2]}),
+    .fill_valid     (fill_beat_valid),
+    .fill_group     (fill_beat_group),
+    .fill_word      (fill_beat_word),
+    .fill_data      (fill_beat_data),
+    .fill_grant     (fill_grant),
     .write_valid    (store_valid),
     .write_group    (store_group),
     .write_word     ({store_slot, store_half}),
@@ -585,11 +613,6 @@ module jdec_ccache
     .drain_group    (drain_group),
     .drain_word     (drain_word),
     .drain_grant    (drain_grant),
-    .fill_valid     (fill_beat_valid),
-    .fill_group     (fill_beat_group),
-    .fill_word      (fill_beat_word),
-    .fill_data      (fill_beat_data),
-    .fill_grant     (fill_grant),
     .group_enable   (group_enable),
     .group_write    (group_write),
     .group_address  (group_address),
