@@ -3,10 +3,11 @@
 set clk_period 10000
 source constraints/clocks.tcl
 
-# Shift holds scan_mode and scan_en high, so the register port's flops run on
-# clk, and every reset is held inactive.
+# Shift puts the register port's flops on clk, so every chain has one clock.
 set_case_analysis 1 [get_ports scan_mode]
+# Shift moves every scan flop to its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Shift holds every reset inactive.
 set_case_analysis 1 [get_ports {rst_n m_axi_aresetn reg_rst_n}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
