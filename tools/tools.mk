@@ -37,20 +37,24 @@ equiv: build/flow/4_global_place.v build/synth/jdec.v
 	  build/flow/4_global_place.v > $(EQUIV_DIR)/in/net.v
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
 	cd $(EQUIV_DIR) && printf '%s\n' \
-	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
-	  "verilog_design1_top: jdec" \
-	  "verilog_design2_top: jdec" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS) $(shell cat build/flow/macros.lib.list))]" \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'jdec'" \
+	  "verilog_design2_top: 'jdec'" \
+	  "liberty_files:" > job.yaml
+	cd $(EQUIV_DIR) && printf "  - '%s'\n" $(EQUIV_LIBS) $(shell cat build/flow/macros.lib.list) >> job.yaml
+	cd $(EQUIV_DIR) && printf '%s\n' \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [clk, reg_clk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: [in/stages]" \
+	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1200" \
+	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
-	  "log_file: equiv.log" > job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml --threads $(THREADS)
+	  "log_file: equiv.log" >> job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 
-comma := ,
