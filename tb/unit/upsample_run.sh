@@ -26,6 +26,12 @@ done <<EOF
 444 64 16 12
 grey 20 17 13
 grey 64 16 14
+420 1 1 15
+422 1 1 16
+420 17 17 17
+420 4096 32 18
+422 4094 9 19
+grey 4096 8 20
 EOF
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module upsample_tb \
@@ -62,6 +68,7 @@ for folder in "$cases"/*; do
   run "${case_name}_full" +case="$folder"
   run "${case_name}_stall" +case="$folder" +ready=60 +valid=70 +seed=3
   run "${case_name}_slow" +case="$folder" +ready=20 +valid=100 +seed=5
+  run "${case_name}_sparse" +case="$folder" +ready=90 +valid=15 +seed=11
 done
 run abort_420 +case="$cases/420_37x21" +ready=50 +abort=21 +seed=7
 run abort_422 +case="$cases/422_35x13" +ready=100 +abort=5

@@ -71,8 +71,13 @@ module upsample_tb;
   bit           source_on = 1'b0;
   bit           stopped = 1'b0;
 
+  int           px_wait_cycles = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n && px_valid && !px_ready && (px_sent > 0)) begin
+      px_wait_cycles <= px_wait_cycles + 1;
+    end
   end
 
   task automatic fail(string message);
@@ -145,7 +150,7 @@ module upsample_tb;
           fail("beat after the abort's offered beat");
         end else if (beats_seen >= beat_count) begin
           fail("beat beyond the frame");
-        end else if (checking && ({pix_tuser, pix_tlast, pix_tdata} != pix_words[beats_seen])) begin
+        end else if (checking && ({pix_tuser, pix_tlast, pix_tdata} !== pix_words[beats_seen])) begin
           fail($sformatf("beat %0d: got %h_%h_%h expected %h", beats_seen, pix_tuser, pix_tlast,
                          pix_tdata, pix_words[beats_seen]));
         end
@@ -162,9 +167,9 @@ module upsample_tb;
     beats_seen = 0;
     px_sent = 0;
     done_pulses = 0;
+    px_wait_cycles = 0;
     first_beat_cycle = -1;
     stopped = 1'b0;
-    @(posedge clk);
     op_start <= 1'b1;
     op_kind <= OP_OUTPUT;
     @(posedge clk);
@@ -210,6 +215,9 @@ module upsample_tb;
     stopped = 1'b1;
     repeat (200) @(posedge clk);
     stopped = 1'b0;
+    if (pix_tvalid || px_ready) begin
+      fail("pix_tvalid or px_ready high after the abort");
+    end
   endtask
 
   task automatic reset_frame(int after);
@@ -220,6 +228,9 @@ module upsample_tb;
     source_on = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    if (pix_tvalid || px_ready) begin
+      fail("pix_tvalid or px_ready high at the end of reset");
+    end
   endtask
 
   initial begin
@@ -252,7 +263,6 @@ module upsample_tb;
 
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
 
     if (abort_beat >= 0) begin
       checking = 1'b1;
@@ -260,17 +270,19 @@ module upsample_tb;
       abort_frame(abort_beat);
     end
     if (reset_beat >= 0) begin
+      @(posedge clk);
       start_frame();
       reset_frame(reset_beat);
-      repeat (2) @(posedge clk);
     end
 
+    // the first operation starts in the first cycle after reset or abort
     start_frame();
     wait_frame(limit);
 
     cycles = last_beat_cycle - first_beat_cycle + 1;
-    $display("FIGURE output_block_cycles %0.3f (%0d cycles, %0d blocks, ready %0d%%, valid %0d%%)",
-             real'(cycles) / real'(block_count), cycles, block_count, ready_percent, valid_percent);
+    $display("FIGURE output_block_cycles %0.3f (%0d cycles, %0d blocks, ready %0d%%, valid %0d%%, px_ready low %0d cycles)",
+             real'(cycles) / real'(block_count), cycles, block_count, ready_percent, valid_percent,
+             px_wait_cycles);
     if ((ready_percent == 100) && (valid_percent == 100) && (abort_beat < 0) && (reset_beat < 0)
         && (cycles > 8 * block_count)) begin
       fail("output pass slower than 8 cycles a block");
