@@ -198,6 +198,9 @@ module jdec_entropy
   logic [5:0]       y_index_q;
   logic [15:0]      y_value_q;
   logic [1:0]       y_comp_q;
+  logic [6:0]       x_slot_q;
+  logic [6:0]       y_slot_q;
+  logic             y_bit_q;
 
   logic scan_begin;
   logic running;
@@ -222,8 +225,8 @@ module jdec_entropy
   logic [1:0]        wreg_write;
   logic [5:0]        wreg_write_index;
   logic [15:0]       wreg_write_data;
+  logic [1:0][2:0]   wreg_read_beat;
   logic [1:0][127:0] wreg_read_data;
-  logic [1:0][15:0]  wreg_coef;
   logic [1:0][63:0]  wreg_nonzero;
 
   for (genvar i = 0; i < 2; i++) begin : g_wreg
@@ -236,13 +239,20 @@ module jdec_entropy
       .write       (wreg_write[i]),
       .write_index (wreg_write_index),
       .write_data  (wreg_write_data),
-      .read_beat   (store_beat_q[i]),
+      .read_beat   (wreg_read_beat[i]),
       .read_data   (wreg_read_data[i]),
-      .coef_index  (x_index_q),
-      .coef_data   (wreg_coef[i]),
       .nonzero     (wreg_nonzero[i])
     );
+
+    // a register is either written back or read for a correction, never both
+    assign wreg_read_beat[i] = (wstate_q[i] == W_STORE) ? store_beat_q[i] : x_index_q[5:3];
   end
+
+  logic [127:0] x_beat;
+  logic [15:0]  x_coef;
+
+  assign x_beat = wreg_read_data[x_tag_q];
+  assign x_coef = x_beat[16*x_index_q[2:0] +: 16];
 
   logic        cur_ready;
   logic [63:0] cur_mask;
@@ -267,7 +277,12 @@ module jdec_entropy
     if (ac_scan) begin
       table_next = {1'b1, scan_cfg.ac_table[0]};
     end else begin
-      table_next = {1'b0, scan_cfg.dc_table[comp_q[table_ptr]]};
+      table_next = {1'b0, scan_cfg.dc_table[0]};
+      for (int c = 1; c < 3; c++) begin
+        if (comp_q[table_ptr] == 2'(c)) begin
+          table_next = {1'b0, scan_cfg.dc_table[c]};
+        end
+      end
     end
   end
 
@@ -354,7 +369,7 @@ module jdec_entropy
       end
     end
   end
-  assign after_code = win_data[5'd31 - length_q -: 16];
+  assign after_code = 16'(win_data >> (5'd16 - length_q));
   assign code_offset = win_data[31:16] - mincode_win_q;
   assign is_eob = (size == 4'd0) && (run_length != 4'd15);
   assign is_zrl = (size == 4'd0) && (run_length == 4'd15);
@@ -375,6 +390,11 @@ module jdec_entropy
 
   assign symbol_consume = {1'b0, length_q} + {1'b0, extra};
   assign symbol_short = win_end && (code_ok ? (symbol_consume > win_count) : (win_count < 6'd16));
+
+  // blocks inside an end-of-band run
+  logic in_run;
+
+  assign in_run = ac_scan && !mid_q && ((run_q != 15'd0) || run_pending_q);
 
   // refinement walk over the nonzero mask
   logic        walk_start;
@@ -433,10 +453,8 @@ module jdec_entropy
   end
 
   // block-level events
-  logic in_run;
   logic restart_due;
 
-  assign in_run = ac_scan && !mid_q && ((run_q != 15'd0) || run_pending_q);
   assign restart_due = (scan_cfg.restart_interval != 16'd0) && mcu_last_q[dec_ptr_q]
                        && ((mcu_count_q + 16'd1) == scan_cfg.restart_interval);
 
@@ -486,7 +504,7 @@ module jdec_entropy
 
     case (state_q)
       D_RUN: begin
-        if (!error_q && cur_ready) begin
+        if (!error_q && cur_ready && (ac_scan || dc_room)) begin
           case (kind_q)
             SCAN_DC_REFINE: begin
               if (win_bit) begin
@@ -496,9 +514,8 @@ module jdec_entropy
                 end else begin
                   consume = 6'd1;
                   block_end = 1'b1;
-                  if (win_data[31]) begin
-                    x_kind_next = X_DC_REFINE;
-                  end
+                  x_kind_next = X_DC_REFINE;
+                  x_bits_next = {win_data[31], 15'd0};
                 end
               end
             end
@@ -691,6 +708,7 @@ module jdec_entropy
 
     if (error_now) begin
       state_next = D_STOP;
+      x_kind_next = X_NONE;
     end
   end
 
@@ -732,7 +750,8 @@ module jdec_entropy
         finished_q <= 1'b0;
       end else if (running) begin
         if (state_q == D_STOP) begin
-          if (wstate_q[0] == W_EMPTY && wstate_q[1] == W_EMPTY && outstanding_q == 4'd0 && dropped_q == error_q) begin
+          if (wstate_q[0] == W_EMPTY && wstate_q[1] == W_EMPTY && outstanding_q == 4'd0 && dropped_q == error_q
+              && x_kind_q == X_NONE && y_kind_q == X_NONE && dc_seal_ptr_q == dc_push_ptr_q) begin
             state_q <= D_FINISH;
             stop_q <= 1'b1;
             finished_q <= 1'b1;
@@ -844,6 +863,9 @@ module jdec_entropy
 
   always_ff @(posedge clk) begin
     x_tag_q <= dec_ptr_q;
+    x_slot_q <= slot_q[dec_ptr_q];
+    y_slot_q <= x_slot_q;
+    y_bit_q <= x_bits_q[15];
     x_index_q <= x_index_next;
     x_bits_q <= x_bits_next;
     x_size_q <= x_size_next;
@@ -855,13 +877,23 @@ module jdec_entropy
     case (x_kind_q)
       X_DC_FIRST, X_AC_FIRST: y_value_q <= x_extended;
       X_NEW: y_value_q <= x_bits_q[15] ? plus_q : minus_q;
-      default: y_value_q <= wreg_coef[x_tag_q];
+      default: y_value_q <= x_coef;
     endcase
   end
 
+  logic [15:0] dc_predictor;
   logic [15:0] dc_sum;
 
-  assign dc_sum = predictor_q[y_comp_q] + y_value_q;
+  always_comb begin
+    dc_predictor = predictor_q[0];
+    if (y_comp_q == 2'd1) begin
+      dc_predictor = predictor_q[1];
+    end else if (y_comp_q == 2'd2) begin
+      dc_predictor = predictor_q[2];
+    end
+  end
+
+  assign dc_sum = dc_predictor + y_value_q;
 
   always_comb begin
     case (y_kind_q)
@@ -869,7 +901,7 @@ module jdec_entropy
       X_AC_FIRST: wreg_write_data = y_value_q << al_q;
       X_CORRECT: wreg_write_data = ((y_value_q & plus_q) != 16'd0) ? y_value_q
                                    : (y_value_q + (y_value_q[15] ? minus_q : plus_q));
-      X_DC_REFINE: wreg_write_data = y_value_q | plus_q;
+      X_DC_REFINE: wreg_write_data = y_bit_q ? (y_value_q | plus_q) : y_value_q;
       default: wreg_write_data = y_value_q;
     endcase
   end
@@ -880,7 +912,11 @@ module jdec_entropy
     if (scan_begin || take_restart) begin
       predictor_q <= '0;
     end else if (y_kind_q == X_DC_FIRST) begin
-      predictor_q[y_comp_q] <= dc_sum;
+      for (int c = 0; c < 3; c++) begin
+        if (y_comp_q == 2'(c)) begin
+          predictor_q[c] <= dc_sum;
+        end
+      end
     end
   end
 
@@ -908,20 +944,81 @@ module jdec_entropy
       arriving[i] = ld_data_valid && (ld_data_tag == 1'(i)) && (wstate_q[i] == W_FETCH);
       wreg_load[i] = arriving[i];
       wreg_clear[i] = accept && (fill_ptr_q == 1'(i)) && !refine_scan;
-      wreg_write[i] = (y_kind_q != X_NONE) && (y_tag_q == 1'(i));
+      wreg_write[i] = (y_kind_q != X_NONE) && (y_kind_q != X_DC_FIRST) && (y_kind_q != X_DC_REFINE)
+                      && (y_tag_q == 1'(i));
     end
   end
 
-  assign st_valid = (wstate_q[store_ptr_q] == W_STORE);
-  assign st_slot = slot_q[store_ptr_q];
-  assign st_beat = store_beat_q[store_ptr_q];
-  assign st_data = wreg_read_data[store_ptr_q];
+  // DC results: coefficient 0 of each block goes out through a short queue,
+  // beat 0 first and its write-back request after it
+  logic [3:0][6:0]  dc_slot_q;
+  logic [3:0][15:0] dc_value_q;
+  logic [2:0]       dc_push_ptr_q;
+  logic [2:0]       dc_store_ptr_q;
+  logic [2:0]       dc_seal_ptr_q;
+  logic             dc_push;
+  logic             dc_store;
+  logic             dc_seal;
+  logic [2:0]       dc_count;
+  logic [2:0]       dc_pending;
+  logic             dc_room;
 
-  assign sb_valid = (wstate_q[store_ptr_q] == W_SEAL);
-  assign sb_slot = slot_q[store_ptr_q];
-  assign sb_first = beat_low_q[store_ptr_q];
-  assign sb_last = beat_high_q[store_ptr_q];
-  assign sb_empty = !written_q[store_ptr_q];
+  assign dc_push = (y_kind_q == X_DC_FIRST) || (y_kind_q == X_DC_REFINE);
+  assign dc_count = dc_push_ptr_q - dc_seal_ptr_q;
+  assign dc_pending = {2'd0, x_kind_q == X_DC_FIRST || x_kind_q == X_DC_REFINE}
+                      + {2'd0, dc_push} + {2'd0, state_q == D_SYMBOL};
+  assign dc_room = (dc_count + dc_pending) < 3'd4;
+  assign dc_store = !ac_scan && (dc_store_ptr_q != dc_push_ptr_q) && st_ready;
+  assign dc_seal = !ac_scan && (dc_seal_ptr_q != dc_store_ptr_q) && sb_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_abort || scan_begin) begin
+      dc_push_ptr_q <= 3'd0;
+      dc_store_ptr_q <= 3'd0;
+      dc_seal_ptr_q <= 3'd0;
+    end else begin
+      if (dc_push) begin
+        dc_push_ptr_q <= dc_push_ptr_q + 3'd1;
+      end
+      if (dc_store) begin
+        dc_store_ptr_q <= dc_store_ptr_q + 3'd1;
+      end
+      if (dc_seal) begin
+        dc_seal_ptr_q <= dc_seal_ptr_q + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dc_push) begin
+      dc_slot_q[dc_push_ptr_q[1:0]] <= y_slot_q;
+      dc_value_q[dc_push_ptr_q[1:0]] <= wreg_write_data;
+    end
+  end
+
+  always_comb begin
+    if (ac_scan) begin
+      st_valid = (wstate_q[store_ptr_q] == W_STORE);
+      st_slot = slot_q[store_ptr_q];
+      st_beat = store_beat_q[store_ptr_q];
+      st_data = wreg_read_data[store_ptr_q];
+      sb_valid = (wstate_q[store_ptr_q] == W_SEAL);
+      sb_slot = slot_q[store_ptr_q];
+      sb_first = beat_low_q[store_ptr_q];
+      sb_last = beat_high_q[store_ptr_q];
+      sb_empty = !written_q[store_ptr_q];
+    end else begin
+      st_valid = (dc_store_ptr_q != dc_push_ptr_q);
+      st_slot = dc_slot_q[dc_store_ptr_q[1:0]];
+      st_beat = 3'd0;
+      st_data = {112'd0, dc_value_q[dc_store_ptr_q[1:0]]};
+      sb_valid = (dc_seal_ptr_q != dc_store_ptr_q);
+      sb_slot = dc_slot_q[dc_seal_ptr_q[1:0]];
+      sb_first = 3'd0;
+      sb_last = 3'd0;
+      sb_empty = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort || scan_begin) begin
@@ -955,7 +1052,7 @@ module jdec_entropy
           end
           W_READY: begin
             if (block_end && dec_ptr_q == 1'(i)) begin
-              wstate_q[i] <= W_SETTLE;
+              wstate_q[i] <= ac_scan ? W_SETTLE : W_EMPTY;
             end
           end
           W_SETTLE: begin
@@ -979,7 +1076,7 @@ module jdec_entropy
         endcase
       end
 
-      if (sb_valid && sb_ready) begin
+      if (ac_scan && sb_valid && sb_ready) begin
         store_ptr_q <= !store_ptr_q;
       end
 
@@ -1049,7 +1146,7 @@ module jdec_entropy
 
       if (wstate_q[i] == W_SETTLE) begin
         store_beat_q[i] <= beat_low_q[i];
-      end else if (st_valid && st_ready && store_ptr_q == 1'(i)) begin
+      end else if (ac_scan && st_valid && st_ready && store_ptr_q == 1'(i)) begin
         store_beat_q[i] <= store_beat_q[i] + 3'd1;
       end
     end

@@ -1,4 +1,6 @@
-// One block working register: 64 coefficients in zigzag order with a nonzero mask.
+// One block working register: 64 coefficients in zigzag order with a nonzero
+// mask. A decoder write marks its coefficient nonzero without looking at the
+// value, which is exact for every AC write, to keep the adders off the mask.
 module jdec_entropy_wreg (
   input  logic         clk,
   input  logic         clear,
@@ -10,8 +12,6 @@ module jdec_entropy_wreg (
   input  logic [15:0]  write_data,
   input  logic [2:0]   read_beat,
   output logic [127:0] read_data,
-  input  logic [5:0]   coef_index,
-  output logic [15:0]  coef_data,
   output logic [63:0]  nonzero
 );
 
@@ -28,7 +28,7 @@ module jdec_entropy_wreg (
         nonzero_q[k] <= |load_data[16*(k%8) +: 16];
       end else if (write && write_index == 6'(k)) begin
         coef_q[k] <= write_data;
-        nonzero_q[k] <= |write_data;
+        nonzero_q[k] <= 1'b1;
       end
     end
   end
@@ -37,7 +37,6 @@ module jdec_entropy_wreg (
     read_data = coef_q[8*read_beat +: 8];
   end
 
-  assign coef_data = coef_q[coef_index];
   assign nonzero = nonzero_q;
 
 endmodule

@@ -170,8 +170,8 @@ module entropy_tb;
   logic [127:0] slot_data [128][8];
   int           offer_index;
   int           seal_index;
-  int           stored_beats;
-  int           next_store_beat;
+  int           stored_beats [128];
+  int           next_store_beat [128];
   logic [2:0]   ld_pipe_beat [3];
   logic         ld_pipe_tag [3];
   logic [6:0]   ld_pipe_slot [3];
@@ -252,23 +252,23 @@ module entropy_tb;
     sb_ready <= running && (!gaps || ($urandom % 3) != 0);
     if (st_valid && st_ready) begin
       slot_data[st_slot][st_beat] <= st_data;
-      if (int'(st_beat) != next_store_beat && stored_beats != 0) begin
+      if (int'(st_beat) != next_store_beat[st_slot] && stored_beats[st_slot] != 0) begin
         fail($sformatf("store beat %0d out of order", st_beat));
       end
-      next_store_beat <= int'(st_beat) + 1;
-      stored_beats <= stored_beats + 1;
+      next_store_beat[st_slot] <= int'(st_beat) + 1;
+      stored_beats[st_slot] <= stored_beats[st_slot] + 1;
     end
     if (sb_valid && sb_ready) begin
       int n;
       n = seal_index;
       seal_index <= seal_index + 1;
-      stored_beats <= 0;
+      stored_beats[sb_slot] <= 0;
       if (sb_slot != 7'(n % 128)) begin
         fail($sformatf("block %0d sealed in slot %0d", n, sb_slot));
       end
       if (!sb_empty) begin
-        if (stored_beats != int'(sb_last) - int'(sb_first) + 1) begin
-          fail($sformatf("block %0d: %0d beats stored for %0d..%0d", n, stored_beats, sb_first, sb_last));
+        if (stored_beats[sb_slot] != int'(sb_last) - int'(sb_first) + 1) begin
+          fail($sformatf("block %0d: %0d beats stored for %0d..%0d", n, stored_beats[sb_slot], sb_first, sb_last));
         end
         for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
           for (int i = 0; i < 8; i++) begin
@@ -277,7 +277,7 @@ module entropy_tb;
             end
           end
         end
-      end else if (stored_beats != 0) begin
+      end else if (stored_beats[sb_slot] != 0) begin
         fail("empty block with stored beats");
       end
     end
@@ -459,7 +459,9 @@ module entropy_tb;
     write_values();
     offer_index = 0;
     seal_index = 0;
-    stored_beats = 0;
+    foreach (stored_beats[i]) begin
+      stored_beats[i] = 0;
+    end
     beat_index = 0;
     symbol_cycles = 0;
     bit_cycles = 0;
