@@ -72,6 +72,8 @@ for folder in "$cases"/*; do
 done
 run abort_420 +case="$cases/420_37x21" +ready=50 +abort=21 +seed=7
 run abort_422 +case="$cases/422_35x13" +ready=100 +abort=5
+run frames_420 +case="$cases/420_17x17" +ready=80 +frames=3 +seed=13
+run frames_grey +case="$cases/grey_20x17" +frames=2
 run reset_420 +case="$cases/420_49x47" +ready=70 +reset=40 +seed=9
 
 if [ "$failed" -eq 0 ]; then

@@ -59,6 +59,7 @@ module upsample_tb;
   int           abort_beat;
   int           reset_beat;
   int           seed;
+  int           frames;
 
   int           errors = 0;
   int           beats_seen = 0;
@@ -246,6 +247,7 @@ module upsample_tb;
     if (!$value$plusargs("abort=%d", abort_beat)) abort_beat = -1;
     if (!$value$plusargs("reset=%d", reset_beat)) reset_beat = -1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("frames=%d", frames)) frames = 1;
     void'($urandom(seed));
 
     $readmemh({folder, "/config.hex"}, config_words);
@@ -276,8 +278,10 @@ module upsample_tb;
     end
 
     // the first operation starts in the first cycle after reset or abort
-    start_frame();
-    wait_frame(limit);
+    for (int frame = 0; frame < frames; frame++) begin
+      start_frame();
+      wait_frame(limit);
+    end
 
     cycles = last_beat_cycle - first_beat_cycle + 1;
     $display("FIGURE output_block_cycles %0.3f (%0d cycles, %0d blocks, ready %0d%%, valid %0d%%, px_ready low %0d cycles)",
