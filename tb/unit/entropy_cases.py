@@ -525,7 +525,7 @@ def random_block(rng, density, magnitude):
 
 def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
               pattern=(0,), density=0.3, magnitude=40, empty_rate=0.0,
-              cut=None, wrong_restart=False, ac_table=0, tail=b'\xff\xd9\x12\x34', gaps=True):
+              cut=None, wrong_restart=False, fill=False, ac_table=0, tail=b'\xff\xd9\x12\x34', gaps=True):
     scan = {'kind': kind, 'ss': ss, 'se': se, 'ah': ah, 'al': al, 'restart': restart,
             'dc_table': [0, 1, 1], 'ac_table': ac_table}
     blocks = block_list(rng, count, pattern)
@@ -587,6 +587,14 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
     if cut is not None:
         data = data[:int(len(data) * cut)]
         tail = b''
+    if fill:
+        # fill bytes ahead of every restart marker
+        filled = bytearray()
+        for i, b in enumerate(data):
+            if b == 0xFF and i + 1 < len(data) and 0xD0 <= data[i + 1] <= 0xD7:
+                filled += b'\xff' * (1 + i % 3)
+            filled.append(b)
+        data = filled
     if wrong_restart:
         markers = [i for i in range(len(data) - 1) if data[i] == 0xFF and 0xD0 <= data[i + 1] <= 0xD7]
         position = markers[len(markers) // 2] + 1
@@ -654,12 +662,12 @@ def main():
     rng = random.Random(7)
     cases = [
         make_case(rng, 'dc_first_420', 'dcf', 60, pattern=(0, 0, 0, 0, 1, 2), al=1),
-        make_case(rng, 'dc_first_restart', 'dcf', 54, pattern=(0, 0, 1, 2), restart=2),
+        make_case(rng, 'dc_first_restart', 'dcf', 54, pattern=(0, 0, 1, 2), restart=2, fill=True),
         make_case(rng, 'dc_refine', 'dcr', 40, ah=2, al=1, pattern=(0, 1, 2), restart=3),
         make_case(rng, 'ac_first_low', 'acf', 80, ss=1, se=5, al=2, density=0.5, empty_rate=0.4),
         make_case(rng, 'ac_first_full', 'acf', 60, ss=1, se=63, al=0, density=0.5, magnitude=300, ac_table=2),
         make_case(rng, 'ac_first_runs', 'acf', 300, ss=6, se=63, al=1, empty_rate=0.97, restart=97),
-        make_case(rng, 'ac_first_restart', 'acf', 70, ss=1, se=63, al=1, restart=5, density=0.3),
+        make_case(rng, 'ac_first_restart', 'acf', 70, ss=1, se=63, al=1, restart=5, density=0.3, fill=True),
         make_case(rng, 'ac_refine_low', 'acr', 80, ss=1, se=5, ah=2, al=1, density=0.6, empty_rate=0.3),
         make_case(rng, 'ac_refine_full', 'acr', 60, ss=1, se=63, ah=1, al=0, density=0.5, magnitude=20, ac_table=3),
         make_case(rng, 'ac_refine_runs', 'acr', 200, ss=6, se=63, ah=3, al=2, density=0.4,

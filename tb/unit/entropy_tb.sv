@@ -448,15 +448,8 @@ module entropy_tb;
     end
   endtask
 
-  task automatic run_case(string name, string dir);
-    int timeout;
-    int done_blocks;
-    error_cause_t done_cause;
-    bit bsfe_seen;
-    bit stop_seen;
-    int mismatches;
-    load_case({dir, "/", name, ".case"});
-    write_values();
+  // scan start, from a falling edge
+  task automatic start_scan();
     offer_index = 0;
     seal_index = 0;
     foreach (stored_beats[i]) begin
@@ -467,13 +460,74 @@ module entropy_tb;
     bit_cycles = 0;
     first_cycle = -1;
     last_cycle = 0;
-    @(negedge clk);
     op_start = 1'b1;
     op_kind = OP_SCAN;
     running = 1'b1;
     @(negedge clk);
     op_start = 1'b0;
     op_kind = OP_NONE;
+  endtask
+
+  task automatic check_quiet(string what, bit front_end_done);
+    if (bs_tready || ld_valid || st_valid || sb_valid || eb_ready || ent_done
+        || (bsfe_done && !front_end_done)) begin
+      fail($sformatf("%s: ready %0d ld %0d st %0d sb %0d eb %0d done %0d front end %0d", what,
+                     bs_tready, ld_valid, st_valid, sb_valid, eb_ready, ent_done, bsfe_done));
+    end
+  endtask
+
+  // abort (1) or core reset (2) in mid-traffic, then the same scan again
+  task automatic interrupt(string name, int kind, int after);
+    int done_pulses;
+    repeat (after) @(negedge clk);
+    if (kind == 1) begin
+      op_abort = 1'b1;
+      running = 1'b0;
+      bs_tvalid = 1'b0;
+      @(negedge clk);
+      op_abort = 1'b0;
+      done_pulses = 0;
+      for (int i = 0; i < 20; i++) begin
+        done_pulses += int'(bsfe_done);
+        check_quiet({name, " after abort"}, 1'b1);
+        @(negedge clk);
+      end
+      if (done_pulses != 1) begin
+        fail($sformatf("%s: %0d front end done pulses after abort", name, done_pulses));
+      end
+      start_scan();
+    end else begin
+      rst_n = 1'b0;
+      running = 1'b0;
+      bs_tvalid = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        @(negedge clk);
+        check_quiet({name, " in reset"}, 1'b0);
+      end
+      if (u_entropy.state_q != 3'd0 || u_bsfe.mode_q != 2'd0) begin
+        fail($sformatf("%s: units not idle in reset", name));
+      end
+      // the scan starts on the first edge after the reset ends
+      rst_n = 1'b1;
+      start_scan();
+    end
+  endtask
+
+  task automatic run_case(string name, string dir, int kind, int after);
+    int timeout;
+    int done_blocks;
+    error_cause_t done_cause;
+    bit bsfe_seen;
+    bit stop_seen;
+    int mismatches;
+    load_case({dir, "/", name, ".case"});
+    write_values();
+    @(negedge clk);
+    start_scan();
+    if (kind != 0) begin
+      interrupt(name, kind, after);
+      load_case({dir, "/", name, ".case"});
+    end
 
     timeout = 0;
     bsfe_seen = 1'b0;
@@ -527,8 +581,8 @@ module entropy_tb;
         end
       end
     end
-    $display("%-18s blocks %4d cause %0d cycles %6d symbols %5d bits %5d mismatches %0d",
-             name, done_blocks, done_cause, last_cycle - first_cycle + 1, symbol_cycles, bit_cycles,
+    $display("%-18s %0d blocks %4d cause %0d cycles %6d symbols %5d bits %5d mismatches %0d",
+             name, kind, done_blocks, done_cause, last_cycle - first_cycle + 1, symbol_cycles, bit_cycles,
              mismatches);
     if (name == "rate_dc_first" || name == "rate_dc_refine") begin
       $display("RATE %s block_cycles %0.3f", name, real'(last_cycle - first_cycle + 1) / real'(done_blocks));
@@ -567,8 +621,13 @@ module entropy_tb;
     end
 
     foreach (names[i]) begin
-      run_case(names[i], dir);
+      run_case(names[i], dir, 0, 0);
     end
+    run_case("ac_refine_full", dir, 1, 300);
+    run_case("dc_first_420", dir, 1, 40);
+    run_case("ac_first_restart", dir, 2, 500);
+    run_case("dc_refine", dir, 2, 30);
+    run_case("ac_first_low", dir, 0, 0);
 
     if (errors == 0) begin
       $display("BENCH PASS (%0d cases)", names.size());
