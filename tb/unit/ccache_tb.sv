@@ -277,7 +277,7 @@ module ccache_tb;
   bit          write_fence = 1'b0;
   bit          strobe_fence = 1'b0;
   bit          exempt_beat = 1'b0;
-  bit          fence_request = 1'b0;
+  bit          abort_seen = 1'b0;
 
   logic        last_arvalid = 1'b0;
   logic        last_arready = 1'b0;
@@ -422,13 +422,15 @@ module ccache_tb;
       strobe_fence = 1'b0;
     end
 
-    if (fence_request) begin
-      fence_request = 1'b0;
+    // The manager drains from the first edge that sees rst_n low, and from the
+    // edge after the one that takes op_abort; the checks start an edge later.
+    if (!rst_n || abort_seen) begin
       read_fence = 1'b1;
       write_fence = 1'b1;
       strobe_fence = 1'b1;
       exempt_beat = m_axi_wvalid && !m_axi_wready;
     end
+    abort_seen = op_abort;
 
     last_arvalid <= m_axi_arvalid;
     last_arready <= m_axi_arready;
@@ -444,12 +446,6 @@ module ccache_tb;
     last_wstrb <= m_axi_wstrb;
     last_wlast <= m_axi_wlast;
   end
-
-  // Called at the first edge on which the manager drains; the checks start
-  // with the next edge. A W beat presented before then may keep its strobes.
-  task automatic raise_fences();
-    fence_request = 1'b1;
-  endtask
 
   function automatic bit memory_clean();
     return (reads_outstanding == 0) && (writes_outstanding == 0) && (write_bursts.size() == 0)
@@ -561,6 +557,7 @@ module ccache_tb;
 
   decode_t     decode = DECODE_NONE;
   int          load_delay = 0;
+  int          repeated_reads = 0;
   int          store_delay = 0;
   int          block_limit = 1 << 30;
   int          blocks_taken = 0;
@@ -668,6 +665,15 @@ module ccache_tb;
             load_queue.push_back('{slot: eb_slot, beat: 3'(beat), tag: 1'(n), block: 32'(n),
                                    data: '0, due: 64'(cycle + longint'(load_delay))});
           end
+
+          // repeated reads of one beat hold one group, so the fill backs up
+          if (n == 0) begin
+            reads_pending[n] += repeated_reads;
+            for (int i = 0; i < repeated_reads; i++) begin
+              load_queue.push_back('{slot: eb_slot, beat: scan_cfg.ss[5:3], tag: 1'b0,
+                                     block: 32'(n), data: '0, due: '0});
+            end
+          end
         end else if (decode != DECODE_QUEUED) begin
           queue_write_back(n, eb_slot);
         end
@@ -757,13 +763,21 @@ module ccache_tb;
   longint      first_output_cycle = 0;
   longint      last_output_cycle = 0;
   logic [63:0] frees [$];
+  int          buffers_used = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       frees.delete();
       output_beat = 0;
+      buffers_used = 0;
       ob_free <= 1'b0;
     end else begin
+      if (ob_valid && (output_beat == 0)) begin
+        buffers_used++;
+        if (buffers_used > 2) begin
+          fail("a block was sent with no dequantizer buffer free");
+        end
+      end
       if (ob_valid) begin
         int n;
         n = output_blocks;
@@ -794,6 +808,7 @@ module ccache_tb;
       end
       if ((frees.size() != 0) && (frees[0] <= 64'(cycle))) begin
         void'(frees.pop_front());
+        buffers_used--;
         ob_free <= 1'b1;
       end else begin
         ob_free <= 1'b0;
@@ -910,9 +925,7 @@ module ccache_tb;
 
   task automatic reset_core(input int length);
     rst_n <= 1'b0;
-    @(posedge clk);
-    raise_fences();
-    repeat (length - 1) @(posedge clk);
+    repeat (length) @(posedge clk);
     rst_n <= 1'b1;
   endtask
 
@@ -1087,6 +1100,20 @@ module ccache_tb;
     read_latency = 8;
   endtask
 
+  task automatic test_fill_backpressure();
+    read_latency = 30;
+    set_frame(FMT_444, 6, 4);
+    set_scan(1, 2, 1, 63, 1, 0, 6, 4);
+    decode = DECODE_AC_REFINE;
+    repeated_reads = 60;
+    start_operation(OP_SCAN);
+    finish_scan("scan with a held group", 6000);
+    check_store("scan with a held group");
+    repeated_reads = 0;
+    decode = DECODE_NONE;
+    read_latency = 8;
+  endtask
+
   task automatic test_reset_mid_fill();
     read_latency = 60;
     set_frame(FMT_420, 6, 4);
@@ -1142,8 +1169,6 @@ module ccache_tb;
     @(posedge clk);
     op_abort <= 1'b0;
     decode = DECODE_NONE;
-    @(posedge clk);
-    raise_fences();
     wait_done("abort", 4000);
 
     // the whole scan again; every bit is set once more
@@ -1177,11 +1202,17 @@ module ccache_tb;
     test_latency();
     set_frame(FMT_420, 8, 4);
     test_output("output pass", 40, 1'b1);
+    free_delay = 30;
+    set_frame(FMT_444, 4, 2);
+    test_output("output pass with a slow dequantizer", 12, 1'b0);
+    free_delay = 1;
     for (int phase = 0; phase < 4; phase++) begin
       test_dc_refinement(phase);
     end
     $display("-- scan end discard");
     test_scan_end_discard();
+    $display("-- fill back-pressure");
+    test_fill_backpressure();
     $display("-- reset mid fill");
     test_reset_mid_fill();
     $display("-- reset mid drain");
