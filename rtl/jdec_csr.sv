@@ -129,7 +129,9 @@ module jdec_csr
   );
 
   // handshake
-  assign access_start = rst_n && access_step == STEP_IDLE && request_sync && !acknowledge_level;
+  assign access_start = access_step == STEP_IDLE && request_sync && !acknowledge_level;
+  // An access whose request has fallen (reg_rst_n) is dropped, so that no
+  // late acknowledge can meet the port's next request.
   assign commit = rst_n && access_step == STEP_COMMIT && request_sync;
   assign commit_write = commit && access_write;
 
@@ -163,7 +165,7 @@ module jdec_csr
 
   // read data, not reset by rst_n
   always_ff @(posedge clk) begin
-    if (rst_n && access_step == STEP_READ) begin
+    if (access_step == STEP_READ) begin
       ack_data <= access_write ? '0 : register_read;
     end else if (commit && memory_read) begin
       ack_data <= hit_acv ? acv_read_data : qt_read_data;

@@ -1,8 +1,8 @@
-// Register port, reg_clk side. A host request is taken into the request
-// registers when the port is idle and raises request_level toward the core.
-// The synchronized acknowledge drops the request and raises reg_ack with the
-// core's read data, and reg_ack falls once the host has lowered reg_req and
-// the core has lowered its acknowledge, which returns the port to idle.
+// Register port, reg_clk side. A host request seen while the port is idle
+// raises request_level toward the core, with the host's fields in the request
+// registers. The synchronized acknowledge drops the request and raises reg_ack
+// with the core's read data. reg_ack falls when the host lowers reg_req, and
+// the next request is held until the core has lowered its acknowledge.
 module jdec_regport (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -52,16 +52,16 @@ module jdec_regport (
 
   assign idle = !request_level && !reg_ack;
 
-  // request registers, held while the request is up
+  // Request registers. The host holds its fields while reg_req is high, so
+  // they stay still while request_level is up.
   always_ff @(posedge reg_clk) begin
-    if (!request_level) begin
-      request_write <= reg_we;
-      request_address <= reg_addr;
-      request_data <= reg_wdata;
-    end
+    request_write <= reg_we;
+    request_address <= reg_addr;
+    request_data <= reg_wdata;
   end
 
-  // handshake
+  // handshake: a new request also waits for the core's acknowledge of the
+  // previous one to fall
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_level <= 1'b0;
@@ -78,7 +78,7 @@ module jdec_regport (
         reg_rdata <= acknowledge_data;
       end
 
-      if (reg_ack && !reg_req && !acknowledge_sync) begin
+      if (reg_ack && !reg_req) begin
         reg_ack <= 1'b0;
       end
     end
