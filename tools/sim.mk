@@ -1,0 +1,13 @@
+# Simulators for the project's own checks in checks/checks.mk.
+
+# four-state simulation: add the options, the file list and the top
+SIM_FOUR_STATE = poppy sim --seed 1
+
+# Netlists with the kit's cell models run with their specify blocks off.
+SIM_FOUR_STATE_NETLIST = -nospecify
+
+# the same from a random two-state start of module DUT: $(call sim_random_start,SEED,DUT)
+sim_random_start = poppy sim --seed $(1) --two-state=random:$(1) --two-state-module $(2)
+
+# two-state build: add -Mdir, -o, the top and the sources
+VERILATE = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
