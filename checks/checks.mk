@@ -1,0 +1,108 @@
+# The project's own checks of what sign-off does not measure. Included by the
+# top Makefile from the project's root. Each check has a *-fault target that
+# feeds it a bad input and must fail.
+
+include tools/sim.mk
+
+CHECKS_DIR := build/checks
+PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_RTL := rtl/jdec_pkg.sv $(filter-out rtl/jdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.v))
+
+.PHONY: checks check-reset check-reset-netlist check-reset-fault check-vt check-vt-fault \
+  check-cache-latency check-cache-latency-fault
+
+checks: check-reset check-reset-netlist check-vt check-cache-latency
+
+# Reset check: no control output unknown after the three resets, and no
+# stream handshake during reset, in four states and then from random
+# two-state starts. A clock gate closed during reset shows only in the
+# latter, because the four-state simulator takes an unknown gated clock as
+# an edge. RESET_FILES is the design's file list (RTL by default).
+RESET_FILES ?= $(CHECK_RTL) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v
+RESET_OPTIONS ?=
+RESET_SEEDS ?= $(shell seq 1 16)
+RESET_DIR ?= $(CHECKS_DIR)/reset
+
+check-reset:
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RESET_FILES) tb/jdec_reset_tb.sv > $(RESET_DIR)/files.f
+	status=0; \
+	$(SIM_FOUR_STATE) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb > $(RESET_DIR)/sim.log 2>&1 || status=1; \
+	grep -h -e '^ERROR' -e 'error:' -e '^reset check' $(RESET_DIR)/sim.log; \
+	for seed in $(RESET_SEEDS); do \
+	  $(call sim_random_start,$$seed,jdec) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb \
+	    > $(RESET_DIR)/random_$$seed.log 2>&1 || { status=1; grep -h '^ERROR' $(RESET_DIR)/random_$$seed.log; }; \
+	done; \
+	echo "reset check: $(words $(RESET_SEEDS)) random starts, $$(grep -l 'reset check: PASS' $(RESET_DIR)/random_*.log | wc -l) passed"; \
+	exit $$status
+
+# The kit ships its cell models in RVT only, so the netlist's LVT and SLVT
+# cells get renamed copies. Their primitives are guarded, so they load once.
+$(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v:
+	mkdir -p $(CHECKS_DIR)/cells
+	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(CHECKS_DIR)/cells/cells_L.v
+	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $(CHECKS_DIR)/cells/cells_SL.v
+
+# The same on a netlist, with fewer random starts: each takes seconds there.
+RESET_NETLIST ?= build/synth/jdec.v
+
+check-reset-netlist: $(CHECKS_DIR)/cells/cells_L.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_netlist \
+	  RESET_OPTIONS=$(SIM_FOUR_STATE_NETLIST) RESET_SEEDS="1 2 3 4 5 6 7 8" \
+	  RESET_FILES="$(RESET_NETLIST) $(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v $(MACRO_MODELS)"
+
+# Copies of the RTL: one whose pixel port register has lost its reset, and
+# one whose clock gates stay closed during reset. The check must fail on
+# each, on the port that they break.
+check-reset-fault:
+	rm -rf $(CHECKS_DIR)/reset_fault && mkdir -p $(CHECKS_DIR)/reset_fault/lost $(CHECKS_DIR)/reset_fault/gated
+	cp $(CHECK_RTL) $(CHECKS_DIR)/reset_fault/lost/
+	cp $(CHECK_RTL) $(CHECKS_DIR)/reset_fault/gated/
+	sed -i '/if (!rst_n) begin/,/end else/{/pix_tvalid <= 1.b0;/d}' $(CHECKS_DIR)/reset_fault/lost/jdec_upsample.sv
+	sed -i 's/_clock_enable = \(busy_[a-z]*\) | ~rst_n;/_clock_enable = \1;/' $(CHECKS_DIR)/reset_fault/gated/jdec.sv
+	! cmp -s $(filter %/jdec_upsample.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/lost/jdec_upsample.sv
+	! cmp -s $(filter %/jdec.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/gated/jdec.sv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/lost \
+	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/lost/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v"
+	grep 'in reset at .*pix_tvalid x' $(CHECKS_DIR)/reset_fault/lost/sim.log
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/gated \
+	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/gated/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v"
+	grep 'in reset at .*bs_tready 1' $(CHECKS_DIR)/reset_fault/gated/random_*.log
+
+# Vt mix: SLVT at most 32% of the standard cells of VT_INPUT (.v or .def).
+VT_INPUT ?= build/synth/jdec.v
+
+check-vt:
+	python3 scripts/check_vt_mix.py $(VT_INPUT)
+
+# A copy of the netlist with every LVT cell made SLVT: the check must fail.
+check-vt-fault:
+	mkdir -p $(CHECKS_DIR)/vt_fault
+	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(VT_INPUT) > $(CHECKS_DIR)/vt_fault/all_slvt.v
+	! python3 scripts/check_vt_mix.py $(CHECKS_DIR)/vt_fault/all_slvt.v
+
+# Cache read latency: the cache testbench's figure is exactly 4 cycles.
+CACHE_TB_FILES := rtl/jdec_pkg.sv $(sort $(wildcard rtl/jdec_ccache*.sv)) rtl/jdec_axi_mgr.sv \
+  rtl/jdec_sram_256x64.sv tb/models/fakeram_256x64.v tb/unit/ccache_tb.sv
+CACHE_DIR := $(CHECKS_DIR)/ccache
+
+$(CACHE_DIR)/run.log: $(CACHE_TB_FILES)
+	mkdir -p $(CACHE_DIR)
+	$(VERILATE) -Mdir $(CACHE_DIR)/obj -o ccache_tb --top-module ccache_tb $(CACHE_TB_FILES) \
+	  > $(CACHE_DIR)/build.log 2>&1 || (tail -30 $(CACHE_DIR)/build.log; exit 1)
+	$(CACHE_DIR)/obj/ccache_tb > $(CACHE_DIR)/run.log.part 2>&1 || (tail -30 $(CACHE_DIR)/run.log.part; exit 1)
+	mv $(CACHE_DIR)/run.log.part $@
+
+check-cache-latency: $(CACHE_DIR)/run.log
+	python3 scripts/check_figure.py $< cache_read_latency 4
+
+# Copies of the log with the figure at 5, missing and unreadable: each must
+# fail.
+check-cache-latency-fault: $(CACHE_DIR)/run.log
+	sed 's/^FIGURE cache_read_latency .*/FIGURE cache_read_latency 5/' $< > $(CACHE_DIR)/fault_value.log
+	sed '/^FIGURE cache_read_latency /d' $< > $(CACHE_DIR)/fault_missing.log
+	sed 's/^FIGURE cache_read_latency .*/FIGURE cache_read_latency four/' $< > $(CACHE_DIR)/fault_unreadable.log
+	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_value.log cache_read_latency 4
+	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_missing.log cache_read_latency 4
+	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_unreadable.log cache_read_latency 4
