@@ -111,6 +111,7 @@ module jdec_axi_mgr (
   logic [WRITE_BUFFER-1:0][143:0] buffer;
   logic [2:0]  buffer_head;
   logic [2:0]  buffer_tail;
+  logic [143:0] buffer_word;
   logic        buffer_push;
   logic        beat_load;
   logic [OPEN_BURSTS-1:0][2:0] open_length;
@@ -315,6 +316,15 @@ module jdec_axi_mgr (
 
   assign open_last = (open_beat == open_length[open_head]);
 
+  always_comb begin
+    buffer_word = buffer[0];
+    for (int i = 1; i < WRITE_BUFFER; i++) begin
+      if (buffer_head == 3'(i)) begin
+        buffer_word = buffer[i];
+      end
+    end
+  end
+
   // write data at the pins; while draining the open bursts end with zero strobes
   assign beat_load = (open_count != 4'd0) && (!m_axi_wvalid || m_axi_wready)
                      && (draining || (beat_count != 3'd0));
@@ -336,7 +346,7 @@ module jdec_axi_mgr (
         m_axi_wdata <= '0;
         m_axi_wstrb <= '0;
       end else begin
-        {m_axi_wstrb, m_axi_wdata} <= buffer[buffer_head];
+        {m_axi_wstrb, m_axi_wdata} <= buffer_word;
       end
     end
   end

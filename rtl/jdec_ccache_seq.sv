@@ -45,6 +45,10 @@ module jdec_ccache_seq #(
   logic [1:0]  walk_component;
   logic        wide;
   logic        tall;
+  logic [1:0]  next_slot;
+  logic [1:0]  next_component;
+  logic        next_wide;
+  logic        next_tall;
   logic        h_last;
   logic        v_last;
   logic        slot_last;
@@ -55,10 +59,30 @@ module jdec_ccache_seq #(
   logic        empty;
   logic        load;
 
-  // position of the walk
-  assign walk_component = slot_component[walk_slot];
-  assign wide = slot_wide[walk_slot];
-  assign tall = slot_tall[walk_slot];
+  // position of the walk; the slot's component and sampling are kept in
+  // registers, so the address adder starts from flops
+  assign next_slot = slot_last ? 2'd0 : walk_slot + 2'd1;
+
+  always_comb begin
+    case (next_slot)
+      2'd1: begin
+        next_component = slot_component[1];
+        next_wide = slot_wide[1];
+        next_tall = slot_tall[1];
+      end
+      2'd2: begin
+        next_component = slot_component[2];
+        next_wide = slot_wide[2];
+        next_tall = slot_tall[2];
+      end
+      default: begin
+        next_component = slot_component[0];
+        next_wide = slot_wide[0];
+        next_tall = slot_tall[0];
+      end
+    endcase
+  end
+
   assign h_last = !wide || walk_h;
   assign v_last = !tall || walk_v;
   assign slot_last = (walk_slot == slot_count - 2'd1);
@@ -81,6 +105,9 @@ module jdec_ccache_seq #(
       walk_index <= '0;
       walk_done <= 1'b0;
       valid <= 1'b0;
+      walk_component <= slot_component[0];
+      wide <= slot_wide[0];
+      tall <= slot_tall[0];
     end else if (load && empty) begin
       walk_done <= 1'b1;
     end else if (load) begin
@@ -95,7 +122,10 @@ module jdec_ccache_seq #(
       end
 
       if (component_end) begin
-        walk_slot <= slot_last ? 2'd0 : walk_slot + 2'd1;
+        walk_slot <= next_slot;
+        walk_component <= next_component;
+        wide <= next_wide;
+        tall <= next_tall;
       end
 
       if (mcu_end) begin
@@ -126,13 +156,36 @@ module jdec_ccache_seq #(
   if (ADDRESSES) begin : g_address
     logic [2:0][32:0] row_start;
     logic [2:0][32:0] column_start;
+    logic [15:0]      step;
+    logic [32:0]      row;
+    logic [32:0]      column;
     logic [32:0]      row_step;
     logic [32:0]      next_row;
     logic [32:0]      below;
 
-    assign row_step = tall ? {16'd0, stride[walk_component], 1'b0} : {17'd0, stride[walk_component]};
-    assign next_row = row_start[walk_component] + row_step;
-    assign below = walk_v ? {17'd0, stride[walk_component]} : 33'd0;
+    always_comb begin
+      case (walk_component)
+        2'd1: begin
+          step = stride[1];
+          row = row_start[1];
+          column = column_start[1];
+        end
+        2'd2: begin
+          step = stride[2];
+          row = row_start[2];
+          column = column_start[2];
+        end
+        default: begin
+          step = stride[0];
+          row = row_start[0];
+          column = column_start[0];
+        end
+      endcase
+    end
+
+    assign row_step = tall ? {16'd0, step, 1'b0} : {17'd0, step};
+    assign next_row = row + row_step;
+    assign below = walk_v ? {17'd0, step} : 33'd0;
 
     // Both starts move only when the walk leaves the component's last block
     // of an MCU, so a component's next block always sees settled values.
@@ -141,18 +194,22 @@ module jdec_ccache_seq #(
         row_start <= base;
         column_start <= base;
       end else if (load && !empty && component_end) begin
-        if (x_last) begin
-          row_start[walk_component] <= next_row;
-          column_start[walk_component] <= next_row;
-        end else begin
-          column_start[walk_component] <= column_start[walk_component] + (wide ? 33'd2 : 33'd1);
+        for (int c = 0; c < 3; c++) begin
+          if (walk_component == 2'(c)) begin
+            if (x_last) begin
+              row_start[c] <= next_row;
+              column_start[c] <= next_row;
+            end else begin
+              column_start[c] <= column + (wide ? 33'd2 : 33'd1);
+            end
+          end
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (load && !empty) begin
-        address <= column_start[walk_component] + below + {32'd0, walk_h};
+        address <= column + below + {32'd0, walk_h};
       end
     end
   end else begin : g_no_address
