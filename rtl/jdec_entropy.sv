@@ -118,6 +118,7 @@ module jdec_entropy
   logic [3:0]  al_q;
   logic [15:0] plus_q;
   logic [15:0] minus_q;
+  logic [15:0] below_q;
   logic [63:0] from_ss_q;
   logic [63:0] to_se_q;
   logic [1:0]  ac_lane_q;
@@ -353,7 +354,8 @@ module jdec_entropy
   logic        code_ok;
   logic [4:0]  extra;
   logic [5:0]  symbol_consume;
-  logic        symbol_short;
+  logic        code_short;
+  logic        extra_short;
   logic [5:0]  room;
   logic        is_eob;
   logic        is_zrl;
@@ -389,7 +391,8 @@ module jdec_entropy
   end
 
   assign symbol_consume = {1'b0, length_q} + {1'b0, extra};
-  assign symbol_short = win_end && (code_ok ? (symbol_consume > win_count) : (win_count < 6'd16));
+  assign code_short = win_end && ({1'b0, length_q} > win_count);
+  assign extra_short = win_end && (symbol_consume > win_count);
 
   // blocks inside an end-of-band run
   logic in_run;
@@ -550,12 +553,9 @@ module jdec_entropy
 
       D_SYMBOL: begin
         consume = symbol_consume;
-        if (symbol_short) begin
+        if (extra_short) begin
           error_now = 1'b1;
           cause_now = CAUSE_DATA_END;
-        end else if (!code_ok) begin
-          error_now = 1'b1;
-          cause_now = CAUSE_BAD_CODE;
         end
 
         case (kind_q)
@@ -603,6 +603,10 @@ module jdec_entropy
                 block_end = 1'b1;
               end
             end else begin
+              if (size > 4'd1) begin
+                error_now = 1'b1;
+                cause_now = CAUSE_BAD_CODE;
+              end
               state_next = D_WALK;
               target_next = k_q + {3'd0, run_length};
               band_end_next = 1'b0;
@@ -616,6 +620,16 @@ module jdec_entropy
             x_size_next = dc_size;
           end
         endcase
+
+        // a code past the data end, a bad code and a run past Se come
+        // before extra bits past the data end
+        if (code_short) begin
+          error_now = 1'b1;
+          cause_now = CAUSE_DATA_END;
+        end else if (!code_ok) begin
+          error_now = 1'b1;
+          cause_now = CAUSE_BAD_CODE;
+        end
       end
 
       D_WALK: begin
@@ -823,6 +837,7 @@ module jdec_entropy
       al_q <= scan_cfg.al;
       plus_q <= 16'd1 << scan_cfg.al;
       minus_q <= 16'hFFFF << scan_cfg.al;
+      below_q <= ~(16'hFFFF << scan_cfg.al);
       from_ss_q <= from_ss_next;
       to_se_q <= to_se_next;
       ac_lane_q <= scan_cfg.ac_table[0];
@@ -881,6 +896,7 @@ module jdec_entropy
     endcase
   end
 
+  logic        magnitude_bit;
   logic [15:0] dc_predictor;
   logic [15:0] dc_sum;
 
@@ -895,12 +911,16 @@ module jdec_entropy
 
   assign dc_sum = dc_predictor + y_value_q;
 
+  // bit Al of the magnitude: for a negative value, the inverted bit unless
+  // a lower bit is set, as in the negation's carry
+  assign magnitude_bit = y_value_q[15] ? (((y_value_q & plus_q) == 16'd0) != ((y_value_q & below_q) == 16'd0))
+                                       : ((y_value_q & plus_q) != 16'd0);
+
   always_comb begin
     case (y_kind_q)
       X_DC_FIRST: wreg_write_data = dc_sum << al_q;
       X_AC_FIRST: wreg_write_data = y_value_q << al_q;
-      X_CORRECT: wreg_write_data = ((y_value_q & plus_q) != 16'd0) ? y_value_q
-                                   : (y_value_q + (y_value_q[15] ? minus_q : plus_q));
+      X_CORRECT: wreg_write_data = magnitude_bit ? y_value_q : (y_value_q + (y_value_q[15] ? minus_q : plus_q));
       X_DC_REFINE: wreg_write_data = y_bit_q ? (y_value_q | plus_q) : y_value_q;
       default: wreg_write_data = y_value_q;
     endcase

@@ -86,16 +86,19 @@ class Table:
             code <<= 1
 
     def decode(self, window):
-        """Longest length with codes and mincode <= window, as the spec."""
-        best = None
+        """Longest length with codes and mincode <= window, as the spec.
+
+        Returns the winning length (0 if none) and the value, None if invalid.
+        """
+        best = 0
         for length in range(1, 17):
             if self.bits[length - 1] and self.mincode[length - 1] <= window:
                 best = length
-        if best is None:
-            return None
+        if best == 0:
+            return 0, None
         offset = (window >> (16 - best)) - (self.mincode[best - 1] >> (16 - best))
         if offset >= self.bits[best - 1]:
-            return None
+            return best, None
         return best, self.values[self.below[best - 1] + offset]
 
 
@@ -386,14 +389,12 @@ def decode_scan(scan, tables, blocks, store, data):
     cause = 0
 
     def symbol(table):
-        window = reader.peek(16)
-        result = tables[table].decode(window)
-        if result is None:
-            if reader.available() < 16:
-                raise DataEnd(1)
+        """A code that runs past the data end is cause 1, valid or not."""
+        length, value = tables[table].decode(reader.peek(16))
+        reader.take(length)
+        if value is None:
             raise DataEnd(3)
-        length, value = result
-        return length, value
+        return value
 
     try:
         for n, (comp, mcu_last) in enumerate(blocks):
@@ -401,8 +402,7 @@ def decode_scan(scan, tables, blocks, store, data):
             kind = scan['kind']
             if kind == 'dcf':
                 table = scan['dc_table'][comp]
-                length, size = symbol(table)
-                reader.take(length)
+                size = symbol(table)
                 diff = extend(reader.take(size), size)
                 pred[comp] = s16(pred[comp] + diff)
                 block[0] = s16(pred[comp] << al)
@@ -416,24 +416,21 @@ def decode_scan(scan, tables, blocks, store, data):
                 else:
                     k = scan['ss']
                     while k <= scan['se']:
-                        length, rs = symbol(table)
+                        rs = symbol(table)
                         r = rs >> 4
                         s = rs & 15
                         if s:
-                            reader.take(length)
-                            bits = reader.take(s)
                             if k + r > scan['se']:
                                 raise DataEnd(3)
+                            bits = reader.take(s)
                             k += r
                             block[k] = s16(extend(bits, s) << al)
                             k += 1
                         elif r == 15:
-                            reader.take(length)
                             if k + 15 > scan['se']:
                                 raise DataEnd(3)
                             k += 16
                         else:
-                            reader.take(length)
                             eobrun = (1 << r) + reader.take(r) - 1
                             break
             else:
@@ -441,7 +438,7 @@ def decode_scan(scan, tables, blocks, store, data):
 
                 def correct(k):
                     bit = reader.take(1)
-                    if bit and not (block[k] & p1):
+                    if bit and not (abs(block[k]) & p1):
                         block[k] = s16(block[k] + (p1 if block[k] >= 0 else -p1))
 
                 def eob_walk(k):
@@ -456,15 +453,15 @@ def decode_scan(scan, tables, blocks, store, data):
                 else:
                     k = scan['ss']
                     while k <= scan['se']:
-                        length, rs = symbol(table)
+                        rs = symbol(table)
                         r = rs >> 4
                         s = rs & 15
                         if s == 0 and r < 15:
-                            reader.take(length)
                             eobrun = (1 << r) + reader.take(r) - 1
                             eob_walk(k)
                             break
-                        reader.take(length)
+                        if s > 1:
+                            raise DataEnd(3)
                         sign = reader.take(1) if s else 0
                         target = k + r
                         while True:
@@ -525,7 +522,7 @@ def random_block(rng, density, magnitude):
 
 def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
               pattern=(0,), density=0.3, magnitude=40, empty_rate=0.0,
-              cut=None, wrong_restart=False, fill=False, ac_table=0, tail=b'\xff\xd9\x12\x34', gaps=True):
+              cut=None, wrong_restart=False, fill=False, insert=None, decode_as=None, ac_table=0, tail=b'\xff\xd9\x12\x34', gaps=True):
     scan = {'kind': kind, 'ss': ss, 'se': se, 'ah': ah, 'al': al, 'restart': restart,
             'dc_table': [0, 1, 1], 'ac_table': ac_table}
     blocks = block_list(rng, count, pattern)
@@ -595,6 +592,14 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
                 filled += b'\xff' * (1 + i % 3)
             filled.append(b)
         data = filled
+    if insert is not None:
+        position, content = insert
+        position = int(len(data) * position)
+        while position > 0 and data[position - 1] == 0xFF:
+            position -= 1
+        data[position:position] = content
+    if decode_as is not None:
+        scan = dict(scan, **decode_as)
     if wrong_restart:
         markers = [i for i in range(len(data) - 1) if data[i] == 0xFF and 0xD0 <= data[i + 1] <= 0xD7]
         position = markers[len(markers) // 2] + 1
@@ -602,7 +607,7 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
     packet = bytes(data) + tail
 
     after, finished, cause = decode_scan(scan, tables, blocks, before, packet)
-    if cut is None and not wrong_restart:
+    if cut is None and not wrong_restart and insert is None and decode_as is None:
         assert cause == 0, (name, cause)
         assert finished == count
         for n in range(count):
@@ -676,6 +681,11 @@ def main():
         make_case(rng, 'truncated_refine', 'acr', 60, ss=1, se=63, ah=1, al=0, density=0.4, cut=0.5),
         make_case(rng, 'truncated_dc', 'dcf', 40, pattern=(0, 1, 2), cut=0.7),
         make_case(rng, 'bad_restart', 'dcf', 40, pattern=(0,), restart=4, wrong_restart=True),
+        make_case(rng, 'bad_code', 'acf', 60, ss=1, se=63, density=0.3, insert=(0.4, b'\xff\x00\xff\x00\xff\x00')),
+        make_case(rng, 'run_past_se', 'acf', 60, ss=1, se=63, density=0.3, decode_as={'se': 20}),
+        make_case(rng, 'refine_size', 'acf', 60, ss=1, se=63, density=0.3,
+                  decode_as={'kind': 'acr', 'ah': 1}),
+        make_case(rng, 'early_marker', 'dcf', 60, pattern=(0, 1, 2), restart=6, insert=(0.5, b'\xff\xd9')),
         make_case(rng, 'rate_dc_first', 'dcf', 300, pattern=(0, 0, 0, 0, 1, 2), gaps=False),
         make_case(rng, 'rate_dc_refine', 'dcr', 300, ah=1, al=0, pattern=(0, 0, 0, 0, 1, 2), gaps=False),
         make_case(rng, 'rate_ac_first', 'acf', 300, ss=1, se=63, density=0.6, magnitude=60, gaps=False),

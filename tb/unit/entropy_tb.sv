@@ -477,7 +477,7 @@ module entropy_tb;
   endtask
 
   // abort (1) or core reset (2) in mid-traffic, then the same scan again
-  task automatic interrupt(string name, int kind, int after);
+  task automatic interrupt(string name, string path, int kind, int after);
     int done_pulses;
     repeat (after) @(negedge clk);
     if (kind == 1) begin
@@ -495,6 +495,7 @@ module entropy_tb;
       if (done_pulses != 1) begin
         fail($sformatf("%s: %0d front end done pulses after abort", name, done_pulses));
       end
+      load_case(path);
       start_scan();
     end else begin
       rst_n = 1'b0;
@@ -508,6 +509,7 @@ module entropy_tb;
         fail($sformatf("%s: units not idle in reset", name));
       end
       // the scan starts on the first edge after the reset ends
+      load_case(path);
       rst_n = 1'b1;
       start_scan();
     end
@@ -525,8 +527,7 @@ module entropy_tb;
     @(negedge clk);
     start_scan();
     if (kind != 0) begin
-      interrupt(name, kind, after);
-      load_case({dir, "/", name, ".case"});
+      interrupt(name, {dir, "/", name, ".case"}, kind, after);
     end
 
     timeout = 0;
@@ -620,14 +621,25 @@ module entropy_tb;
       fail("bs_tready high outside a scan");
     end
 
-    foreach (names[i]) begin
-      run_case(names[i], dir, 0, 0);
+    if ($value$plusargs("only=%s", line)) begin
+      int kind;
+      int after;
+      kind = 0;
+      after = 0;
+      void'($value$plusargs("kind=%d", kind));
+      void'($value$plusargs("after=%d", after));
+      run_case(line, dir, kind, after);
+      names = {line};
+    end else begin
+      foreach (names[i]) begin
+        run_case(names[i], dir, 0, 0);
+      end
+      run_case("ac_refine_full", dir, 1, 300);
+      run_case("dc_first_420", dir, 1, 40);
+      run_case("ac_first_restart", dir, 2, 500);
+      run_case("dc_refine", dir, 2, 30);
+      run_case("ac_first_low", dir, 0, 0);
     end
-    run_case("ac_refine_full", dir, 1, 300);
-    run_case("dc_first_420", dir, 1, 40);
-    run_case("ac_first_restart", dir, 2, 500);
-    run_case("dc_refine", dir, 2, 30);
-    run_case("ac_first_low", dir, 0, 0);
 
     if (errors == 0) begin
       $display("BENCH PASS (%0d cases)", names.size());
