@@ -109,7 +109,7 @@ set halo 1.08
 # The AC value SRAM sits on the south edge at the east end of the entropy
 # decoder, its pins facing west to the window logic. No 42 um macro stands
 # north of it.
-set value_ram [macro_named *u_value_ram*.u_macro]
+set value_ram [macro_named u_entropy.*.u_macro]
 lassign [macro_size $value_ram] value_width
 put_macro $value_ram [expr {$core_left + $port_length + $entropy_length - $value_width - $halo}] south R0
 
@@ -119,7 +119,7 @@ set cache_left [expr {$core_left + $port_length + $entropy_length}]
 set channel 10.8
 set x $cache_left
 for {set group 0} {$group < 4} {incr group} {
-  set pair [macros_named *group*${group}*.u_macro]
+  set pair [macros_named u_ccache.g_group?${group}?.*.u_macro]
   if {[llength $pair] != 2} {
     error "floorplan: cache group $group has [llength $pair] macros"
   }
@@ -132,7 +132,7 @@ puts [format "floorplan: cache from %.2f to %.2f um" $cache_left $cache_right]
 
 # Quantization tables on the south edge below the last group, where the
 # dequantizer feeds the IDCT; a mirrored pair around a shared channel.
-set quant_tables [macros_named *quant*.u_macro]
+set quant_tables [macros_named u_dequant.*.u_macro]
 lassign [macro_size [lindex $quant_tables 0]] quant_width
 set x [expr {$cache_right - 2 * $quant_width - $channel}]
 set x [put_macro [lindex $quant_tables 0] $x south MY]
@@ -143,8 +143,8 @@ put_macro [lindex $quant_tables 1] [expr {$x + $channel}] south R0
 # between them. A strip at the east edge is left for the pixel registers.
 # The IDCT takes the full height between the cache and the output stage.
 set output_strip 5.4
-set mcu_buffers [macros_named *mcu*.u_macro]
-set line_buffers [macros_named *line*.u_macro]
+set mcu_buffers [macros_named u_mcubuf.*.u_macro]
+set line_buffers [macros_named u_upsample.*.u_macro]
 lassign [macro_size [lindex $line_buffers 0]] buffer_width
 set output_left [expr {$core_right - $output_strip - 2 * $buffer_width - $channel}]
 set x [put_macro [lindex $mcu_buffers 0] $output_left north MY]

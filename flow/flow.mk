@@ -57,8 +57,10 @@ flow-ci: $(FLOW_DIR)/4_global_place.odb
 
 # pictures of the floorplan and the placed block
 flow-pictures: $(FLOW_DIR)/5_detail_place.odb
-	PICTURE_DEF=$(FLOW_DIR)/2_power.def PICTURE_PNG=$(FLOW_DIR)/floorplan.png $(PICTURE) flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$(FLOW_DIR)/placement.png $(PICTURE) flow/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/1_floorplan.def > $(FLOW_DIR)/picture.def
+	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=$(FLOW_DIR)/floorplan.png $(PICTURE) flow/picture.tcl
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/5_detail_place.def > $(FLOW_DIR)/picture.def
+	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=$(FLOW_DIR)/placement.png $(PICTURE) flow/picture.tcl
 
 # the placed block against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/5_detail_place.odb

@@ -1,5 +1,5 @@
-# Picture of a stage's DEF. Usage: openroad -exit flow/picture.tcl, with
-# PICTURE_DEF and PICTURE_PNG in the environment.
+# Picture of a stage's DEF, from a copy without its supply wires, which
+# would cover the cells. PICTURE_DEF and PICTURE_PNG name the files.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -12,10 +12,4 @@ foreach lef [split [string trim [read $channel]] "\n"] {
 close $channel
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without the supply wires and rows
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Rows" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
 save_image -width 2400 $::env(PICTURE_PNG)
