@@ -1,7 +1,7 @@
 // Huffman code registers: minimum code and count for every table and code
 // length, and the count of codes shorter than each length. The shorter-code
 // counts are a chain of registered adders, one length per stage, so they
-// settle 15 cycles after a count is written.
+// settle 15 cycles after a count changes.
 module jdec_csr_huff
   import jdec_pkg::*;
 (
@@ -31,16 +31,14 @@ module jdec_csr_huff
     end
   end
 
-  // codes shorter than each length, length l + 1 in below[t][l]
+  // Codes shorter than each length, length l + 1 in below[t][l]. The chain
+  // has no reset: it follows the counts, which rst_n clears, within 15 cycles,
+  // long before a scan can be started.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      below <= '0;
-    end else begin
-      for (int t = 0; t < 8; t++) begin
-        below[t][0] <= count[t][0];
-        for (int l = 1; l < 15; l++) begin
-          below[t][l] <= below[t][l - 1] + count[t][l];
-        end
+    for (int t = 0; t < 8; t++) begin
+      below[t][0] <= count[t][0];
+      for (int l = 1; l < 15; l++) begin
+        below[t][l] <= below[t][l - 1] + count[t][l];
       end
     end
   end

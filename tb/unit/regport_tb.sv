@@ -479,7 +479,7 @@ module regport_tb;
     end
   endtask
 
-  function automatic logic [31:0] quant_memory_word(input int half, input int address);
+  function automatic logic [31:0] quant_memory_word(input int half, input logic [4:0] address);
     if (half == 0) begin
       return g_quant[0].u_memory.u_macro.mem[address][31:0];
     end
@@ -509,7 +509,7 @@ module regport_tb;
     end
     for (int a = 0; a < 64; a++) begin
       expect_register(10'(10'h040 + a), quant_shadow[a], "QUANT");
-      check(quant_memory_word(a % 2, a / 2) == quant_shadow[a], $sformatf("QUANT %0d in table %0d column %0d", a, a / 16, (a / 2) % 8));
+      check(quant_memory_word(a % 2, 5'(a / 2)) == quant_shadow[a], $sformatf("QUANT %0d in table %0d column %0d", a, a / 16, (a / 2) % 8));
     end
   endtask
 
@@ -735,7 +735,6 @@ module regport_tb;
 
   // core reset in the middle of an access; the access completes once
   task automatic test_core_reset(input int delay, input int length, input logic start);
-    logic [31:0] read_data;
     int          rises_before;
     int          cycles;
     logic        performed_before;
