@@ -244,6 +244,20 @@ module ccache_tb;
     cycle <= cycle + 1;
   end
 
+  // no control output is unknown once the first reset has acted
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_done && $isunknown({eb_valid, ld_ready, ld_data_valid, st_ready, sb_ready, ob_valid,
+                                  cache_done, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid,
+                                  m_axi_rready, m_axi_bready})) begin
+      fail("control output unknown");
+    end
+    if (!rst_n && !m_axi_aresetn) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------
   // AXI4 memory: fixed latency, one R beat a cycle; never reset
   // ------------------------------------------------------------------
