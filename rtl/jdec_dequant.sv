@@ -28,9 +28,11 @@ module jdec_dequant
 
   // quantization table writes, while idle
   input  logic                          qt_write,
+  input  logic                          qt_read,
   input  logic [4:0]                    qt_address,
   input  logic                          qt_half,
   input  logic [31:0]                   qt_write_data,
+  output logic [31:0]                   qt_read_data,
 
   // to the IDCT
   output logic                          dq_valid,
@@ -175,11 +177,11 @@ module jdec_dequant
   // data does not hold without an enabled read.
   assign read_address = advance ? {buffer_table[read_buffer], read_column} : s1_address;
   assign quant_read = advance ? issue : s1_valid;
-  assign quant_address = qt_write ? qt_address : read_address;
+  assign quant_address = (qt_write || qt_read) ? qt_address : read_address;
 
   jdec_sram_32x46 u_quant_low (
     .clk        (clk),
-    .enable     (quant_read || (qt_write && !qt_half)),
+    .enable     (quant_read || qt_read || (qt_write && !qt_half)),
     .write      (qt_write && !qt_half),
     .address    (quant_address),
     .write_data ({14'd0, qt_write_data}),
@@ -188,12 +190,23 @@ module jdec_dequant
 
   jdec_sram_32x46 u_quant_high (
     .clk        (clk),
-    .enable     (quant_read || (qt_write && qt_half)),
+    .enable     (quant_read || qt_read || (qt_write && qt_half)),
     .write      (qt_write && qt_half),
     .address    (quant_address),
     .write_data ({14'd0, qt_write_data}),
     .read_data  (quant_high)
   );
+
+  // register reads, only while idle
+  logic qt_read_half;
+
+  always_ff @(posedge clk) begin
+    if (qt_read) begin
+      qt_read_half <= qt_half;
+    end
+  end
+
+  assign qt_read_data = qt_read_half ? quant_high[31:0] : quant_low[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
