@@ -1,8 +1,10 @@
 # Register port crossings. reg_clk and clk are asynchronous, so each crossing
 # is bounded to one core period without clock latency, and hold is not
-# checked across it. Names are leaf pins, as the flat layout has them.
+# checked across it. Names are leaf pins, found at any level, so that they
+# match both in synthesis, where units keep their borders, and in the flat
+# layout.
 
-set sync_inputs [get_pins {*.stage1$*/D}]
+set sync_inputs [get_pins -hierarchical {*stage1$*/D}]
 set core_registers [all_registers -clock clk]
 set port_registers [all_registers -clock reg_clk]
 
@@ -21,7 +23,7 @@ set_false_path -hold -from $core_registers -to $sync_inputs
 # Request write, address and data stay still from before the request level
 # rises until the acknowledge comes back, and the core reads them only after
 # its synchronized request, two or more core cycles later.
-set request_held [get_pins {u_regport.request_write*/CLK u_regport.request_address*/CLK u_regport.request_data*/CLK}]
+set request_held [get_pins -hierarchical {*request_write*/CLK *request_address*/CLK *request_data*/CLK}]
 set_max_delay 1111 -ignore_clock_latency -from $request_held -to [get_clocks clk]
 # Request held data: stable while the core samples it.
 set_false_path -hold -from $request_held -to [get_clocks clk]
@@ -29,7 +31,7 @@ set_false_path -hold -from $request_held -to [get_clocks clk]
 # Read data stays still from before the acknowledge level rises until the
 # request falls, and the register port samples it only after its
 # synchronized acknowledge.
-set acknowledge_held [get_pins {u_csr.ack_data*/CLK}]
+set acknowledge_held [get_pins -hierarchical {*ack_data*/CLK}]
 set_max_delay 1111 -ignore_clock_latency -from $acknowledge_held -to [get_clocks reg_clk]
 # Acknowledge held data: stable while the register port samples it.
 set_false_path -hold -from $acknowledge_held -to [get_clocks reg_clk]

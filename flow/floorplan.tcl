@@ -13,11 +13,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# Areas by query. Flops count at their scan twin's size, since the swap
+# Areas by query, for the whole and for each unit (the first part of a
+# cell's name). Flops count at their scan twin's size, since the swap
 # follows the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
+set unit_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -29,7 +31,25 @@ foreach inst [$block getInsts] {
     set master [$db findMaster $twin]
     incr flop_count
   }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![dict exists $unit_area $unit]} {
+    dict set unit_area $unit 0.0
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+}
+
+proc area_of {units} {
+  global unit_area
+  set total 0.0
+  foreach unit $units {
+    if {![dict exists $unit_area $unit]} {
+      error "floorplan: no cells of $unit"
+    }
+    set total [expr {$total + [dict get $unit_area $unit]}]
+  }
+  return $total
 }
 
 # Outline. The core height is a multiple of 2.16 um, so that rows (0.27 um)
@@ -99,24 +119,43 @@ proc put_macro {name x edge orientation} {
   return [expr {$x + $width}]
 }
 
-# Lengths along the block, from the plan: port logic, entropy decoder.
-set port_length 25.0
-set entropy_length 35.0
-
 # Keep-out around every macro, for pin access and taps
 set halo 1.08
 
-# The AC value SRAM sits on the south edge at the east end of the entropy
-# decoder, its pins facing west to the window logic. No 42 um macro stands
-# north of it.
+# Lengths along the block. The cache's length follows from its macros and
+# the output stage's from its buffers; the port logic with the entropy
+# decoder and the register file (which holds the Huffman tables) to the
+# west, and the IDCT to the east of the cache, share the rest by their
+# areas. The cache control and the dequantizer fill the strip below the
+# cache groups.
+set channel 10.8
+set output_strip 5.4
+set group_width [expr {2 * [lindex [macro_size [lindex [macros_named u_ccache.*.u_macro] 0]] 0] + $channel}]
+set cache_length [expr {4 * $group_width + 6 * $halo}]
+set buffer_width [lindex [macro_size [lindex [macros_named u_upsample.*.u_macro] 0]] 0]
+set output_length [expr {2 * $buffer_width + $channel + $output_strip}]
+set port_area [area_of {u_axi_mgr u_regport u_bsfe}]
+set west_area [expr {$port_area + [area_of {u_entropy u_csr}]}]
+set idct_area [area_of u_idct]
+set shared [expr {$core_width - $cache_length - $output_length}]
+set west_length [expr {$shared * $west_area / ($west_area + $idct_area)}]
+set port_length [expr {$west_length * $port_area / $west_area}]
+puts [format "floorplan: port logic %.0f um2, with entropy decoder and registers %.0f um2, IDCT %.0f um2" \
+  $port_area $west_area $idct_area]
+puts [format "floorplan: west %.1f um (port logic %.1f um), cache %.1f um, IDCT %.1f um, output stage %.1f um" \
+  $west_length $port_length $cache_length [expr {$shared - $west_length}] $output_length]
+
+# The AC value SRAM sits on the south edge in the middle of the entropy
+# decoder's part, its pins facing west to the window and code compare
+# logic. No 42 um macro stands north of it.
 set value_ram [macro_named u_entropy.*.u_macro]
 lassign [macro_size $value_ram] value_width
-put_macro $value_ram [expr {$core_left + $port_length + $entropy_length - $value_width - $halo}] south R0
+set entropy_middle [expr {$core_left + ($port_length + $west_length) / 2}]
+put_macro $value_ram [expr {$entropy_middle - $value_width / 2}] south R0
 
 # Coefficient cache: four groups along the north edge. Each group is a pair,
 # the first mirrored (FN) so that both macros' pins face a shared channel.
-set cache_left [expr {$core_left + $port_length + $entropy_length}]
-set channel 10.8
+set cache_left [expr {$core_left + $west_length}]
 set x $cache_left
 for {set group 0} {$group < 4} {incr group} {
   set pair [macros_named u_ccache.g_group?${group}?.*.u_macro]
@@ -142,11 +181,9 @@ put_macro [lindex $quant_tables 1] [expr {$x + $channel}] south R0
 # line buffers on the south edge, each a mirrored pair, with the upsampler
 # between them. A strip at the east edge is left for the pixel registers.
 # The IDCT takes the full height between the cache and the output stage.
-set output_strip 5.4
 set mcu_buffers [macros_named u_mcubuf.*.u_macro]
 set line_buffers [macros_named u_upsample.*.u_macro]
-lassign [macro_size [lindex $line_buffers 0]] buffer_width
-set output_left [expr {$core_right - $output_strip - 2 * $buffer_width - $channel}]
+set output_left [expr {$core_right - $output_length}]
 set x [put_macro [lindex $mcu_buffers 0] $output_left north MY]
 put_macro [lindex $mcu_buffers 1] [expr {$x + $channel}] north R0
 set x [put_macro [lindex $line_buffers 0] $output_left south MY]
