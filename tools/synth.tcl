@@ -33,6 +33,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units keep their borders, so that every cell is named after its unit and
+# the floorplan can size each unit's region from its own area.
+set_keep_hierarchy {jdec_regport jdec_csr jdec_bsfe jdec_entropy jdec_ccache jdec_axi_mgr jdec_dequant jdec_idct jdec_mcubuf jdec_upsample}
+
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -40,4 +44,4 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
