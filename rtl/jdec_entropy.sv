@@ -179,6 +179,7 @@ module jdec_entropy
   logic [2:0]       table_q;
   logic [15:0][15:0] mincode_q;
   logic [15:0]      nonempty_q;
+  logic [11:0][3:0] dc_table_values_q;
 
   // lookup results
   logic             found_q;
@@ -202,6 +203,20 @@ module jdec_entropy
   logic [6:0]       x_slot_q;
   logic [6:0]       y_slot_q;
   logic             y_bit_q;
+  logic             y_carry_q;
+
+  // DC result queue
+  logic [3:0][6:0]  dc_slot_q;
+  logic [3:0][15:0] dc_value_q;
+  logic [2:0]       dc_push_ptr_q;
+  logic [2:0]       dc_store_ptr_q;
+  logic [2:0]       dc_seal_ptr_q;
+  logic             dc_push;
+  logic             dc_store;
+  logic             dc_seal;
+  logic [2:0]       dc_count;
+  logic [2:0]       dc_pending;
+  logic             dc_room;
 
   logic scan_begin;
   logic running;
@@ -289,6 +304,7 @@ module jdec_entropy
 
   always_ff @(posedge clk) begin
     table_q <= table_next;
+    dc_table_values_q <= dc_values[table_next[1:0]];
     mincode_q <= huff_codes.mincode[table_next];
     for (int l = 0; l < 16; l++) begin
       nonempty_q[l] <= |huff_codes.count[table_next][l];
@@ -352,7 +368,10 @@ module jdec_entropy
   logic [15:0] after_code;
   logic [15:0] code_offset;
   logic        code_ok;
-  logic [4:0]  extra;
+  logic [5:0]  consume_size;
+  logic [5:0]  consume_run;
+  logic [5:0]  consume_sign;
+  logic [5:0]  consume_dc;
   logic [5:0]  symbol_consume;
   logic        code_short;
   logic        extra_short;
@@ -367,7 +386,7 @@ module jdec_entropy
     dc_size = 4'd0;
     for (int i = 0; i < 12; i++) begin
       if (index_q[3:0] == 4'(i)) begin
-        dc_size = dc_values[table_q[1:0]][i];
+        dc_size = dc_table_values_q[i];
       end
     end
   end
@@ -383,14 +402,22 @@ module jdec_entropy
       code_ok = code_ok && (index_q < 8'd12);
     end
 
+  end
+
+  // the sums are formed beside the symbol decode, which only selects one
+  assign consume_size = {1'b0, length_q} + {2'd0, size};
+  assign consume_run = {1'b0, length_q} + {2'd0, run_length};
+  assign consume_sign = {1'b0, length_q} + 6'd1;
+  assign consume_dc = {1'b0, length_q} + {2'd0, dc_size};
+
+  always_comb begin
     case (kind_q)
-      SCAN_DC_FIRST: extra = {1'b0, dc_size};
-      SCAN_AC_FIRST: extra = is_zrl ? 5'd0 : (is_eob ? {1'b0, run_length} : {1'b0, size});
-      default: extra = is_zrl ? 5'd0 : (is_eob ? {1'b0, run_length} : 5'd1);
+      SCAN_DC_FIRST: symbol_consume = consume_dc;
+      SCAN_AC_FIRST: symbol_consume = is_zrl ? {1'b0, length_q} : (is_eob ? consume_run : consume_size);
+      default: symbol_consume = is_zrl ? {1'b0, length_q} : (is_eob ? consume_run : consume_sign);
     endcase
   end
 
-  assign symbol_consume = {1'b0, length_q} + {1'b0, extra};
   assign code_short = win_end && ({1'b0, length_q} > win_count);
   assign extra_short = win_end && (symbol_consume > win_count);
 
@@ -849,11 +876,13 @@ module jdec_entropy
   // end-of-band run
   logic [15:0] x_raw;
   logic [15:0] x_extended;
+  logic        x_negative;
   logic [14:0] x_run_length;
 
   assign x_raw = (x_size_q == 4'd0) ? 16'd0 : (x_bits_q >> (5'd16 - {1'b0, x_size_q}));
-  assign x_extended = x_bits_q[15] ? x_raw : (x_raw - ((16'd1 << x_size_q) - 16'd1));
-  assign x_run_length = (15'd1 << x_size_q) + x_raw[14:0] - 15'd1;
+  assign x_extended = (x_bits_q[15] || x_size_q == 4'd0) ? x_raw : ~(~x_bits_q >> (5'd16 - {1'b0, x_size_q}));
+  assign x_negative = !x_bits_q[15] && (x_size_q != 4'd0);
+  assign x_run_length = ((15'd1 << x_size_q) | x_raw[14:0]) - 15'd1;
 
   always_ff @(posedge clk) begin
     if (scan_begin || take_restart) begin
@@ -894,11 +923,13 @@ module jdec_entropy
       X_NEW: y_value_q <= x_bits_q[15] ? plus_q : minus_q;
       default: y_value_q <= x_coef;
     endcase
+    y_carry_q <= x_negative && (x_kind_q == X_DC_FIRST || x_kind_q == X_AC_FIRST);
   end
 
   logic        magnitude_bit;
   logic [15:0] dc_predictor;
   logic [15:0] dc_sum;
+  logic [15:0] ac_value;
 
   always_comb begin
     dc_predictor = predictor_q[0];
@@ -909,7 +940,8 @@ module jdec_entropy
     end
   end
 
-  assign dc_sum = dc_predictor + y_value_q;
+  assign dc_sum = dc_predictor + y_value_q + {15'd0, y_carry_q};
+  assign ac_value = y_value_q + {15'd0, y_carry_q};
 
   // bit Al of the magnitude: for a negative value, the inverted bit unless
   // a lower bit is set, as in the negation's carry
@@ -919,7 +951,7 @@ module jdec_entropy
   always_comb begin
     case (y_kind_q)
       X_DC_FIRST: wreg_write_data = dc_sum << al_q;
-      X_AC_FIRST: wreg_write_data = y_value_q << al_q;
+      X_AC_FIRST: wreg_write_data = ac_value << al_q;
       X_CORRECT: wreg_write_data = magnitude_bit ? y_value_q : (y_value_q + (y_value_q[15] ? minus_q : plus_q));
       X_DC_REFINE: wreg_write_data = y_bit_q ? (y_value_q | plus_q) : y_value_q;
       default: wreg_write_data = y_value_q;
@@ -971,17 +1003,6 @@ module jdec_entropy
 
   // DC results: coefficient 0 of each block goes out through a short queue,
   // beat 0 first and its write-back request after it
-  logic [3:0][6:0]  dc_slot_q;
-  logic [3:0][15:0] dc_value_q;
-  logic [2:0]       dc_push_ptr_q;
-  logic [2:0]       dc_store_ptr_q;
-  logic [2:0]       dc_seal_ptr_q;
-  logic             dc_push;
-  logic             dc_store;
-  logic             dc_seal;
-  logic [2:0]       dc_count;
-  logic [2:0]       dc_pending;
-  logic             dc_room;
 
   assign dc_push = (y_kind_q == X_DC_FIRST) || (y_kind_q == X_DC_REFINE);
   assign dc_count = dc_push_ptr_q - dc_seal_ptr_q;
@@ -1149,11 +1170,12 @@ module jdec_entropy
         if (arriving[i]) begin
           arrived_q[i] <= arrived_q[i] + 4'd1;
         end
-        if (y_kind_q == X_AC_FIRST && y_tag_q == 1'(i)) begin
+        // tracked one stage ahead of the write, in time for the settle decision
+        if (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i)) begin
           written_q[i] <= 1'b1;
-          beat_high_q[i] <= y_index_q[5:3];
+          beat_high_q[i] <= x_index_q[5:3];
           if (!written_q[i]) begin
-            beat_low_q[i] <= y_index_q[5:3];
+            beat_low_q[i] <= x_index_q[5:3];
           end
         end
       end

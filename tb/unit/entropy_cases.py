@@ -511,17 +511,17 @@ def block_list(rng, count, pattern):
     return blocks[:count]
 
 
-def random_block(rng, density, magnitude):
+def random_block(rng, density, magnitude, dc_levels):
     block = [0] * 64
     for k in range(64):
         if rng.random() < density * (1.0 if k < 16 else 0.4):
             block[k] = rng.choice([-1, 1]) * rng.randint(1, magnitude)
-    block[0] = rng.randint(-1024, 1023)
+    block[0] = rng.choice(dc_levels) if dc_levels else rng.randint(-1024, 1023)
     return block
 
 
 def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
-              pattern=(0,), density=0.3, magnitude=40, empty_rate=0.0,
+              pattern=(0,), density=0.3, magnitude=40, empty_rate=0.0, dc_levels=None,
               cut=None, wrong_restart=False, fill=False, insert=None, decode_as=None, ac_table=0, tail=b'\xff\xd9\x12\x34', gaps=True):
     scan = {'kind': kind, 'ss': ss, 'se': se, 'ah': ah, 'al': al, 'restart': restart,
             'dc_table': [0, 1, 1], 'ac_table': ac_table}
@@ -533,7 +533,7 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
             b = [0] * 64
             b[0] = rng.randint(-512, 511)
         else:
-            b = random_block(rng, density, magnitude)
+            b = random_block(rng, density, magnitude, dc_levels)
         true.append(b)
 
     # store before the scan: band cleared for first scans, earlier bits for refinement
@@ -664,9 +664,10 @@ def write_case(case, path):
 def main():
     out = Path(sys.argv[1])
     out.mkdir(parents=True, exist_ok=True)
-    rng = random.Random(7)
+    rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 7)
     cases = [
         make_case(rng, 'dc_first_420', 'dcf', 60, pattern=(0, 0, 0, 0, 1, 2), al=1),
+        make_case(rng, 'dc_first_flat', 'dcf', 48, pattern=(0, 1, 2), al=2, dc_levels=[-8, 0, 8, 1000]),
         make_case(rng, 'dc_first_restart', 'dcf', 54, pattern=(0, 0, 1, 2), restart=2, fill=True),
         make_case(rng, 'dc_refine', 'dcr', 40, ah=2, al=1, pattern=(0, 1, 2), restart=3),
         make_case(rng, 'ac_first_low', 'acf', 80, ss=1, se=5, al=2, density=0.5, empty_rate=0.4),

@@ -7,11 +7,15 @@ build="$root/build/entropy"
 cases="$build/cases"
 mkdir -p "$cases"
 
-python3 "$root/tb/unit/entropy_cases.py" "$cases" > "$build/cases.log" || {
-  cat "$build/cases.log"
-  echo "BENCH FAIL: cases"
-  exit 1
-}
+# the rates come from the first seed's cases
+seeds="7 11 12"
+for seed in $seeds; do
+  python3 "$root/tb/unit/entropy_cases.py" "$cases/$seed" "$seed" > "$build/cases_$seed.log" || {
+    cat "$build/cases_$seed.log"
+    echo "BENCH FAIL: cases"
+    exit 1
+  }
+done
 
 verilator --lint-only -Wall "$root/tb/unit/entropy_lint.vlt" --top-module jdec_entropy \
   "$root/rtl/jdec_pkg.sv" "$root/tb/models/fakeram7_256x32.v" "$root/rtl/jdec_sram_256x32.sv" \
@@ -38,12 +42,24 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module en
   exit 1
 }
 
-if timeout 300 "$build/obj/entropy_tb" +cases="$cases" > "$build/run.log" 2>&1 \
-  && grep -q "^BENCH PASS" "$build/run.log"; then
-  grep -E "^RATE" "$build/run.log"
-  grep "^BENCH" "$build/run.log"
+failed=0
+for seed in $seeds; do
+  log="$build/run_$seed.log"
+  if timeout 300 "$build/obj/entropy_tb" +cases="$cases/$seed" > "$log" 2>&1 \
+    && grep -q "^BENCH PASS" "$log"; then
+    if [ "$seed" = 7 ]; then
+      grep -E "^RATE" "$log"
+    fi
+  else
+    failed=$((failed + 1))
+    echo "MISS seed $seed"
+    grep -m 20 -E "ERROR|BENCH" "$log"
+  fi
+done
+
+if [ "$failed" -eq 0 ]; then
+  echo "BENCH PASS (seeds $seeds)"
 else
-  grep -m 20 -E "ERROR|BENCH|RATE" "$build/run.log"
-  echo "BENCH FAIL: run"
+  echo "BENCH FAIL ($failed seeds)"
   exit 1
 fi
