@@ -8,6 +8,12 @@ set_case_analysis 0 [get_ports scan_mode]
 # Function runs with every scan flop on its data input.
 set_case_analysis 0 [get_ports scan_en]
 
+# The register port's clock mux is built as one gate that both clocks enter,
+# where the timer can't see that scan_mode shuts clk out. In function only
+# reg_clk clocks the register port's flops, so clk stops at their clock pins.
+set port_clock_pins [get_pins -of_objects [all_registers -clock reg_clk] -filter "name == CLK"]
+set_clock_sense -stop_propagation -clocks [get_clocks clk] $port_clock_pins
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
