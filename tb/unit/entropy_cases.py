@@ -16,7 +16,6 @@ DC_BITS = [0, 1, 5, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0]
 DC_VALUES = list(range(12))
 DC_CHROMA_BITS = [0, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0]
 
-ZIGZAG_BEATS = 8
 
 
 # Huffman tables
@@ -526,7 +525,6 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
     scan = {'kind': kind, 'ss': ss, 'se': se, 'ah': ah, 'al': al, 'restart': restart,
             'dc_table': [0, 1, 1], 'ac_table': ac_table}
     blocks = block_list(rng, count, pattern)
-    comps = sorted(set(pattern))
     true = []
     for n in range(count):
         if rng.random() < empty_rate:

@@ -620,6 +620,10 @@ module entropy_tb;
     if (bs_tready) begin
       fail("bs_tready high outside a scan");
     end
+    if ($isunknown({bs_tready, bsfe_done, win_count, win_end, win_consume, restart_take, scan_stop,
+                    eb_ready, ld_valid, st_valid, sb_valid, ent_finished, ent_done, ent_error, ent_blocks})) begin
+      fail("control output unknown after reset");
+    end
 
     if ($value$plusargs("only=%s", line)) begin
       int kind;
