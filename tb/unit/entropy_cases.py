@@ -620,7 +620,6 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
 
 def write_case(case, path):
     scan = case['scan']
-    kinds = {'dcf': (0, 0), 'dcr': (0, 1), 'acf': (1, 0), 'acr': (1, 1)}
     lines = []
     comps = [c for c, _ in case['blocks']]
     count = len(set(comps))
