@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Scan streams and expected results for the entropy decoder unit testbench.
-
-Each case is one scan: tables, block list, coefficient store before the scan,
-the packet's beats, and the store, block count and error cause the decoder
-must leave. Streams are encoded as libjpeg's progressive encoder does, and
-the expected results come from an independent bit-level decoder written from
-the specification.
-"""
+"""Scan cases for the entropy decoder unit testbench, checked against the reference model."""
 
 import random
 import sys
@@ -618,6 +611,58 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
     }
 
 
+def model_check(case):
+    """Decodes the case again with the project's reference model."""
+    root = Path(__file__).resolve().parents[2]
+    if str(root) not in sys.path:
+        sys.path.insert(0, str(root))
+    from model.decoder import decode_scan as model_decode
+    from model.frame import GREY, YUV420, YUV422, YUV444, Frame, Scan
+    from model.huffman import HuffmanTable
+
+    scan = case['scan']
+    blocks = case['blocks']
+    pattern = []
+    for comp, mcu_last in blocks:
+        pattern.append(comp)
+        if mcu_last:
+            break
+    formats = {(0,): (GREY, 8, 8), (0, 0, 0, 0, 1, 2): (YUV420, 16, 16),
+               (0, 0, 1, 2): (YUV422, 16, 8), (0, 1, 2): (YUV444, 8, 8)}
+    fmt, width, height = formats[tuple(pattern)]
+    mcus = len(blocks) // len(pattern)
+    frame = Frame(fmt, width * mcus, height, 0, gap_blocks=0)
+    components = sorted(set(pattern))
+    model_scan = Scan(components, scan['ss'], scan['se'], scan['ah'], scan['al'],
+                      dc_tables=[scan['dc_table'][c] for c in components],
+                      ac_tables=[scan['ac_table']] * len(components), restart=scan['restart'])
+    order = [frame.block_address(c, bx, by) for mcu in model_scan.mcus(frame) for _, c, bx, by in mcu]
+    if len(order) != len(blocks):
+        raise ValueError('%s: model visits %d blocks' % (case['name'], len(order)))
+    number = {address: n for n, address in enumerate(order)}
+
+    class BlockStore:
+        def __init__(self, before):
+            self.blocks = [list(b) for b in before]
+
+        def read_block(self, address):
+            return list(self.blocks[number[address]])
+
+        def write_coefficients(self, address, block, indices):
+            for k in indices:
+                self.blocks[number[address]][k] = s16(block[k])
+
+    tables = [HuffmanTable(t.bits, t.values) for t in case['tables']]
+    store = BlockStore(case['before'])
+    result = model_decode(frame, model_scan, tables[:4], tables[4:], case['packet'], store)
+    if (result.blocks, result.cause) != (case['finished'], case['cause']):
+        raise ValueError('%s: model finished %d with cause %d, expected %d with cause %d' % (
+            case['name'], result.blocks, result.cause, case['finished'], case['cause']))
+    for n in range(len(blocks)):
+        if store.blocks[n] != case['after'][n]:
+            raise ValueError('%s: model disagrees on block %d' % (case['name'], n))
+
+
 def write_case(case, path):
     scan = case['scan']
     lines = []
@@ -665,8 +710,8 @@ def main():
     cases = [
         make_case(rng, 'dc_first_420', 'dcf', 60, pattern=(0, 0, 0, 0, 1, 2), al=1),
         make_case(rng, 'dc_first_flat', 'dcf', 48, pattern=(0, 1, 2), al=2, dc_levels=[-8, 0, 8, 1000]),
-        make_case(rng, 'dc_first_restart', 'dcf', 54, pattern=(0, 0, 1, 2), restart=2, fill=True),
-        make_case(rng, 'dc_refine', 'dcr', 40, ah=2, al=1, pattern=(0, 1, 2), restart=3),
+        make_case(rng, 'dc_first_restart', 'dcf', 56, pattern=(0, 0, 1, 2), restart=2, fill=True),
+        make_case(rng, 'dc_refine', 'dcr', 39, ah=2, al=1, pattern=(0, 1, 2), restart=3),
         make_case(rng, 'ac_first_low', 'acf', 80, ss=1, se=5, al=2, density=0.5, empty_rate=0.4),
         make_case(rng, 'ac_first_full', 'acf', 60, ss=1, se=63, al=0, density=0.5, magnitude=300, ac_table=2),
         make_case(rng, 'ac_first_runs', 'acf', 300, ss=6, se=63, al=1, empty_rate=0.97, restart=97),
@@ -677,7 +722,7 @@ def main():
                   magnitude=12, empty_rate=0.8, restart=50),
         make_case(rng, 'truncated', 'acf', 60, ss=1, se=63, density=0.3, cut=0.6),
         make_case(rng, 'truncated_refine', 'acr', 60, ss=1, se=63, ah=1, al=0, density=0.4, cut=0.5),
-        make_case(rng, 'truncated_dc', 'dcf', 40, pattern=(0, 1, 2), cut=0.7),
+        make_case(rng, 'truncated_dc', 'dcf', 39, pattern=(0, 1, 2), cut=0.7),
         make_case(rng, 'bad_restart', 'dcf', 40, pattern=(0,), restart=4, wrong_restart=True),
         make_case(rng, 'bad_code', 'acf', 60, ss=1, se=63, density=0.3, insert=(0.4, b'\xff\x00\xff\x00\xff\x00')),
         make_case(rng, 'run_past_se', 'acf', 60, ss=1, se=63, density=0.3, decode_as={'se': 20}),
@@ -692,6 +737,7 @@ def main():
     ]
     names = []
     for case in cases:
+        model_check(case)
         write_case(case, out / (case['name'] + '.case'))
         names.append(case['name'])
         packet = case['packet']
