@@ -1,4 +1,5 @@
-# Simulators for the project's own checks in checks/checks.mk.
+# Simulators, cell models and the router for the project's own checks in
+# checks/checks.mk.
 
 # four-state simulation: add the options, the file list and the top
 SIM_FOUR_STATE = poppy sim --seed 1
@@ -11,3 +12,14 @@ sim_random_start = poppy sim --seed $(1) --two-state=random:$(1) --two-state-mod
 
 # two-state build: add -Mdir, -o, the top and the sources
 VERILATE = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+# Netlists in two states: every register and memory starts random, so that
+# nothing passes on a lucky start.
+VERILATE_NETLIST = --x-initial unique --x-assign unique
+VERILATE_RUN_NETLIST = +verilator+rand+reset+2
+
+# cell models from Liberty: $(call liberty_models,LIBS,OUT)
+liberty_models = yosys -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)'
+
+# an OpenROAD script on a layout in the router
+ROUTER_SCRIPT = laypnr -threads 2 -no_splash -exit
