@@ -9,10 +9,11 @@ PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_RTL := rtl/jdec_pkg.sv $(filter-out rtl/jdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.v))
 
-.PHONY: checks check-reset check-reset-netlist check-reset-fault check-vt check-vt-fault \
+.PHONY: checks check-reset check-reset-netlist check-reset-fault check-vt check-vt-fault check-scan check-scan-fault \
+  check-clock-tree check-clock-tree-fault \
   check-cache-latency check-cache-latency-fault
 
-checks: check-reset check-reset-netlist check-vt check-cache-latency
+checks: check-reset check-reset-netlist check-vt check-cache-latency check-scan
 
 # Reset check: no control output unknown after the three resets, and no
 # stream handshake during reset, in four states and then from random
@@ -106,3 +107,71 @@ check-cache-latency-fault: $(CACHE_DIR)/run.log
 	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_value.log cache_read_latency 4
 	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_missing.log cache_read_latency 4
 	! python3 scripts/check_figure.py $(CACHE_DIR)/fault_unreadable.log cache_read_latency 4
+
+# Scan chains: traced in a flat netlist, then a pattern shifted through all
+# twelve at once. With SCAN_DEF set, the router writes the netlist from that
+# layout.
+SCAN_DEF ?=
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_NETLIST ?= $(if $(SCAN_DEF),$(SCAN_DIR)/layout.v,build/flow/4_global_place.v)
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBS := $(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_*LVT_SS_nldm_*.lib.gz)) \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Liberty leaves out the clock gate, whose model is the project's own.
+$(CHECKS_DIR)/cells/liberty_cells.v:
+	mkdir -p $(CHECKS_DIR)/cells
+	$(call liberty_models,$(SCAN_LIBS),$@)
+
+$(SCAN_DIR)/layout.v: $(SCAN_DEF)
+	mkdir -p $(SCAN_DIR)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(ROUTER_SCRIPT) scripts/write_netlist.tcl > $(SCAN_DIR)/layout.log 2>&1 \
+	  || (tail -20 $(SCAN_DIR)/layout.log; exit 1)
+
+check-scan: $(SCAN_NETLIST) $(CHECKS_DIR)/cells/liberty_cells.v
+	mkdir -p $(SCAN_DIR)
+	status=0; \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt || status=1; \
+	$(VERILATE) $(VERILATE_NETLIST) -Mdir $(SCAN_DIR)/obj -o jdec_scan_tb --top-module jdec_scan_tb \
+	  $(SCAN_NETLIST) $(CHECKS_DIR)/cells/liberty_cells.v tb/models/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS) \
+	  tb/jdec_scan_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }; \
+	$(SCAN_DIR)/obj/jdec_scan_tb $(VERILATE_RUN_NETLIST) +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/sim.log 2>&1 || status=1; \
+	grep '^scan shift\|Fatal' $(SCAN_DIR)/sim.log; \
+	exit $$status
+
+# Copies of the netlist: one with a flop left without its scan twin, which
+# the trace must find on no chain, and one with a flop's scan enable tied
+# low, which the shift must find.
+check-scan-fault: $(SCAN_NETLIST)
+	mkdir -p $(CHECKS_DIR)/scan_fault
+	sed '0,/^\( *\)SDFH\(x[0-9]*_ASAP7_75t_L \)/s//\1DFFHQN\2/' $(SCAN_NETLIST) > $(CHECKS_DIR)/scan_fault/unswapped.v
+	! python3 scripts/scan_chains.py $(CHECKS_DIR)/scan_fault/unswapped.v $(CHECKS_DIR)/scan_fault/unswapped.txt \
+	  > $(CHECKS_DIR)/scan_fault/unswapped.log
+	grep 'on no chain' $(CHECKS_DIR)/scan_fault/unswapped.log
+	perl -0pe 's/(SDFHx\d+_ASAP7_75t_L [^;]*?\.SE\()[^)]*\)/$${1}1\x27b0)/' $(SCAN_NETLIST) > $(CHECKS_DIR)/scan_fault/enable_low.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS_DIR)/scan_fault/enable_low.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_NETLIST=$(CHECKS_DIR)/scan_fault/enable_low.v \
+	  SCAN_DIR=$(CHECKS_DIR)/scan_fault/enable_low
+	grep 'scan shift: FAIL' $(CHECKS_DIR)/scan_fault/enable_low/sim.log
+
+# Clock tree: skew and insertion delay of clk and reg_clk over every register
+# and macro clock pin of the routed layout, at the slow corner.
+CLOCK_DEF ?= build/flow/6_final.def
+CLOCK_SPEF ?= build/flow/6_final.spef
+CLOCK_SDC ?= constraints/jdec_func.sdc
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+
+check-clock-tree:
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	  $(ROUTER_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/clock.log 2>&1 || status=1; \
+	grep -e '^FIGURE' -e '^clock_report' -e 'rror' $(CLOCK_DIR)/clock.log; \
+	exit $${status:-0}
+
+# Constraints without reg_clk: the report must fail on it.
+check-clock-tree-fault:
+	mkdir -p $(CHECKS_DIR)/clock_fault
+	echo 'create_clock -name clk -period 1111 [get_ports clk]' > $(CHECKS_DIR)/clock_fault/clk_only.sdc
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CLOCK_SDC=$(CHECKS_DIR)/clock_fault/clk_only.sdc \
+	  CLOCK_DIR=$(CHECKS_DIR)/clock_fault
+	grep 'no clock reg_clk' $(CHECKS_DIR)/clock_fault/clock.log
