@@ -12,7 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 # where the timer can't see that scan_mode shuts clk out. In function only
 # reg_clk clocks the register port's flops, so clk stops at their clock pins.
 set port_clock_pins [get_pins -of_objects [all_registers -clock reg_clk] -filter "name == CLK"]
-set_clock_sense -stop_propagation -clocks [get_clocks clk] $port_clock_pins
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] $port_clock_pins
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -14,7 +14,7 @@ set_case_analysis 1 [get_ports {rst_n m_axi_aresetn reg_rst_n}]
 # where the timer can't see that scan_mode shuts reg_clk out. In shift only
 # clk clocks the register port's flops, so reg_clk stops at their clock pins.
 set port_clock_pins [get_pins -of_objects [all_registers -clock reg_clk] -filter "name == CLK"]
-set_clock_sense -stop_propagation -clocks [get_clocks reg_clk] $port_clock_pins
+set_sense -type clock -stop_propagation -clocks [get_clocks reg_clk] $port_clock_pins
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
