@@ -3,7 +3,16 @@
 # in this stage's log, which the make file reads.
 
 source flow/setup.tcl
-load_stage 4_global_place
+
+# The fault test points these at a damaged copy.
+if {[info exists ::env(CHECK_SDC)]} {
+  set func_sdc $::env(CHECK_SDC)
+}
+set stage 4_global_place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+load_stage $stage
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -71,8 +80,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells are not on their rows before detailed placement, so the grid is
+# checked with the macros alone here, and whole after detailed placement.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     puts "check_design: $net grid: $message"
     incr failures
   }

@@ -10,6 +10,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_tns

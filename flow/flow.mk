@@ -15,7 +15,7 @@ define run_stage
 	$(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || (tail -30 $(FLOW_DIR)/$(2).log; exit 1)
 endef
 
-.PHONY: synth floorplan place global-place flow-ci flow-pictures check-floorplan check-floorplan-fault check-withdrawn-fault
+.PHONY: synth floorplan place global-place flow-ci check-design-fault flow-pictures check-floorplan check-floorplan-fault check-withdrawn-fault
 
 # macro views, without withdrawn macros
 $(FLOW_DIR)/macros.lef.list $(FLOW_DIR)/macros.lib.list: flow/macro_list.sh $(wildcard rtl/jdec_sram_*.sv)
@@ -54,6 +54,21 @@ flow-ci: $(FLOW_DIR)/4_global_place.odb
 	flow/check_withdrawn.sh $(FLOW_DIR)/4_global_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv
 	signoff run signoff/jdec.toml --early $(FLOW_DIR)/4_global_place.def
+
+# The CI check on a damaged copy: a constraint that names nothing, an output
+# without its delay, a macro turned to S and a flop without VDD must each be
+# reported, and the check must fail.
+check-design-fault: $(FLOW_DIR)/4_global_place.odb
+	$(call run_stage,flow/fault_design.tcl,fault_design)
+	{ cat constraints/jdec_func.sdc; \
+	  echo 'set_false_path -to [get_pins no_such_cell/D]'; \
+	  echo 'unset_output_delay -clock [get_clocks clk] [get_ports pix_tvalid]'; } > $(FLOW_DIR)/fault.sdc
+	! CHECK_STAGE=fault_design CHECK_SDC=$(FLOW_DIR)/fault.sdc $(PNR) flow/check_design.tcl \
+	  > $(FLOW_DIR)/check_design_fault.log 2>&1
+	grep -E '^\[WARNING STA-[0-9]+\] .*not found' $(FLOW_DIR)/check_design_fault.log
+	grep 'check_setup is not clean' $(FLOW_DIR)/check_design_fault.log
+	grep 'is in orientation R180' $(FLOW_DIR)/check_design_fault.log
+	grep 'is not on VDD' $(FLOW_DIR)/check_design_fault.log
 
 # pictures of the floorplan and the placed block
 flow-pictures: $(FLOW_DIR)/5_detail_place.odb
