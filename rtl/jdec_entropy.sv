@@ -775,10 +775,13 @@ module jdec_entropy
       stop_q <= 1'b0;
       done_q <= 1'b0;
       if (op_abort) begin
+        // the registers wait for every unit's done, an aborted scan's too
         state_q <= D_IDLE;
         run_pending_q <= 1'b0;
         error_q <= 1'b0;
+        cause_q <= CAUSE_NONE;
         finished_q <= 1'b0;
+        done_q <= 1'b1;
       end else if (scan_begin) begin
         state_q <= D_RUN;
         dec_ptr_q <= 1'b0;

@@ -468,9 +468,9 @@ module entropy_tb;
     op_kind = OP_NONE;
   endtask
 
-  task automatic check_quiet(string what, bit front_end_done);
-    if (bs_tready || ld_valid || st_valid || sb_valid || eb_ready || ent_done
-        || (bsfe_done && !front_end_done)) begin
+  task automatic check_quiet(string what, bit after_abort);
+    if (bs_tready || ld_valid || st_valid || sb_valid || eb_ready
+        || ((ent_done || bsfe_done) && !after_abort)) begin
       fail($sformatf("%s: ready %0d ld %0d st %0d sb %0d eb %0d done %0d front end %0d", what,
                      bs_tready, ld_valid, st_valid, sb_valid, eb_ready, ent_done, bsfe_done));
     end
@@ -479,6 +479,7 @@ module entropy_tb;
   // abort (1) or core reset (2) in mid-traffic, then the same scan again
   task automatic interrupt(string name, string path, int kind, int after);
     int done_pulses;
+    int ent_pulses;
     repeat (after) @(negedge clk);
     if (kind == 1) begin
       op_abort = 1'b1;
@@ -487,13 +488,19 @@ module entropy_tb;
       @(negedge clk);
       op_abort = 1'b0;
       done_pulses = 0;
+      ent_pulses = 0;
       for (int i = 0; i < 20; i++) begin
         done_pulses += int'(bsfe_done);
+        ent_pulses += int'(ent_done);
+        if (ent_done && ent_error != CAUSE_NONE) begin
+          fail({name, ": abort reported a segment error"});
+        end
         check_quiet({name, " after abort"}, 1'b1);
         @(negedge clk);
       end
-      if (done_pulses != 1) begin
-        fail($sformatf("%s: %0d front end done pulses after abort", name, done_pulses));
+      if (done_pulses != 1 || ent_pulses != 1) begin
+        fail($sformatf("%s: %0d front end and %0d decoder done pulses after abort", name, done_pulses,
+                       ent_pulses));
       end
       load_case(path);
       start_scan();
