@@ -27,6 +27,7 @@ RESET_DIR ?= $(CHECKS_DIR)/reset
 
 check-reset:
 	mkdir -p $(RESET_DIR)
+	rm -f $(RESET_DIR)/random_*.log
 	printf '%s\n' $(RESET_FILES) tb/jdec_reset_tb.sv > $(RESET_DIR)/files.f
 	status=0; \
 	$(SIM_FOUR_STATE) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb > $(RESET_DIR)/sim.log 2>&1 || status=1; \

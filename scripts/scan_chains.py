@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a flat netlist from scan_in[i] to scan_out[i].
-
-Fails on a chain that is broken, forks or ends on another output, on chains
-more than 10% apart, on a flop on no chain, and on a chain that ends on a
-synchronizer's first stage. Writes a line for each chain for the shift
-simulation: chain, length, inversions (1 for odd) and the scan_out bit where
-it ends (-1 for none).
-"""
+"""Scan chains of a flat netlist, traced from scan_in[i] to scan_out[i]."""
 
 import re
 import sys
@@ -115,6 +108,7 @@ def main():
     if min(lengths) == 0 or max(lengths) > BALANCE * min(lengths):
         failures.append(f"chains of {min(lengths)} to {max(lengths)} flops differ by more than 10%")
 
+    # one line a chain for the shift: chain, length, odd inversions, output bit
     with open(sys.argv[2], "w") as file:
         file.write("\n".join(table) + "\n")
     for failure in failures:
