@@ -208,7 +208,7 @@ module jdec_bsfe
   assign merged = take ? (window_q & refill_aligned) : window_q;
   assign merged_count = take ? (count_q + {1'b0, refill_bytes_q, 3'd0}) : count_q;
 
-  // bit 0 of the consume count arrives last, so it steers the last stage
+  // a walk step's one-bit consume arrives last, so bit 0 steers the last stage
   always_comb begin
     logic [127:0] stage;
     stage = merged;
