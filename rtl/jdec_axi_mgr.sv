@@ -175,6 +175,14 @@ module jdec_axi_mgr (
   always_ff @(posedge clk) begin
     if (read_load) begin
       m_axi_araddr <= {read_queue_address[read_queue_head], 4'd0};
+    end
+  end
+
+  // burst lengths and wlast are control outputs: known from reset on
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_arlen <= '0;
+    end else if (read_load) begin
       m_axi_arlen <= {5'd0, read_queue_length[read_queue_head]};
     end
   end
@@ -258,6 +266,13 @@ module jdec_axi_mgr (
   always_ff @(posedge clk) begin
     if (write_load) begin
       m_axi_awaddr <= {write_queue_address[write_queue_head], 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tracking_reset) begin
+      m_axi_awlen <= '0;
+    end else if (write_load) begin
       m_axi_awlen <= {5'd0, write_queue_length[write_queue_head]};
     end
   end
@@ -340,8 +355,15 @@ module jdec_axi_mgr (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_load) begin
+    if (tracking_reset) begin
+      m_axi_wlast <= 1'b0;
+    end else if (beat_load) begin
       m_axi_wlast <= open_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
       if (draining) begin
         m_axi_wdata <= '0;
         m_axi_wstrb <= '0;
