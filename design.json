@@ -77,7 +77,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats",
+      "+test=restarts",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=reset_edges",
+      "+test=padding",
+      "+test=back_to_back",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

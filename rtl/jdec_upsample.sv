@@ -483,11 +483,27 @@ module jdec_upsample
     end
   end
 
+  // An abort ends the pass once the offered beat, if any, is taken.
+  logic abort_pending;
+  logic abort_done;
+
+  assign abort_done = abort_pending && (!pix_tvalid || pix_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_start) begin
+      abort_pending <= 1'b0;
+    end else if (op_abort) begin
+      abort_pending <= 1'b1;
+    end else if (abort_done) begin
+      abort_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_done <= 1'b0;
     end else begin
-      out_done <= pix_tvalid && pix_tready && pix_frame_last;
+      out_done <= (pix_tvalid && pix_tready && pix_frame_last) || abort_done;
     end
   end
 
