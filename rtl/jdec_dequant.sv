@@ -48,10 +48,11 @@ module jdec_dequant
 
   localparam int PARTS = 8 / IDCT_COLUMNS;
 
-  // At eight columns a block is read in 8 cycles, less than the 12 that a
-  // freed buffer takes to refill through the cache, so a third buffer is
-  // kept and its credit is returned when a block starts to be read. At four
-  // columns two buffers suffice and the credit returns when a block is done.
+  // At eight columns a block is read in 8 cycles, but a buffer freed at the
+  // end of its read is full again only 12 cycles later (the cache's 4-cycle
+  // read and 8 beats). A third buffer is kept, so each credit can return as
+  // a block starts to be read. At four columns a block takes 16 cycles, two
+  // buffers suffice and the credit returns when the block is read.
   localparam int BUFFERS = (IDCT_COLUMNS == 8) ? 3 : 2;
   localparam bit EARLY_FREE = BUFFERS == 3;
   localparam int POINTER_BITS = $clog2(BUFFERS);

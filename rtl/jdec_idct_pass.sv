@@ -2,8 +2,8 @@
 // of M[out][in] * x[in], taking COLUMNS inputs a cycle, then rounds, shifts
 // and limits them. Even and odd inputs are summed apart, because outputs y
 // and 7 - y share both sums and differ only in the sign of the odd one. With
-// four columns a cycle the first half's sums wait in a hold register until
-// the second half arrives.
+// four columns a cycle the second half's sums are added to the first half's
+// in the sum register.
 module jdec_idct_pass #(
   parameter int COLUMNS = 8,
   parameter int TAG_BITS = 1,
@@ -126,8 +126,9 @@ module jdec_idct_pass #(
     end
   end
 
-  // sum register
+  // sum register; the second half of a transform adds to the first
   logic                           sum_valid;
+  logic                           sum_part;
   logic [TAG_BITS-1:0]            sum_tag;
   logic signed [PARTIAL_BITS-1:0] sum_even [4];
   logic signed [PARTIAL_BITS-1:0] sum_odd [4];
@@ -141,60 +142,22 @@ module jdec_idct_pass #(
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (enable && input_valid) begin
+      sum_part <= input_part;
       sum_tag <= input_tag;
       for (int y = 0; y < 4; y++) begin
         if (PARTS == 1 || !input_part) begin
           sum_even[y] <= part_even[0][y];
           sum_odd[y] <= part_odd[0][y];
         end else begin
-          sum_even[y] <= part_even[PARTS-1][y];
-          sum_odd[y] <= part_odd[PARTS-1][y];
+          sum_even[y] <= sum_even[y] + part_even[PARTS-1][y];
+          sum_odd[y] <= sum_odd[y] + part_odd[PARTS-1][y];
         end
       end
     end
   end
 
-  // totals over both halves
-  logic signed [SUM_BITS-1:0] total_even [4];
-  logic signed [SUM_BITS-1:0] total_odd [4];
-
-  if (PARTS == 1) begin : g_whole
-    always_comb begin
-      for (int y = 0; y < 4; y++) begin
-        total_even[y] = SUM_BITS'(sum_even[y]);
-        total_odd[y] = SUM_BITS'(sum_odd[y]);
-      end
-    end
-
-    assign out_valid = sum_valid;
-  end else begin : g_halves
-    logic                           sum_part;
-    logic signed [PARTIAL_BITS-1:0] hold_even [4];
-    logic signed [PARTIAL_BITS-1:0] hold_odd [4];
-
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        sum_part <= input_part;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (enable && sum_valid && !sum_part) begin
-        hold_even <= sum_even;
-        hold_odd <= sum_odd;
-      end
-    end
-
-    always_comb begin
-      for (int y = 0; y < 4; y++) begin
-        total_even[y] = SUM_BITS'(hold_even[y]) + SUM_BITS'(sum_even[y]);
-        total_odd[y] = SUM_BITS'(hold_odd[y]) + SUM_BITS'(sum_odd[y]);
-      end
-    end
-
-    assign out_valid = sum_valid && sum_part;
-  end
+  assign out_valid = sum_valid && (PARTS == 1 || sum_part);
 
   assign out_tag = sum_tag;
 
@@ -204,9 +167,9 @@ module jdec_idct_pass #(
       logic signed [SUM_BITS-1:0] sum;
       logic signed [SUM_BITS-SHIFT-1:0] scaled;
       if (y < 4) begin
-        sum = total_even[y] + total_odd[y] + ROUND;
+        sum = SUM_BITS'(sum_even[y]) + SUM_BITS'(sum_odd[y]) + ROUND;
       end else begin
-        sum = total_even[7 - y] - total_odd[7 - y] + ROUND;
+        sum = SUM_BITS'(sum_even[7 - y]) - SUM_BITS'(sum_odd[7 - y]) + ROUND;
       end
       scaled = (SUM_BITS - SHIFT)'(sum >>> SHIFT);
       if (PIXEL) begin

@@ -274,7 +274,7 @@ module idct_tb;
       end
     end
 
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
@@ -323,9 +323,9 @@ module idct_tb;
     for (int n = 0; n < 8; n++) begin
       add_block(random_block(1));
     end
-    repeat (30) @(posedge clk);
+    repeat (30) @(negedge clk);
     op_abort <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     op_abort <= 1'b0;
     repeat (40) @(posedge clk);
     if (px_valid) begin
@@ -341,15 +341,14 @@ module idct_tb;
     for (int n = 0; n < 8; n++) begin
       add_block(random_block(0));
     end
-    repeat (25) @(posedge clk);
+    repeat (25) @(negedge clk);
     rst_n <= 1'b0;
-    @(posedge clk);
     @(negedge clk);
     if (px_valid) begin
       $display("ERROR: pixel row valid after the first reset edge");
       errors++;
     end
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
     for (int n = 0; n < 8; n++) begin
       add_block(random_block(n % 4));
