@@ -231,7 +231,8 @@ module regport_tb;
     core_cycles(4);
   endtask
 
-  // monitors
+  // monitors, which judge nothing before the first reset has acted
+  logic monitoring = 1'b0;
   int op_starts = 0;
   int op_aborts = 0;
   int acknowledge_rises = 0;
@@ -241,11 +242,17 @@ module regport_tb;
   logic core_running = 1'b0;
 
   always @(posedge clk) begin
+    if (monitoring) monitor_core();
+    core_running = rst_n;
+    acknowledge_before <= acknowledge_level;
+    rst_n_before <= rst_n;
+  end
+
+  task automatic monitor_core();
     if (op_start) op_starts++;
     if (op_abort) op_aborts++;
     if (acknowledge_level && !acknowledge_before) acknowledge_rises++;
     if (core_running && !rst_n) acknowledge_at_reset = acknowledge_level;
-    core_running = rst_n;
 
     // nothing rises or starts on an edge that saw rst_n low
     if (!rst_n_before) begin
@@ -257,10 +264,7 @@ module regport_tb;
     if (acv_request) check(!(busy_clear || busy_scan || busy_output), "AC value memory used while busy");
     if (qt_write || qt_read) check(!(busy_clear || busy_scan || busy_output), "quantization memory used while busy");
     check($countones({busy_clear, busy_scan, busy_output}) <= 1, "more than one busy level");
-
-    acknowledge_before <= acknowledge_level;
-    rst_n_before <= rst_n;
-  end
+  endtask
 
   // register side monitors
   logic        request_before = 1'b0;
@@ -271,6 +275,15 @@ module regport_tb;
   logic        core_reset_at_register_edge = 1'b0;
 
   always @(posedge reg_clk) begin
+    if (monitoring) monitor_register();
+    request_before <= request_level;
+    request_fields_before <= {request_write, request_address, request_data};
+    reg_ack_before <= reg_ack;
+    reg_rdata_before <= reg_rdata;
+    core_reset_at_register_edge <= !core_running;
+  end
+
+  task automatic monitor_register();
     if (request_level && request_before) begin
       check({request_write, request_address, request_data} == request_fields_before, "request fields moved while requested");
     end
@@ -282,12 +295,7 @@ module regport_tb;
       reg_ack_rose_in_reset = 1'b1;
       check(acknowledge_at_reset, "reg_ack rose in rst_n without an earlier acknowledge");
     end
-    request_before <= request_level;
-    request_fields_before <= {request_write, request_address, request_data};
-    reg_ack_before <= reg_ack;
-    reg_rdata_before <= reg_rdata;
-    core_reset_at_register_edge <= !core_running;
-  end
+  endtask
 
   // host accesses
   task automatic host_access(input logic write, input logic [9:0] address, input logic [31:0] data, output logic [31:0] read_data);
@@ -499,9 +507,9 @@ module regport_tb;
     end
 
     // one lane rewritten leaves the other three
-    write_register(10'h105, 32'h0000_02A5);
-    acv_shadow[5][23:16] = 8'hA5;
-    expect_register(10'h105, acv_shadow[5], "AC_VALUES one lane");
+    write_register(10'h1FF, 32'h0000_02A5);
+    acv_shadow[255][23:16] = 8'hA5;
+    expect_register(10'h1FF, acv_shadow[255], "AC_VALUES one lane");
 
     for (int a = 0; a < 64; a++) begin
       quant_shadow[a] = $urandom();
@@ -531,9 +539,9 @@ module regport_tb;
     expect_register(10'h004, 32'h2, "IRQ ERROR after a busy table write");
     write_register(10'h004, 32'h2);
     write_register(10'h031, 32'h0);
-    write_register(10'h105, 32'h0000_0011);
+    write_register(10'h1FF, 32'h0000_0011);
     write_register(10'h041, 32'h0);
-    expect_register(10'h105, 32'd0, "AC_VALUES read while busy");
+    expect_register(10'h1FF, 32'd0, "AC_VALUES read while busy");
     expect_register(10'h041, 32'd0, "QUANT read while busy");
     write_register(10'h004, 32'h3);
     write_register(10'h002, 32'h2);
@@ -544,7 +552,7 @@ module regport_tb;
     expect_register(10'h003, status_word(0, 1, 0, 0, 1, 1, 0), "STATUS after clear");
     expect_register(10'h004, 32'h3, "IRQ after clear");
     write_register(10'h004, 32'h3);
-    expect_register(10'h105, acv_shadow[5], "AC_VALUES after busy writes");
+    expect_register(10'h1FF, acv_shadow[255], "AC_VALUES after busy writes");
     expect_register(10'h041, quant_shadow[1], "QUANT after busy writes");
     expect_register(10'h031, shadow[10'h031], "DC_VALUES after a busy write");
     check_parameters(shadow);
@@ -874,6 +882,7 @@ module regport_tb;
     end
 
     reset_both();
+    monitoring = 1'b1;
     test_registers();
     test_huffman();
     test_memories();
