@@ -179,8 +179,9 @@ module regport_tb;
     $display("BENCH ERROR at %0t: %s", $time, message);
   endtask
 
+  // an unknown condition fails in a four-state simulator
   task automatic check(input logic condition, input string message);
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       fail(message);
     end
   endtask
@@ -418,6 +419,9 @@ module regport_tb;
     reg_req = 1'b0;
     repeat (4) @(posedge reg_clk);
     @(posedge clk);
+    check(!$isunknown({op_start, op_kind, op_abort, busy_clear, busy_scan, busy_output, acknowledge_level, irq_level,
+                       acv_request, acv_write, qt_write, qt_read, request_level, reg_ack, reg_rdata, reg_irq}),
+          "control output unknown in reset");
     #0.1;
     rst_n = 1'b1;
     @(posedge reg_clk);
