@@ -130,6 +130,7 @@ module jdec_csr
 
   // handshake
   assign access_start = access_step == STEP_IDLE && request_sync && !acknowledge_level;
+
   // An access whose request has fallen (reg_rst_n) is dropped, so that no
   // late acknowledge can meet the port's next request.
   assign commit = rst_n && access_step == STEP_COMMIT && request_sync;
