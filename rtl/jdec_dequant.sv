@@ -223,7 +223,6 @@ module jdec_dequant
         s1_coef[i] <= coefficient[read_buffer][8 * (IDCT_COLUMNS * int'(read_part) + i) + int'(read_column)];
       end
       s1_column <= read_column;
-      s1_part <= read_part;
       s1_address <= {buffer_table[read_buffer], read_column};
       s1_info <= buffer_info[read_buffer];
     end
@@ -234,7 +233,6 @@ module jdec_dequant
   logic [IDCT_COLUMNS-1:0][15:0] s2_coef;
   logic [IDCT_COLUMNS-1:0][7:0]  s2_quant;
   logic [2:0]                    s2_column;
-  logic                          s2_part;
   block_info_t                   s2_info;
 
   always_ff @(posedge clk) begin
@@ -258,7 +256,6 @@ module jdec_dequant
       end
       s2_coef <= s1_coef;
       s2_column <= s1_column;
-      s2_part <= s1_part;
       s2_info <= s1_info;
     end
   end
@@ -286,11 +283,36 @@ module jdec_dequant
         end
       end
       dq_column <= s2_column;
-      dq_part <= s2_part;
       dq_comp <= s2_info.comp;
       dq_block <= s2_info.block;
       dq_mcu_last <= s2_info.mcu_last;
       dq_frame_last <= s2_info.frame_last;
+    end
+  end
+
+  // column half, at four columns only
+  if (PARTS == 1) begin : g_whole_part
+    assign s1_part = 1'b0;
+    assign dq_part = 1'b0;
+  end else begin : g_half_part
+    logic s2_part;
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        s1_part <= read_part;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && s1_valid) begin
+        s2_part <= s1_part;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && s2_valid) begin
+        dq_part <= s2_part;
+      end
     end
   end
 

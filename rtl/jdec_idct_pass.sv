@@ -16,7 +16,9 @@ module jdec_idct_pass #(
   input  logic                          flush,
   input  logic                          enable,
   input  logic                          in_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                          in_part,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [TAG_BITS-1:0]           in_tag,
   input  logic [COLUMNS-1:0][15:0]      in_data,
   output logic                          out_valid,
@@ -80,9 +82,18 @@ module jdec_idct_pass #(
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      input_part <= in_part;
       input_tag <= in_tag;
       input_data <= in_data;
+    end
+  end
+
+  if (PARTS == 1) begin : g_whole_input
+    assign input_part = 1'b0;
+  end else begin : g_half_input
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        input_part <= in_part;
+      end
     end
   end
 
@@ -128,7 +139,6 @@ module jdec_idct_pass #(
 
   // sum register; the second half of a transform adds to the first
   logic                           sum_valid;
-  logic                           sum_part;
   logic [TAG_BITS-1:0]            sum_tag;
   logic signed [PARTIAL_BITS-1:0] sum_even [4];
   logic signed [PARTIAL_BITS-1:0] sum_odd [4];
@@ -143,7 +153,6 @@ module jdec_idct_pass #(
 
   always_ff @(posedge clk) begin
     if (enable && input_valid) begin
-      sum_part <= input_part;
       sum_tag <= input_tag;
       for (int y = 0; y < 4; y++) begin
         if (PARTS == 1 || !input_part) begin
@@ -157,7 +166,19 @@ module jdec_idct_pass #(
     end
   end
 
-  assign out_valid = sum_valid && (PARTS == 1 || sum_part);
+  if (PARTS == 1) begin : g_whole_sum
+    assign out_valid = sum_valid;
+  end else begin : g_half_sum
+    logic sum_part;
+
+    always_ff @(posedge clk) begin
+      if (enable && input_valid) begin
+        sum_part <= input_part;
+      end
+    end
+
+    assign out_valid = sum_valid && sum_part;
+  end
 
   assign out_tag = sum_tag;
 
