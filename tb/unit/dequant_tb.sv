@@ -224,7 +224,7 @@ module dequant_tb;
     seen.block = dq_block;
     seen.mcu_last = dq_mcu_last;
     seen.frame_last = dq_frame_last;
-    if (held && (!dq_valid || seen != held_item)) begin
+    if (held && (!dq_valid || seen !== held_item)) begin
       $display("ERROR: output changed while stalled at cycle %0d", cycle);
       errors++;
     end
@@ -233,7 +233,7 @@ module dequant_tb;
         $display("ERROR: unexpected output at cycle %0d", cycle);
         errors++;
       end else begin
-        if (seen != expected[0]) begin
+        if (seen !== expected[0]) begin
           if (errors < 10) begin
             $display("ERROR: column %0d part %0d: got %h, expected %h", dq_column, dq_part, seen,
                      expected[0]);
@@ -357,6 +357,10 @@ module dequant_tb;
     longint span;
 
     repeat (4) @(negedge clk);
+    if ($isunknown({dq_valid, ob_free})) begin
+      $display("ERROR: control output unknown in reset");
+      errors++;
+    end
     rst_n <= 1'b1;
     random_tables(255);
     frame_cfg.qtable[0] = 2'd0;

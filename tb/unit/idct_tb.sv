@@ -186,7 +186,7 @@ module idct_tb;
     seen.block = px_block;
     seen.mcu_last = px_mcu_last;
     seen.frame_last = px_frame_last;
-    if (held && (!px_valid || seen != held_row)) begin
+    if (held && (!px_valid || seen !== held_row)) begin
       $display("ERROR: pixel row changed while stalled at cycle %0d", cycle);
       errors++;
     end
@@ -195,7 +195,7 @@ module idct_tb;
         $display("ERROR: unexpected pixel row %0d at cycle %0d", px_row, cycle);
         errors++;
       end else begin
-        if (seen != expected[0]) begin
+        if (seen !== expected[0]) begin
           if (errors < 10) begin
             $display("ERROR: row %0d block %0d: got %h tag %h, expected %h tag %h", px_row, px_block,
                      px_data, {seen.row, seen.comp, seen.block, seen.mcu_last, seen.frame_last},
@@ -275,6 +275,10 @@ module idct_tb;
     end
 
     repeat (4) @(negedge clk);
+    if ($isunknown({px_valid, dq_ready})) begin
+      $display("ERROR: control output unknown in reset");
+      errors++;
+    end
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
