@@ -110,28 +110,31 @@ module jdec_idct_pass #(
     end
   end
 
-  // even and odd sums of each part
-  logic signed [PARTIAL_BITS-1:0] part_even [PARTS][4];
-  logic signed [PARTIAL_BITS-1:0] part_odd [PARTS][4];
+  // Even and odd sums of the inputs in hand. Input v = COLUMNS * part + lane
+  // has the parity of its lane, so a half changes only the product and sign.
+  logic signed [PARTIAL_BITS-1:0] part_even [4];
+  logic signed [PARTIAL_BITS-1:0] part_odd [4];
 
   always_comb begin
-    for (int part = 0; part < PARTS; part++) begin
-      for (int y = 0; y < 4; y++) begin
-        part_even[part][y] = '0;
-        part_odd[part][y] = '0;
-        for (int lane = 0; lane < COLUMNS; lane++) begin
-          int v;
-          logic signed [PARTIAL_BITS-1:0] term;
-          v = COLUMNS * part + lane;
-          term = PARTIAL_BITS'(product[lane][magnitude_index(MATRIX[y][v])]);
-          if (MATRIX[y][v] < 0) begin
-            term = -term;
-          end
-          if (v % 2 == 0) begin
-            part_even[part][y] = part_even[part][y] + term;
-          end else begin
-            part_odd[part][y] = part_odd[part][y] + term;
-          end
+    for (int y = 0; y < 4; y++) begin
+      part_even[y] = '0;
+      part_odd[y] = '0;
+      for (int lane = 0; lane < COLUMNS; lane++) begin
+        logic signed [PARTIAL_BITS-1:0] term;
+        logic negative;
+        term = PARTIAL_BITS'(product[lane][magnitude_index(MATRIX[y][lane])]);
+        negative = MATRIX[y][lane] < 0;
+        if (PARTS > 1 && input_part) begin
+          term = PARTIAL_BITS'(product[lane][magnitude_index(MATRIX[y][(COLUMNS + lane) % 8])]);
+          negative = MATRIX[y][(COLUMNS + lane) % 8] < 0;
+        end
+        if (negative) begin
+          term = -term;
+        end
+        if (lane % 2 == 0) begin
+          part_even[y] = part_even[y] + term;
+        end else begin
+          part_odd[y] = part_odd[y] + term;
         end
       end
     end
@@ -156,11 +159,11 @@ module jdec_idct_pass #(
       sum_tag <= input_tag;
       for (int y = 0; y < 4; y++) begin
         if (PARTS == 1 || !input_part) begin
-          sum_even[y] <= part_even[0][y];
-          sum_odd[y] <= part_odd[0][y];
+          sum_even[y] <= part_even[y];
+          sum_odd[y] <= part_odd[y];
         end else begin
-          sum_even[y] <= sum_even[y] + part_even[PARTS-1][y];
-          sum_odd[y] <= sum_odd[y] + part_odd[PARTS-1][y];
+          sum_even[y] <= sum_even[y] + part_even[y];
+          sum_odd[y] <= sum_odd[y] + part_odd[y];
         end
       end
     end
