@@ -22,7 +22,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 # stitched) with the RTL. The checker refuses paths through links and inputs
 # in its own folder, so it runs in the real build folder with its inputs one
 # level down. Scan is held off and the scan outputs, which only the netlist
-# drives, are taken off both sides.
+# drives, are taken off both sides. Both sides start from the three resets;
+# registers without a reset may power up as the netlist needs, and an x of
+# the RTL (reads past the end of a few short arrays) may take any value.
 EQUIV_DIR = $(realpath build)/equiv
 EQUIV_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)))
@@ -46,11 +48,14 @@ equiv: build/flow/4_global_place.v build/synth/jdec.v
 	cd $(EQUIV_DIR) && printf "  - '%s'\n" $(EQUIV_LIBS) $(shell cat build/flow/macros.lib.list) >> job.yaml
 	cd $(EQUIV_DIR) && printf '%s\n' \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
+	  "unset_registers: chosen_after_reset" \
 	  "coarse_cells: true" \
 	  "clock: [clk, reg_clk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "reset: {rst_n: 0, m_axi_aresetn: 0, reg_rst_n: 0}" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1200" \
 	  "threads: $(THREADS)" \
