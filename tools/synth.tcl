@@ -40,6 +40,10 @@ set_keep_hierarchy {jdec_regport jdec_csr jdec_bsfe jdec_entropy jdec_ccache jde
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis aims 5% past the layout's late derate: its estimate of the
+# dequantizer's and IDCT's adder chains ran about 1% short of placement.
+set_timing_derate -late -cell_delay 1.10
+
 # stages guide the equivalence check
 synthesize -stages $out_dir/stages
 report_results
