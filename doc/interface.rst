@@ -95,9 +95,13 @@ register uses read zero and ignore writes.
 Registers
 ---------
 
-Addresses are word addresses (``reg_addr``). Fields not listed read zero.
-Every configuration and table register ignores writes while STATUS.BUSY is
-set, and such a write sets STATUS.CMD_ERROR.
+Addresses are word addresses (``reg_addr``). Fields not listed read zero,
+and every register resets to zero but ID and CAPS. Every configuration and
+table register (0x008 to 0x1FF) ignores writes while STATUS.BUSY is set, and
+such a write sets STATUS.CMD_ERROR; CTRL, IRQ_STATUS and IRQ_ENABLE take
+writes at any time. Busy is judged two core cycles before the write would
+take effect, so a write that meets the end of an operation may still be
+refused.
 
 =========== ================ ==== ============================================================
 address     name             type fields
@@ -159,12 +163,15 @@ register or table write during an operation      ignored, STATUS.CMD_ERROR set
 CTRL start during an operation                   ignored, STATUS.CMD_ERROR set
 ABORT and the operation's natural end together   DONE once; ABORTED set if the abort was
                                                  taken before the end
-two cache streams on one bank group              one access a cycle; read first, then write,
-                                                 drain and fill; the loser waits
+two cache streams on one bank group              one access a cycle; read first, then fill,
+                                                 write-back and drain; the loser waits
 AXI4 read and write to one address               never in one operation; every B response
                                                  is waited for before DONE
 rst_n during an access                           see *Abort and resets* in the specification
 reg_rst_n during an access                       access abandoned; its write may have landed
-rst_n during AXI4 traffic                        open W burst finished with zero strobes,
-                                                 outstanding R and B accepted and dropped
+rst_n during AXI4 traffic                        every write burst whose address was
+                                                 presented is finished; a W beat already
+                                                 offered stays, later beats carry zero
+                                                 strobes; outstanding R and B accepted
+                                                 and dropped
 ================================================ =============================================

@@ -20,8 +20,9 @@ Software drives three operations, each started by one bit of CTRL and each
 ending with STATUS.DONE and the DONE interrupt:
 
 ``clear``
-   Writes zeros over the frame's whole coefficient store, one 128-bit beat
-   per cycle (eight cycles a block). Every image starts with a clear, so that
+   Writes zeros over every block that the output pass reads (the frame's
+   MCUs, each component's V x H blocks in each), one 128-bit beat per cycle
+   (eight cycles a block). Every image starts with a clear, so that
    a coefficient that no scan reaches (a truncated segment, MCU padding) is
    zero, as in the reference decoders.
 
@@ -71,7 +72,10 @@ grey     1           1, 1          none          8 x 8
 
 Software sets ``FRAME_MCUS`` to ceil(width / MCU width) by ceil(height / MCU
 height), and each ``COMP_STRIDE[c]`` to at least ``FRAME_MCUS.COLS * H[c]``.
-The frame is at most 4,096 pixels wide.
+Blocks of a wider stride beyond the MCU columns belong to no frame: the
+clear and the output pass leave them alone. The frame is at most 4,096 pixels
+wide. An empty ``FRAME_MCUS`` or ``SCAN_SIZE`` gives an operation with no
+block.
 
 Scans
 -----
@@ -132,7 +136,11 @@ Decoding follows T.81 Annex G.1.2 bit for bit:
   ``1 << Al`` with the sign bit that follows the symbol. Every coefficient
   that is already nonzero and is passed on the way, or lies in the band of a
   block inside an end-of-band run, takes one correction bit: a 1 adds
-  ``1 << Al`` to its magnitude unless that bit is already set.
+  ``1 << Al`` to its magnitude unless that bit of the magnitude is already
+  set. (libjpeg tests the two's-complement bit; the two agree on every
+  stream that an encoder can produce.)
+* DC first sizes 12 to 15 are decoded as written (S extra bits, the result
+  kept to 16 bits) and raise no error.
 
 Huffman lookup
 ~~~~~~~~~~~~~~
@@ -178,14 +186,23 @@ The scan ends early, with STATUS.SEG_ERROR, when:
   before the last block is complete (cause 1);
 * a restart point finds another marker than the expected RSTm, or the end of
   the packet (cause 2);
-* a code is invalid, or an AC symbol runs past Se (cause 3).
+* a code is invalid, an AC symbol runs past Se (a ZRL that passes Se
+  included), or an AC refinement symbol has S > 1 (cause 3).
 
-Bits beyond the end of the data read as ones. The block in progress is not
+Bits beyond the end of the data read as ones. Within one symbol the checks
+come in this order: a code whose winning length needs bits beyond the data
+end is cause 1, even where the ones beyond would make it invalid; then an
+invalid code is cause 3; then a run past Se or S > 1 is cause 3; then extra
+bits beyond the data end are cause 1. A packet that ends in a lone 0xFF ends
+its data before that byte. At a restart point every bit left before the
+marker is dropped, however many there are. The block in progress is not
 written, so it and every later block of the scan keep their earlier
-coefficients. BLOCKS reports the number of blocks that were finished. After
-the error the front end discards input through ``bs_tlast`` (unless it has
-been received already) and the cache quiesces as at every scan end, before
-DONE.
+coefficients. BLOCKS reports the number of blocks that were finished, and
+keeps that value until the next scan ends. After the error the front end
+discards input through ``bs_tlast`` (unless it has been received already)
+and the cache quiesces as at every scan end, before DONE. In a normal scan,
+too, DONE follows the packet's ``bs_tlast`` beat, so the whole packet has been
+taken when DONE is set.
 
 Scan end
 ~~~~~~~~
@@ -201,35 +218,49 @@ Abort and resets
 ~~~~~~~~~~~~~~~~
 
 ``CTRL.ABORT`` stops the operation in progress. The entropy decoder and
-output pass stop at once; the front end drops its buffered data and holds
-``bs_tready`` low; an offered pixel beat stays valid until accepted and no
-further beat follows. The AXI4 manager issues no new address, completes an
-open write burst with zero strobes, and accepts all outstanding R and B
-responses. STATUS.ABORTED and DONE are then set. Blocks that had been
-written to DRAM stay written. Software must stop and restart the bitstream
-source before the next scan, because the rest of the packet is not consumed.
+output pass stop at once, and every internal stream between units is
+cleared; the front end drops its buffered data and holds ``bs_tready`` low;
+an offered pixel beat stays valid until accepted and no further beat
+follows. The AXI4 manager issues no new address, and completes every write
+burst whose address it has presented: a W beat already offered stays
+unchanged until taken, and every later beat carries zero strobes. It
+accepts all outstanding R and B responses. STATUS.ABORTED and DONE are then
+set, with SEG_ERROR and ERROR_CAUSE clear. Blocks that had been written to
+DRAM stay written. Software must stop and restart the bitstream source
+before the next scan, because the rest of the packet is not consumed.
+
+An ABORT written together with a start bit while busy aborts and sets
+CMD_ERROR. An ABORT written with one start bit while idle starts that
+operation. An ABORT taken in the same cycle as the operation's natural end
+gives DONE without ABORTED.
 
 The three resets are active low and synchronous to their own clocks; the
 chip's reset controller asserts and releases them on clock edges, and the
 port flops take them without synchronizers.
 
 ``rst_n`` (core)
-   Returns every core register, table and parameter to its reset value. From
-   the first edge at which it is low until it is released, ``bs_tready`` and
-   ``pix_tvalid`` are low and no register access is started. The AXI4
+   Returns every core register, table and parameter to its reset value
+   (STATUS and every register read zero, but ID and CAPS). The tables held in
+   memories (AC values, quantization) keep their contents. No transfer takes
+   place on ``bs_*`` or ``pix_*`` at any clk edge at which ``rst_n`` is low,
+   and no register access is started. The AXI4
    manager's transaction tracking keeps running on ``m_axi_aresetn``: it
    issues no new address, completes an open write burst with zero strobes and
    accepts and discards outstanding R and B responses before it takes a new
    request. The bitstream source must be restarted before the next scan.
 
 ``m_axi_aresetn``
-   Asserted by the chip only together with ``rst_n``. It resets the AXI4
-   manager's tracking, so all channel valids drop.
+   Asserted and released by the chip only together with ``rst_n``, for at
+   least one clk edge. It resets the AXI4 manager's tracking, so all channel
+   valids drop.
 
 ``reg_rst_n`` (register port)
-   Resets the register port's reg_clk side only. The core decodes on. A
-   request that was in flight is abandoned; its write may or may not have
-   taken effect, and the core ends its half of the handshake on its own.
+   Resets the register port's reg_clk side only, and ``reg_ack`` is low from
+   the second ``reg_clk`` edge of the reset. The core decodes on. A request
+   that was in flight is abandoned; its write has taken effect unless the
+   request was up for fewer than about five core cycles, and the core ends
+   its half of the handshake on its own. This relies on three core clock
+   periods being shorter than two ``reg_clk`` periods.
 
 Register access during a core reset: no access is performed while
 ``rst_n`` is low. An access that the core has not performed when ``rst_n``
@@ -366,8 +397,10 @@ win_count      6     valid bits in ``win_data``, 0 to 32
 win_end        1     no bit follows those in the window before the data end
 win_end_kind   2     what ended the data: restart, other marker or ``bs_tlast``
 win_rst_index  3     m of RSTm, with ``win_end_kind`` = restart
-win_consume    6     (from the decoder) bits taken this cycle, at most win_count;
-                     the shifted window shows in the next cycle
+win_consume    6     (from the decoder) bits taken this cycle, at most win_count
+                     except in the cycle that finds a segment error, which
+                     empties the window; the shifted window shows in the next
+                     cycle
 restart_take   1     (from the decoder) pulse: drop the restart marker and go on
 scan_stop      1     (from the decoder) pulse: discard through ``bs_tlast``
 ============== ===== ===========================================================
@@ -395,17 +428,27 @@ st_valid/ready       (from the decoder) write of beat ``st_beat`` of slot
 sb_valid/ready       (from the decoder) the block's write-back, after its beats:
                      ``sb_slot``, the first and last beat to send to DRAM
                      (``sb_first``, ``sb_last``), or ``sb_empty``
-ent_finished   1     (from the decoder) the last block has been handed back, or
-                     the scan ended with an error; the cache quiesces
+ent_finished   1     (from the decoder) level, from the last block's hand-back or
+                     the error until the next start or abort; the cache then
+                     quiesces
 ============== ===== ===========================================================
+
+A DC scan's write-back beat carries coefficient 0 and zeros in the other
+lanes; the band's write strobes keep those lanes out of DRAM. The cache may
+offer a block one cycle late after a fill beat lost its bank group, so that
+the fill and read streams stop meeting in one group.
 
 Cache to dequantizer (output pass): beats of each block in order 0 to 7,
 ``ob_valid`` with ``ob_beat``, ``ob_data``, and with every beat the block's
-``ob_comp``, ``ob_block`` (index inside the MCU), ``ob_mcu_last`` and
-``ob_frame_last``. The dequantizer has two block buffers and no ready: the
-cache holds a credit count, two at the start of the output pass, spends one
-when it issues beat 0 of a block, and gets one back on each ``ob_free``
-pulse.
+``ob_comp``, ``ob_block`` (index of the block inside the whole MCU, 0 to 5
+for 4:2:0, in the output order), ``ob_mcu_last`` and ``ob_frame_last``. The
+dequantizer has no ready: the cache holds a credit count, two at the start
+of the output pass, spends one when it issues beat 0 of a block, and gets one
+back on each ``ob_free`` pulse. At eight columns the dequantizer has three
+block buffers and sends ``ob_free`` when a block's first column is read; at
+four it has two and sends it when the last column is read. A refill takes the
+cache's 4-cycle read plus 8 beats, which two buffers freed at the end of an
+8-cycle read cannot cover.
 
 Dequantizer to IDCT: ``dq_valid``/``dq_ready``, ``dq_coef``
 (``IDCT_COLUMNS`` x 16 bits, D[v][u] for v = ``IDCT_COLUMNS * dq_part + i``),
@@ -414,13 +457,30 @@ Dequantizer to IDCT: ``dq_valid``/``dq_ready``, ``dq_coef``
 
 IDCT to MCU buffer: ``px_valid``/``px_ready``, ``px_row`` (y), ``px_data``
 (64 bits), and ``px_comp``, ``px_block``, ``px_mcu_last``,
-``px_frame_last``.
+``px_frame_last``. The rows of a block come in order 0 to 7, and
+``px_mcu_last`` is set on every row of the MCU's last block. ``px_ready`` is
+low outside an output pass and after an abort.
+
+MCU buffer to upsampler: ``mb_written`` (3 bits, MCUs fully written, mod 8),
+``mb_issued`` (3 bits, from the upsampler, MCUs whose reads are all issued),
+``mb_read_enable`` and ``mb_read_address`` (8 bits, bit 7 the buffer; data in
+``mb_read_data`` the next cycle), and ``mb_edge_select`` with ``mb_edge_cb``
+and ``mb_edge_cr`` (64 bits each: column 0 of the next MCU's eight chroma
+rows, captured by the writer).
 
 Registers to the units: ``op_start`` (pulse) with ``op_kind``, ``op_abort``
-(pulse), ``busy_scan`` and ``busy_output`` (levels, from start until DONE),
-and the frame, scan and table registers as levels, held while busy. Units to
-registers: ``bsfe_done``, ``ent_done`` with ``ent_error`` (cause) and
-``ent_blocks``, ``cache_done``, ``out_done`` (pulses).
+(pulse), ``busy_clear``, ``busy_scan`` and ``busy_output`` (levels, from
+start until DONE), and the frame, scan and code tables as levels, held while
+busy. The table memories have ports of their own, used only while idle: the
+AC value memory in the entropy decoder (``acv_request``, ``acv_write``,
+``acv_index``, ``acv_write_data``, and ``acv_read_data`` the next cycle) and
+the quantization memories in the dequantizer (``qt_write`` or ``qt_read``
+with ``qt_address`` and ``qt_half``, ``qt_write_data``, and ``qt_read_data``
+the next cycle). A write of AC_VALUES is a read-modify-write of one byte
+lane. Units to registers: ``bsfe_done``, ``ent_done`` with ``ent_error``
+(cause) and ``ent_blocks``, ``cache_done``, ``out_done`` (pulses). After an
+abort each unit sends its done pulse once it is quiet; ``bsfe_done`` and
+``ent_done`` (with no cause) follow at once.
 
 Memories and the cache
 ----------------------
@@ -431,10 +491,11 @@ of cache slot b lives in group ``(k + b) mod 4`` at word ``2b + k / 4``, so
 consecutive blocks' DC beats fall in different groups. Slots are used in
 ring order: block n of an operation goes to slot n mod 128.
 
-Each group is arbitrated on its own, one access a cycle, between the fill
-(R beats from DRAM, behind a small skid buffer), the read (to a working
-register or the dequantizer), the write-back from a working register, and
-the drain (W beats to DRAM). A multi-beat read takes each beat when its group
+Each group is arbitrated on its own, one access a cycle, between the read
+(to a working register or the dequantizer), the fill (R beats from DRAM,
+behind a four-beat skid buffer), the write-back from a working register, and
+the drain (W beats to DRAM), in that order of priority. A fill that loses
+its group delays every later stream of its block, so the fill comes second. A multi-beat read takes each beat when its group
 is free, so no request locks more than one group.
 
 Cache read pipeline, from the request register to the working register, four
@@ -461,8 +522,12 @@ Rates
 The entropy decoder takes one Huffman symbol every two cycles on first scans,
 and one correction bit per cycle on AC refinement scans. Block changes cost
 no cycle: one working register is decoded while the other is written back and
-reloaded. DC refinement scans carry one bit per block, so the cache's block
-handling sets their rate.
+reloaded. DC refinement scans carry one bit per block, so block handling
+sets their rate. The cache sustains one DC refinement block per cycle (one
+fill, one read, one write and one drain beat, each in its own group), but
+the entropy decoder reaches one block every three cycles: with two working
+registers and a 4-cycle read, only two loads are in flight. This is below
+the plan's one block a cycle, and no throughput target measures it.
 
 The figures are measured by the top-level testbench in steady state at the
 bitstream port, over a window inside a long scan, with a memory model that
@@ -507,7 +572,8 @@ Scan and clock gating
 
 Every flop is a scan flop, in 12 chains balanced within 10%, stitched by
 location after the first global placement in horizontal strips from
-``scan_in`` on the west edge to ``scan_out`` on the east edge. No chain ends
+``scan_in`` on the west edge to ``scan_out`` on the east edge; chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``. No chain ends
 on a synchronizer's first stage. The front end, entropy decoder, dequantizer,
 IDCT and upsampler each have one clock gate (``jdec_clock_gate``, with its
 test enable on ``scan_en``), enabled while their operation is busy and forced
