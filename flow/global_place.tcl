@@ -5,7 +5,6 @@ source flow/setup.tcl
 load_stage 3_scan_swap
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # every switching port behind a buffer of its own
 buffer_ports -inputs -outputs
@@ -30,7 +29,7 @@ set flop_count [llength $flops]
 # between the two clocks at most twice.
 set port_flops {}
 foreach cell [all_registers -clock reg_clk] {
-  dict set port_flops [get_full_name $cell] 1
+  dict set port_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 proc chain_order {entry} {
   global port_flops
