@@ -91,3 +91,36 @@ check-floorplan-fault: $(FLOW_DIR)/5_detail_place.odb
 check-withdrawn-fault: $(SYNTH_DIR)/jdec.v
 	sed '0,/fakeram_256x64 /s//fakeram_256x128 /' $(SYNTH_DIR)/jdec.v > $(SYNTH_DIR)/fault_withdrawn.v
 	! flow/check_withdrawn.sh $(SYNTH_DIR)/fault_withdrawn.v
+
+# Clock tree, routing and finish. Each stage starts from the last one's
+# database, at both corners.
+LATE_SETUP := flow/corners.tcl $(FLOW_DIR)/macros.lef.list
+
+.PHONY: cts route global-route finish gds
+
+cts: $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb flow/clock_tree.tcl $(LATE_SETUP) $(CONSTRAINTS)
+	$(call run_stage,flow/clock_tree.tcl,6_cts)
+
+global-route: $(FLOW_DIR)/7_1_global_route.odb
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(LATE_SETUP)
+	$(call run_stage,flow/global_route.tcl,7_1_global_route)
+
+route: $(FLOW_DIR)/7_2_route.odb
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
+	$(call run_stage,flow/detail_route.tcl,7_2_route)
+
+finish: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_2_route.odb flow/finish.tcl
+	$(call run_stage,flow/finish.tcl,8_finish)
+
+# GDS: the final DEF with the cells' layouts, the SRAMs left empty
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(shell cat $(FLOW_DIR)/macros.lef.list 2>/dev/null)
+
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ -r flow/merge_gds.py \
+	  > $(FLOW_DIR)/8_gds.log 2>&1 || (tail -30 $(FLOW_DIR)/8_gds.log; exit 1)

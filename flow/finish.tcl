@@ -1,0 +1,29 @@
+# Fill, the final database and DEF, parasitics and the routed timing at
+# both corners.
+
+source flow/corners.tcl
+load_stage 7_2_route
+
+# Every gap in the rows gets filler; decap cells would need metal that the
+# routes may already use.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+
+# one rules set for both corners
+set rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+puts "finish: routed, with extracted parasitics"
+report_stage
+
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
