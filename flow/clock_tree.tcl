@@ -97,17 +97,15 @@ global_connect
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are
-# read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# read again with the tree in place, with the shift mode beside function.
+read_modes
 estimate_parasitics -placement
 
 puts "clock_tree: after the tree, before repair"
 report_stage
 
-# Setup at SS, then hold at both corners. The SRAMs' inputs need 50 ps of
-# hold at every corner, which takes a few buffers each.
+# Setup at SS, then hold at both corners in both modes. The SRAMs' inputs
+# need 50 ps of hold at every corner, which takes a few buffers each.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 

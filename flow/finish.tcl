@@ -6,7 +6,7 @@ load_stage 7_2_route
 
 # Every gap in the rows gets filler; decap cells would need metal that the
 # routes may already use.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

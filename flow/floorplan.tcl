@@ -197,6 +197,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The channel of each mirrored pair carries both macros' pins. Left open,
+# the placer filled it with cells and global routing overflowed there, so
+# it gets a soft blockage: empty for global placement, usable by repair.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set channel_count 0
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {[$left yMin] == [$right yMin] && abs($gap - $channel * $dbu) < 0.06 * $dbu} {
+      set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+      $blockage setSoft
+      incr channel_count
+    }
+  }
+}
+puts "floorplan: $channel_count macro channels blocked for placement"
+
 # rows and taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

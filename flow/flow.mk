@@ -103,7 +103,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb flow/clock_tree.tcl $(LATE
 	$(call run_stage,flow/clock_tree.tcl,6_cts)
 
 global-route: $(FLOW_DIR)/7_1_global_route.odb
-$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(LATE_SETUP)
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(LATE_SETUP) $(CONSTRAINTS)
 	$(call run_stage,flow/global_route.tcl,7_1_global_route)
 
 route: $(FLOW_DIR)/7_2_route.odb

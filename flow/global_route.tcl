@@ -4,7 +4,7 @@
 source flow/corners.tcl
 load_stage 6_cts
 
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.15
 
 global_route -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
 
