@@ -124,3 +124,19 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ -r flow/merge_gds.py \
 	  > $(FLOW_DIR)/8_gds.log 2>&1 || (tail -30 $(FLOW_DIR)/8_gds.log; exit 1)
+
+# Scan capture: the register port's flops run on clk, so their paths to and
+# from the core's flops are timed for hold too, which neither sign-off mode
+# does. Routed layout, extracted parasitics, SS and FF.
+.PHONY: check-capture check-capture-fault
+check-capture: $(FLOW_DIR)/final.odb
+	CAPTURE_DB=$(FLOW_DIR)/final.odb CAPTURE_SPEF=$(FLOW_DIR)/final.spef CAPTURE_SDC=constraints/jdec_capture.sdc \
+	  $(PNR) scripts/check_capture.tcl > $(FLOW_DIR)/check_capture.log 2>&1 || \
+	  (grep '^check_capture' $(FLOW_DIR)/check_capture.log; exit 1)
+	grep '^check_capture' $(FLOW_DIR)/check_capture.log
+
+# The same check asked for a hold margin that no layout gives: it must fail.
+check-capture-fault: $(FLOW_DIR)/final.odb
+	! CAPTURE_DB=$(FLOW_DIR)/final.odb CAPTURE_SPEF=$(FLOW_DIR)/final.spef CAPTURE_SDC=constraints/jdec_capture.sdc \
+	  CAPTURE_HOLD_MARGIN=1000 $(PNR) scripts/check_capture.tcl > $(FLOW_DIR)/check_capture_fault.log 2>&1
+	grep 'check_capture: FAIL, hold slack' $(FLOW_DIR)/check_capture_fault.log
