@@ -101,6 +101,82 @@ detailed_placement
 read_modes
 estimate_parasitics -placement
 
+# In the scan modes clk reaches the register port's flops through its clock
+# mux and the reg_clk tree behind it. The builder hangs the mux on a leaf of
+# clk, which clocked those flops about 90 ps (FF) after the core's, and the
+# scan input into them then needed more hold delay than function's bound on
+# that path leaves. The mux's clk inputs move up the tree by that delay.
+proc late_rise {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene $pin }
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock_tree: no clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc mean_late_rise {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_rise $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# clock pins of cells other than tree buffers, flops and macros under a net
+proc clock_logic_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend found {*}[clock_logic_pins [[[$iterm getInst] findITerm Y] getNet]]
+    } elseif {![$master isSequential] && ![$master isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set port_clock_pins [get_pins -of_objects [all_registers -clock reg_clk] -filter "name == CLK"]
+set core_sample [lrange [get_pins -of_objects [all_registers -clock clk] -filter "name == CLK"] 0 199]
+set port_late [mean_late_rise $port_clock_pins shift_ff]
+set core_late [mean_late_rise $core_sample shift_ff]
+set late_by [expr {$port_late - $core_late}]
+puts [format "clock_tree: register port flops %.1f ps after the core's in shift at FF" $late_by]
+foreach iterm [clock_logic_pins [$block findNet clk]] {
+  set net [$iterm getNet]
+  set here [late_rise [pin_of $iterm] shift_ff]
+  set best $net
+  set best_gap $late_by
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set parent_driver [$net getFirstOutput]
+    if {$parent_driver eq "NULL"} {
+      break
+    }
+    set arrival [late_rise [pin_of $parent_driver] shift_ff]
+    set gap [expr {abs($here - $arrival - $late_by)}]
+    if {$gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts "clock_tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+estimate_parasitics -placement
+puts [format "clock_tree: register port flops %.1f ps after the core's in shift at FF" \
+  [expr {[mean_late_rise $port_clock_pins shift_ff] - [mean_late_rise $core_sample shift_ff]}]]
+
 puts "clock_tree: after the tree, before repair"
 report_stage
 

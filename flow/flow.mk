@@ -105,6 +105,8 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb flow/clock_tree.tcl $(LATE
 global-route: $(FLOW_DIR)/7_1_global_route.odb
 $(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(LATE_SETUP) $(CONSTRAINTS)
 	$(call run_stage,flow/global_route.tcl,7_1_global_route)
+	@awk '/^Total / { total = $$NF } END { if (total != 0) { print "global route: overflow " total; exit 1 } }' \
+	  $(FLOW_DIR)/7_1_global_route.log || (rm -f $@; exit 1)
 
 route: $(FLOW_DIR)/7_2_route.odb
 $(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
