@@ -189,10 +189,12 @@ module jdec_bsfe
     packed_bytes = '1;
     position = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      if (class_mask_q[i]) begin
-        packed_bytes[63 - 8*position[2:0] -: 8] = class_bytes_q[8*i +: 8];
-        position = position + 4'd1;
+      for (int j = 0; j < 8; j++) begin
+        if (class_mask_q[i] && (position[2:0] == 3'(j))) begin
+          packed_bytes[63 - 8*j -: 8] = class_bytes_q[8*i +: 8];
+        end
       end
+      position = position + {3'd0, class_mask_q[i]};
     end
     packed_count = position;
   end

@@ -386,13 +386,21 @@ module jdec_csr
         end
         10'h023: scan_cfg.restart_interval <= access_data[15:0];
         10'b00_0011_0??0: begin
-          for (int i = 0; i < 8; i++) begin
-            dc_values[access_address[2:1]][i] <= access_data[4 * i +: 4];
+          for (int t = 0; t < 4; t++) begin
+            for (int i = 0; i < 8; i++) begin
+              if (access_address[2:1] == 2'(t)) begin
+                dc_values[t][i] <= access_data[4 * i +: 4];
+              end
+            end
           end
         end
         10'b00_0011_0??1: begin
-          for (int i = 0; i < 4; i++) begin
-            dc_values[access_address[2:1]][8 + i] <= access_data[4 * i +: 4];
+          for (int t = 0; t < 4; t++) begin
+            for (int i = 0; i < 4; i++) begin
+              if (access_address[2:1] == 2'(t)) begin
+                dc_values[t][8 + i] <= access_data[4 * i +: 4];
+              end
+            end
           end
         end
         default: ;
@@ -463,7 +471,11 @@ module jdec_csr
   // memory step read
   always_comb begin
     acv_merged = acv_read_data;
-    acv_merged[8 * access_data[9:8] +: 8] = access_data[7:0];
+    for (int t = 0; t < 4; t++) begin
+      if (access_data[9:8] == 2'(t)) begin
+        acv_merged[8 * t +: 8] = access_data[7:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -26,8 +26,14 @@ module jdec_csr_huff
       mincode <= '0;
       count <= '0;
     end else if (write) begin
-      mincode[index[6:4]][index[3:0]] <= write_data[15:0];
-      count[index[6:4]][index[3:0]] <= write_data[24:16];
+      for (int t = 0; t < 8; t++) begin
+        for (int l = 0; l < 16; l++) begin
+          if (index == 7'(16 * t + l)) begin
+            mincode[t][l] <= write_data[15:0];
+            count[t][l] <= write_data[24:16];
+          end
+        end
+      end
     end
   end
 
