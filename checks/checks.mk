@@ -20,7 +20,7 @@ checks: check-reset check-reset-netlist check-vt check-cache-latency check-scan
 # two-state starts. A clock gate closed during reset shows only in the
 # latter, because the four-state simulator takes an unknown gated clock as
 # an edge. RESET_FILES is the design's file list (RTL by default).
-RESET_FILES ?= $(CHECK_RTL) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v
+RESET_FILES ?= $(CHECK_RTL) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
 RESET_OPTIONS ?=
 RESET_SEEDS ?= $(shell seq 1 16)
 RESET_DIR ?= $(CHECKS_DIR)/reset
@@ -66,10 +66,10 @@ check-reset-fault:
 	! cmp -s $(filter %/jdec_upsample.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/lost/jdec_upsample.sv
 	! cmp -s $(filter %/jdec.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/gated/jdec.sv
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/lost \
-	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/lost/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v"
+	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/lost/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v"
 	grep 'in reset at .*pix_tvalid x' $(CHECKS_DIR)/reset_fault/lost/sim.log
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/gated \
-	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/gated/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v"
+	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/gated/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v"
 	grep 'in reset at .*bs_tready 1' $(CHECKS_DIR)/reset_fault/gated/random_*.log
 
 # Vt mix: SLVT at most 32% of the standard cells of VT_INPUT (.v or .def).

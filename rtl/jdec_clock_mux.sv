@@ -5,7 +5,21 @@ module jdec_clock_mux (
   output logic clk_out
 );
 
-  // Select is static in each mode: scan_mode is held by case analysis.
-  assign clk_out = test_select ? test_clk : functional_clk;
+  // Two kit cells, so that each clock enters one AND term only; the select is
+  // static in each mode (scan_mode is held by case analysis).
+  logic functional_select;
+
+  INVx1_ASAP7_75t_L u_select_inverter (
+    .A (test_select),
+    .Y (functional_select)
+  );
+
+  AO22x1_ASAP7_75t_L u_mux (
+    .A1 (functional_select),
+    .A2 (functional_clk),
+    .B1 (test_select),
+    .B2 (test_clk),
+    .Y  (clk_out)
+  );
 
 endmodule
