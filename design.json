@@ -87,7 +87,8 @@
       "+test=padding",
       "+test=back_to_back",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

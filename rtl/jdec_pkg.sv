@@ -1,17 +1,7 @@
 package jdec_pkg;
 
   // sizing
-  localparam int IDCT_COLUMNS = 8;
-
-  // AXI4 manager
-  localparam int AXI_ADDR_BITS = 40;
-  localparam int AXI_DATA_BITS = 128;
-  localparam int AXI_ID_BITS = 4;
-
-  // coefficient cache
-  localparam int CACHE_SLOTS = 128;
-  localparam int CACHE_GROUPS = 4;
-  localparam int BEATS_PER_BLOCK = 8;
+  localparam int IDCT_COLUMNS = 4;
 
   // operations started from CTRL
   typedef enum logic [1:0] {
