@@ -1,0 +1,36 @@
+Runs
+====
+
+One line for each run of the layout flow that decided something. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty;
+before clock tree synthesis the clocks are ideal. Area is standard-cell area
+without macros. The commit is the one whose files the run used.
+
+From the clock tree on, clocks are propagated, both corners (SS and FF) are
+loaded, and hold is the worst over them; from route-2 on it covers the scan
+shift mode too. Routed runs are timed on extracted parasitics. DRC counts
+the router's own violations; the KLayout deck has not run on them.
+
+========================= ======= ============== ======== ======== ======= ======== ========= ============
+run                       commit  stage reached  WNS (ps) TNS (ps) hold    overflow DRC       cell area
+                                                                   (ps)                       (um2)
+========================= ======= ============== ======== ======== ======= ======== ========= ============
+placement-1               4598c22 detailed place -58      -1,202   n/a     n/a      not run   15,480
+placement-2               74db7cd detailed place -6       -56      +22     n/a      not run   15,480
+placement-3               94e0898 detailed place +0.6     0        +22     n/a      not run   15,540
+cts-1                     draft   clock tree     +18.9    0        +9.9    n/a      not run   16,055
+route-1                   17e3fb4 detailed route +43.6    0        +10.0   15       0         16,138
+route-2                   f7da3d5 finish         +48.9    0        -15.3   4        0         16,145
+route-3                   30c7e54 finish         +76.8    0        +8.7    0        0         16,149
+========================= ======= ============== ======== ======== ======= ======== ========= ============
+
+Records:
+
+* ``placement.rst``: the first placements of the whole design, region sizes
+  and the synthesis margin.
+* ``clock_tree.rst``: the SRAMs' clocks on copies of the register tree's
+  leaf buffers, and the register port's clock mux moved up the clk tree for
+  hold in shift.
+* ``routing.rst``: congestion in the channels of the mirrored macro pairs,
+  soft blockages there, and the global routing adjustment.
+* ``signoff_layout.rst``: the first sign-off of the routed layout.
