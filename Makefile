@@ -27,7 +27,7 @@ function:
 
 # Each step runs even when an earlier one failed, so one landing shows every
 # miss; the last line counts them.
-CI_STEPS := model-test function flow-ci check-floorplan-placed check-floorplan-fault \
+CI_STEPS := model-test unit-tests function flow-ci check-floorplan-placed check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault
 
@@ -48,3 +48,44 @@ check-floorplan-placed: $(FLOW_DIR)/4_global_place.odb
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv
+
+# unit testbenches, each built alone in build/unit/NAME
+UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal
+UNIT_TESTS := unit-entropy unit-upsample unit-ccache unit-regport unit-dequant unit-idct
+
+.PHONY: unit-tests $(UNIT_TESTS)
+
+unit-tests: $(UNIT_TESTS)
+
+unit-entropy:
+	sh tb/unit/entropy_run.sh > build/unit-entropy.log 2>&1; status=$$?; tail -3 build/unit-entropy.log; \
+	  [ $$status -eq 0 ] && tail -1 build/unit-entropy.log | grep -q '^BENCH PASS'
+
+unit-upsample:
+	sh tb/unit/upsample_run.sh > build/unit-upsample.log 2>&1; status=$$?; tail -3 build/unit-upsample.log; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' build/unit-upsample.log
+
+define unit_bench
+	mkdir -p build/unit/$(1)
+	$(UNIT_BUILD) --top-module $(1)_tb --Mdir build/unit/$(1) -o sim $(2) tb/unit/$(1)_tb.sv > build/unit/$(1)/build.log 2>&1 \
+	  || (tail -20 build/unit/$(1)/build.log; exit 1)
+	build/unit/$(1)/sim $(3) > build/unit/$(1)/run.log 2>&1; tail -2 build/unit/$(1)/run.log; \
+	  grep -q '^BENCH PASS' build/unit/$(1)/run.log && ! grep -q '^BENCH FAIL' build/unit/$(1)/run.log
+endef
+
+unit-ccache:
+	$(call unit_bench,ccache,rtl/jdec_pkg.sv rtl/jdec_ccache*.sv rtl/jdec_axi_mgr.sv rtl/jdec_sram_256x64.sv tb/models/fakeram_256x64.v,)
+
+# The register port also runs with a slow core clock, which its reset rule
+# depends on.
+unit-regport:
+	$(call unit_bench,regport,rtl/jdec_pkg.sv rtl/jdec_sync.sv rtl/jdec_regport.sv rtl/jdec_csr_huff.sv rtl/jdec_csr.sv \
+	  rtl/jdec_sram_256x32.sv rtl/jdec_sram_32x46.sv tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v,)
+	build/unit/regport/sim +core_period_ns=5.0 > build/unit/regport/run_slow.log 2>&1; tail -1 build/unit/regport/run_slow.log; \
+	  grep -q '^BENCH PASS' build/unit/regport/run_slow.log && ! grep -q '^BENCH FAIL' build/unit/regport/run_slow.log
+
+unit-dequant:
+	$(call unit_bench,dequant,rtl/jdec_pkg.sv rtl/jdec_sram_32x46.sv tb/models/fakeram_32x46.v rtl/jdec_idct_pass.sv rtl/jdec_idct.sv rtl/jdec_dequant.sv,)
+
+unit-idct:
+	$(call unit_bench,idct,rtl/jdec_pkg.sv rtl/jdec_sram_32x46.sv tb/models/fakeram_32x46.v rtl/jdec_idct_pass.sv rtl/jdec_idct.sv rtl/jdec_dequant.sv,)
