@@ -58,3 +58,47 @@ reason = "held from before request_level rises until the acknowledge; the core l
 scheme = "qualified"
 from = ["u_csr.ack_data"]
 reason = "held from before acknowledge_level rises until the request falls; the register port loads it after its synchronized acknowledge"
+
+# Static IR feed: the chip's bumps over the block, each rail on a 50 um grid
+# (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i), each
+# bump joined to the nearest M9 strap of its net. The integration notes
+# give the same pitch.
+[power]
+sources.VDD = [
+  ["M9", 14.996, 30.0],
+  ["M9", 14.996, 80.0],
+  ["M9", 79.796, 30.0],
+  ["M9", 79.796, 80.0],
+  ["M9", 122.996, 30.0],
+  ["M9", 122.996, 80.0],
+  ["M9", 166.196, 30.0],
+  ["M9", 166.196, 80.0],
+  ["M9", 230.996, 30.0],
+  ["M9", 230.996, 80.0],
+  ["M9", 274.196, 30.0],
+  ["M9", 274.196, 80.0],
+  ["M9", 317.396, 30.0],
+  ["M9", 317.396, 80.0],
+  ["M9", 382.196, 30.0],
+  ["M9", 382.196, 80.0],
+  ["M9", 425.396, 30.0],
+  ["M9", 425.396, 80.0]
+]
+sources.VSS = [
+  ["M9", 47.396, 30.0],
+  ["M9", 47.396, 80.0],
+  ["M9", 90.596, 30.0],
+  ["M9", 90.596, 80.0],
+  ["M9", 155.396, 30.0],
+  ["M9", 155.396, 80.0],
+  ["M9", 198.596, 30.0],
+  ["M9", 198.596, 80.0],
+  ["M9", 241.796, 30.0],
+  ["M9", 241.796, 80.0],
+  ["M9", 306.596, 30.0],
+  ["M9", 306.596, 80.0],
+  ["M9", 349.796, 30.0],
+  ["M9", 349.796, 80.0],
+  ["M9", 392.996, 30.0],
+  ["M9", 392.996, 80.0]
+]
