@@ -578,3 +578,61 @@ on a synchronizer's first stage. The front end, entropy decoder, dequantizer,
 IDCT and upsampler each have one clock gate (``jdec_clock_gate``, with its
 test enable on ``scan_en``), enabled while their operation is busy and forced
 open while ``rst_n`` is asserted, so that gated flops see the reset.
+
+Floorplan
+---------
+
+The outline is long and narrow, 4:1, in the channel between the video
+decoder (north) and the GPU (south). All pins are on the west and east
+edges, on M4 and M6: the AXI4 manager, bitstream input, register port,
+clocks, resets and scan inputs on the west edge, and the pixel output and
+scan outputs on the east edge. Signals route on M1 to M7; M8 and M9 carry
+power.
+
+The outline follows from the cells and macros at 52% utilization. The
+scan-inserted cells take about 15,480 um2 and the fifteen macros 8,232 um2,
+so the core is (15,480 + 8,232) / 0.52 = about 45,600 um2. At 4:1 that is
+427 x 107 um; on the row and track grid the core is 436.32 x 105.84 um
+(46,180 um2) inside a die of 440.64 x 110.16 um. These figures are for
+IDCT_COLUMNS = 8 and are set again at RTL freeze. The trial floorplan of the
+plan (354 x 88 um) assumed 8,000 um2 of cells; the design has about twice
+the planned cell count, mostly in flops (about 20,000 registers).
+
+From west to east:
+
+===================== ======= ==============================================
+region                length  content
+===================== ======= ==============================================
+port logic            26 um   AXI4 manager, register port, front end
+entropy and registers 116 um  entropy decoder with the AC value memory on the
+                              south edge, register file, Huffman tables
+coefficient cache     183 um  four bank groups along the north edge, each a
+                              mirrored pair (FN, N) around a 10.8 um pin
+                              channel; below them the cache control, read
+                              pipeline and dequantizer with its two small
+                              memories
+IDCT                  61 um   full height, east of the last group
+output stage          50 um   MCU buffers on the north edge, line buffers on
+                              the south edge, upsampler between them
+===================== ======= ==============================================
+
+The region lengths come from each unit's cell area, found by query in the
+floorplan script. The AXI4 fill and drain buses reach all four groups and
+end at the cache's east end, where the IDCT starts, so the IDCT's multipliers
+do not share routing with them. The read word crosses up to about 180 um in
+its staging cycle. No two 42 um macros face each other across the block.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the rows; M5 and M6 straps at a 5.4 um pitch; M7
+straps at 21.6 um; an M8 and M9 mesh at 21.6 um whose M9 straps (1.6 um wide)
+are the block's supply pins. Each macro connects from its M4 pins to M5.
+
+Sign-off feeds the grid at the chip's bumps over the block, not along every
+strap: each rail has bumps on a 50 um grid (rows at y = 30 and 80 um, VDD at
+x = 25 + 50i, VSS at x = 50 + 50i), each joined to the nearest M9 strap of
+its net. For IR analysis each coefficient macro and each line buffer draws
+1.2 mW and every other macro 0.6 mW. The block's limit is 3% static drop per
+rail; the chip's grid above the bumps is outside it, so the chip must budget
+its own drop apart from the block's 3%.
