@@ -14,6 +14,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # one layout stage: a Tcl file of OpenROAD commands
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# hand-off views: each session on two threads
+HANDOFF_PNR = $(PNR_TOOL) -threads 2 -no_splash -exit
+
 # the project's own checks on a DEF, and pictures without a display
 CHECK = $(OPENROAD) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
