@@ -14,6 +14,7 @@ help:
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # reference model and its generated cases
 model-test:

@@ -15,16 +15,20 @@ committed sources.
 =============== ======================================================
 view            content
 =============== ======================================================
-GDS             ``jdec.gds``, the routed block with its fill, merged with
-                the cells' and macros' layouts
+GDS             ``jdec.gds``, the routed block with its filler cells,
+                merged with the cells' layouts; the SRAMs stay empty
+                cells, since the kit ships them without layout
 LEF             ``jdec.lef``, the abstract: outline, pins on M4 and M6,
                 M9 supply straps, obstructions on M1 to M9
 Liberty         ``jdec_SS.lib`` and ``jdec_FF.lib``, each written in a
-                session with that corner alone
+                session with that corner alone, for the functional mode
+                and without the input drivers
 netlist         ``jdec.v``, the routed netlist with scan chains
-SPEF            ``jdec_SS.spef``, ``jdec_FF.spef``
+SPEF            ``jdec.spef``, the one extraction, which serves both
+                corners because the kit gives one set of RC rules
 SDC             ``jdec_func.sdc`` and ``jdec_shift.sdc``
 pin order       ``jdec.pins``, each pin with its edge, layer and position
+                in um, from south to north along the west and east edges
 =============== ======================================================
 
 Placement in the chip

@@ -1,0 +1,34 @@
+# Settings of the hand-off sessions: the routed database and one corner's
+# libraries
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set build_dir build/flow
+set handoff_dir build/handoff
+
+set_thread_count 2
+
+proc read_list {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+# The SRAMs have one typical view, which serves both corners.
+proc corner_libraries {process} {
+  global lib_dir build_dir
+  set libraries {}
+  foreach group {SIMPLE AO OA INVBUF} {
+    lappend libraries [glob $lib_dir/asap7sc7p5t_${group}_LVT_${process}_nldm_*.lib.gz]
+    lappend libraries [glob $lib_dir/asap7sc7p5t_${group}_SLVT_${process}_nldm_*.lib.gz]
+  }
+  lappend libraries $lib_dir/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib
+  concat $libraries [read_list $build_dir/macros.lib.list]
+}
+
+proc read_corner {process} {
+  foreach library [corner_libraries $process] {
+    read_liberty $library
+  }
+}
