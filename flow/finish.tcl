@@ -16,6 +16,15 @@ check_power_grid -net VSS
 # router's patches.
 save_stage final
 
+# Static IR drop at SS, with the default activity. The platform gives M8
+# and M9 no resistance, which stops the analysis: they get the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner ss -voltage_file $build_dir/final_$net.csv
+}
+
 # one rules set for both corners
 set rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
