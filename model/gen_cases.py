@@ -2,8 +2,11 @@
 
 import argparse
 import os
+import random
 
 from .case import Case
+from .crafted import (beat_coverage, beat_coverage_blocks, dc_sizes, interleave, runs_between,
+                      shaped_table, symbol_blocks, symbol_values)
 from .decoder import decode_scan
 from .encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, quantize_frame,
                       scaled_quant, standard_script)
@@ -266,6 +269,138 @@ def errors():
     return case
 
 
+def place_bands(rng, blocks, bands, ones):
+    """Write band contents (dicts of k to value) into the blocks, in order, and
+    add +-1 coefficients where ones is the chance of one at an empty index."""
+    for band in bands:
+        for block, values in zip(blocks, band):
+            for k, value in values.items():
+                block[k] = value
+    for block in blocks:
+        for k in range(1, 64):
+            if block[k] == 0 and rng.random() < ones:
+                block[k] = rng.choice([1, -1])
+
+
+def band_plan(rng, low, high, empties, length, coverage="first"):
+    """A scan's bands: beat coverage for both parities (first, last or none),
+    and every symbol with runs of empty bands between, padded with empty bands."""
+    if coverage:
+        coverage_bands = interleave(beat_coverage_blocks(rng, low, high, 1),
+                                    beat_coverage_blocks(rng, low, high, 1), {})
+    else:
+        coverage_bands = []
+    symbols = symbol_blocks(rng, low, high, 1)
+    runs = runs_between(symbols[:len(empties)], empties) + symbols[len(empties):]
+    if coverage == "first":
+        plan = coverage_bands + runs
+    else:
+        plan = runs + [{}] * (len(runs) % 2) + coverage_bands
+    if len(plan) > length:
+        raise ValueError("band plan of %d blocks exceeds %d" % (len(plan), length))
+    return plan + [{}] * (length - len(plan))
+
+
+def symbols():
+    rng = random.Random(112)
+    frame = Frame(YUV420, 128, 128, BASE)
+    qtables = quant_tables(90)
+    coefficients = [[[[0] * 64 for _ in range(frame.stride[c])]
+                     for _ in range(frame.block_rows[c])] for c in range(3)]
+    ordered = [[block for row in coefficients[c] for block in row] for c in range(3)]
+
+    # DC differences of every size, predicted per component
+    for c in range(3):
+        for block, value in zip(ordered[c], dc_sizes(rng, len(ordered[c]), 1)):
+            block[0] = value
+
+    # luma in two bands, each with beat coverage; Cb in two bands, Cr in one
+    luma = len(ordered[0])
+    chroma = len(ordered[1])
+    place_bands(rng, ordered[0], [
+        band_plan(rng, 1, 31, [0, 1, 3, 7, 15, 31], luma),
+        band_plan(rng, 32, 63, [0, 1, 3, 63], luma, coverage="last"),
+    ], 0.08)
+    place_bands(rng, ordered[1], [
+        band_plan(rng, 1, 31, [0, 1, 3], chroma, None),
+        band_plan(rng, 32, 63, [0, 1, 3], chroma, None),
+    ], 0.08)
+    place_bands(rng, ordered[2], [band_plan(rng, 1, 63, [0, 1, 3, 7, 15], chroma, None)], 0.08)
+
+    first_scans = [
+        (Scan([0], 1, 31, 0, 1, ac_tables=[0]), "long_tail"),
+        (Scan([1], 1, 31, 0, 1, ac_tables=[1]), "short_head"),
+        (Scan([2], 1, 63, 0, 1, ac_tables=[2]), "wide_middle"),
+        (Scan([0], 32, 63, 0, 1, ac_tables=[3]), "every_length"),
+        (Scan([1], 32, 63, 0, 1, ac_tables=[0]), "six_bit"),
+    ]
+    scans = [
+        Scan([0], 0, 0, 0, 1, [0]),
+        Scan([1, 2], 0, 0, 0, 1, [1, 3]),
+    ] + [scan for scan, shape in first_scans] + [
+        Scan([0, 1, 2], 0, 0, 1, 0),
+        Scan([0], 1, 31, 1, 0, ac_tables=[2]),
+        Scan([0], 32, 63, 1, 0, ac_tables=[1]),
+        Scan([1], 1, 63, 1, 0, ac_tables=[0]),
+        Scan([2], 1, 63, 1, 0, ac_tables=[3]),
+    ]
+    fixed = {}
+    for number, (scan, shape) in enumerate(first_scans):
+        values = symbol_values(frame, scan, coefficients)
+        table = shaped_table(values, shape, 120 + number)
+        expected = {(run << 4) | size for run in range(16) for size in range(1, 11)} | {0xF0}
+        if not expected <= set(values) or len(values) < 161:
+            raise ValueError("AC table %d lacks symbols" % scan.ac_tables[0])
+        if shape != "six_bit" and not (table.counts[0] and table.counts[15]):
+            raise ValueError("AC table %d does not span 1 to 16 bits" % scan.ac_tables[0])
+        fixed[2 + number] = {("ac", scan.ac_tables[0]): table}
+
+    # every k first and last, alone in its beat, at both parities
+    found = set()
+    for scan, shape in first_scans:
+        blocks = [coefficients[c][by][bx] for mcu in scan.mcus(frame)
+                  for slot, c, bx, by in mcu]
+        found |= beat_coverage(blocks, scan.ss, scan.se, scan.al)
+    missing = {(k, role, parity) for k in range(1, 64) for role in ("first", "last")
+               for parity in (0, 1)} - found
+    if missing:
+        raise ValueError("beat coverage misses %s" % sorted(missing)[:4])
+
+    case = Case("symbols", BASE, frame.store_bytes, 110)
+    case.set_frame(frame, qtables)
+    case.clear()
+    classes = set()
+    for index, scan in enumerate(scans):
+        packet, tables = encode_scan(frame, scan, coefficients, fixed.get(index))
+        result = case.scan(scan, tables, packet, expect_cause=0)
+        if scan.kind() == "ac_first":
+            classes |= {run.bit_length() - 1 for run in result.eob_runs}
+        if index == 0 and tables[("dc", 0)].values != list(range(12)):
+            raise ValueError("luma DC sizes %s" % sorted(tables[("dc", 0)].values))
+    if not set(range(7)) <= classes:
+        raise ValueError("AC first scans cover EOB classes %s" % sorted(classes))
+    case.output()
+    return case
+
+
+def wide():
+    frame = Frame(GREY, 1040, 16, BASE)
+    qtables = [scaled_quant(LUMA_QUANT, 75)]
+    coefficients = quantize_frame(frame, padded_image(frame, 28, noise=24, texture=16), qtables)
+    scans = [
+        Scan([0], 0, 0, 0, 1, [1]),
+        Scan([0], 1, 63, 0, 1, ac_tables=[2]),
+        Scan([0], 0, 0, 1, 0, [1]),
+        Scan([0], 1, 63, 1, 0, ac_tables=[3]),
+    ]
+    case = Case("wide", BASE, frame.store_bytes, 111)
+    case.set_frame(frame, qtables)
+    case.clear()
+    run_script(case, frame, coefficients, scans)
+    case.output()
+    return case
+
+
 CASES = [
     workload,
     format_422,
@@ -276,6 +411,8 @@ CASES = [
     restarts,
     eob_runs,
     errors,
+    symbols,
+    wide,
 ]
 
 

@@ -40,6 +40,7 @@ def status(ctrl, cause=0):
 class Program:
     def __init__(self):
         self.words = []
+        self.ac_values = [[None] * 4 for _ in range(256)]
 
     def write(self, address, data):
         self.words.append((1 << 60) | (address << 32) | (data & 0xFFFFFFFF))
@@ -49,6 +50,25 @@ class Program:
 
     def run(self, ctrl, expected_status):
         self.words.append((3 << 60) | (ctrl << 32) | expected_status)
+
+    def write_checked(self, address, data):
+        self.write(address, data)
+        self.read(address, data)
+
+    def ac_value(self, index, table, value):
+        """Write one AC value and read back the four tables' values at its index.
+
+        The value memory is not cleared by reset, so the first write of an
+        index is preceded by zero writes to the lanes no table has set yet.
+        """
+        lanes = self.ac_values[index]
+        for other in range(4):
+            if other != table and lanes[other] is None:
+                self.write(AC_VALUES + index, other << 8)
+                lanes[other] = 0
+        lanes[table] = value
+        self.write(AC_VALUES + index, value | (table << 8))
+        self.read(AC_VALUES + index, sum(lane << (8 * t) for t, lane in enumerate(lanes)))
 
     def end(self):
         self.words.append(0)
@@ -72,10 +92,10 @@ class Program:
         for length in range(1, 17):
             count = table.counts[length - 1]
             code = table.justified(length) if count else 0
-            self.write(HUFF_CODE + 64 * ac + 16 * index + length - 1, code | (count << 16))
+            self.write_checked(HUFF_CODE + 64 * ac + 16 * index + length - 1, code | (count << 16))
         if ac:
             for i, value in enumerate(table.values):
-                self.write(AC_VALUES + i, value | (index << 8))
+                self.ac_value(i, index, value)
         else:
             values = table.values + [0] * (12 - len(table.values))
             low = 0
@@ -84,8 +104,8 @@ class Program:
             high = 0
             for i in range(4):
                 high |= values[8 + i] << (4 * i)
-            self.write(DC_VALUES + 2 * index, low)
-            self.write(DC_VALUES + 2 * index + 1, high)
+            self.write_checked(DC_VALUES + 2 * index, low)
+            self.write_checked(DC_VALUES + 2 * index + 1, high)
 
     def scan(self, frame, scan, tables):
         for (kind, index), table in sorted(tables.items()):
@@ -106,4 +126,4 @@ class Program:
                 value = 0
                 for i in range(4):
                     value |= table[8 * (4 * half + i) + u] << (8 * i)
-                self.write(QUANT + 16 * index + 2 * u + half, value)
+                self.write_checked(QUANT + 16 * index + 2 * u + half, value)

@@ -15,10 +15,12 @@ from model.bitstream import BitReader, BitWriter, END_LAST, END_MARKER, END_REST
 from model.decoder import CAUSE_BAD_CODE, CAUSE_DATA_END, CAUSE_RESTART, decode_scan
 from model.encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, jpeg_file,
                            quantize_frame, scaled_quant, standard_script)
+from model.crafted import SHAPES, beat_coverage, shaped_table
 from model.frame import GREY, YUV420, YUV422, YUV444, Frame, Scan, Store
 from model.huffman import HuffmanTable, optimal_table
 from model.images import synthetic
 from model.output import idct, output_planes, pixel_beats
+from model.registers import AC_VALUES, DC_VALUES
 
 BASE = 0x12_3400_0000
 
@@ -433,8 +435,9 @@ def beat_planes(frame, lines):
     return result
 
 
+# symbols is left out: its coefficients are chosen directly and saturate in the IDCT
 @pytest.mark.parametrize("name", ["workload", "format_422", "format_444", "grey", "padding",
-                                  "resident", "restarts", "eob_runs"])
+                                  "resident", "restarts", "eob_runs", "wide"])
 def test_case_pixels_against_pillow(name):
     case = getattr(gen_cases, name)()
     frame = case.frame
@@ -465,6 +468,58 @@ def test_case_pixels_against_pillow(name):
                     expected = replicated(frame, chroma, cw, ch, x, y)
                     worst = max(worst, abs(planes[c][y][x] - expected))
         assert worst <= TOLERANCE
+
+
+def test_table_writes_are_read_back():
+    program = gen_cases.format_444().program
+    words = program.words
+    lanes = {}
+    checked = 0
+    for index, word in enumerate(words):
+        kind = word >> 60
+        address = (word >> 32) & 0x3FF
+        data = word & 0xFFFFFFFF
+        if kind != 1 or address < DC_VALUES:
+            continue
+        if address >= AC_VALUES:
+            lanes.setdefault(address, {})[data >> 8] = data & 0xFF
+            following = words[index + 1]
+            if following >> 60 == 1:
+                assert (following >> 32) & 0x3FF == address
+                continue
+            expected = sum(lanes[address][t] << (8 * t) for t in range(4))
+        else:
+            expected = data
+            following = words[index + 1]
+        assert following == (2 << 60) | (address << 32) | expected
+        checked += 1
+    assert checked > 300
+
+
+def test_beat_coverage_needs_a_lone_coefficient():
+    block = [0] * 64
+    block[9] = 4
+    block[20] = -6
+    assert beat_coverage([block], 1, 63, 1) == {(9, "first", 0), (20, "last", 0)}
+    block[21] = 2
+    assert beat_coverage([[0] * 64, block], 1, 63, 1) == {(9, "first", 1)}
+    block[21] = 1
+    assert (20, "last", 0) in beat_coverage([block], 1, 63, 1)
+
+
+@pytest.mark.parametrize("shape", sorted(SHAPES))
+def test_shaped_tables_decode_every_value(shape):
+    values = list(range(170))
+    table = shaped_table(values, shape, 5)
+    assert sum(table.counts) == 170
+    for value in values:
+        code, length = table.encode(value)
+        assert table.lookup(code << (16 - length)) == (length, value)
+
+
+def test_shaped_table_needs_enough_values():
+    with pytest.raises(ValueError):
+        shaped_table(list(range(60)), "six_bit", 1)
 
 
 def test_cases_are_current():
