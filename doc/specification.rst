@@ -241,9 +241,14 @@ port flops take them without synchronizers.
 ``rst_n`` (core)
    Returns every core register, table and parameter to its reset value
    (STATUS and every register read zero, but ID and CAPS). The tables held in
-   memories (AC values, quantization) keep their contents. No transfer takes
-   place on ``bs_*`` or ``pix_*`` at any clk edge at which ``rst_n`` is low,
-   and no register access is started. The AXI4
+   memories (AC values, quantization) keep their contents, and are undefined
+   after power-up until written. The reset takes effect at the first clk edge
+   that samples ``rst_n`` low: the port flops clear there, so ``bs_tready``
+   and ``pix_tvalid`` are low after that edge until the first edge after
+   ``rst_n`` is released. A beat offered in the cycle before that first edge
+   may still be taken at it, and the block then forgets it; no other
+   transfer takes place while ``rst_n`` is low, and no register access is
+   started. The AXI4
    manager's transaction tracking keeps running on ``m_axi_aresetn``: it
    issues no new address, completes an open write burst with zero strobes and
    accepts and discards outstanding R and B responses before it takes a new
