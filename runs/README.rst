@@ -22,6 +22,10 @@ cts-1                     draft   clock tree     +18.9    0        +9.9    n/a  
 route-1                   17e3fb4 detailed route +43.6    0        +10.0   15       0         16,138
 route-2                   f7da3d5 finish         +48.9    0        -15.3   4        0         16,145
 route-3                   30c7e54 finish         +76.8    0        +8.7    0        0         16,149
+route-4                   493f6e3 finish         +41.3    0        +0.0    0        0         14,952
+hold-margin-20            draft   global route   +34.0    0        +9.8    1        not run   n/a
+route-5                   3446d3f finish         +40.2    0        +2.2    0        0         14,952
+route-6                   d81b90a finish         +40.2    0        +12.2   0        0         15,055
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -32,5 +36,6 @@ Records:
   leaf buffers, and the register port's clock mux moved up the clk tree for
   hold in shift.
 * ``routing.rst``: congestion in the channels of the mirrored macro pairs,
-  soft blockages there, and the global routing adjustment.
-* ``signoff_layout.rst``: the first sign-off of the routed layout.
+  soft blockages there, the global routing adjustment, and hold after
+  detailed routing.
+* ``signoff_layout.rst``: the sign-offs of the routed layout.

@@ -54,3 +54,37 @@ antenna rules, so check_antennas finds nothing and no repair runs.
 Setup at placement fell from +0.6 ps to -114.8 ps with the blockages (a
 buffered fanout into the we_in pin of cache group 3's low macro), which
 timing repair after the tree mends: +16.0 ps after the tree.
+
+route-4 to route-6: hold after detailed routing
+-----------------------------------------------
+
+From route-4 on the RTL has four IDCT columns and the register port's clock
+mux built from two kit cells (18,828 flops, core 419 x 102 um). The mux's
+clk input moved up the tree as before (port flops 82 ps after the core's at
+FF, then 15 ps). The routed hold at FF then fell to nothing::
+
+    ff min_delay/hold group clk  u_axi_mgr.fill_data[31]$_DFFE_PP_/D  0.04 (MET)
+    check_capture: FAIL, hold slack -0.9 ps at ff, at u_axi_mgr.fill_data[31]$_DFFE_PP_/D
+
+Global routing repaired hold to 10 ps at FF, and then routed the whole
+design again for its congestion table, which took 9 ps; detailed routing
+and extraction took the rest. A margin of 20 ps in that repair
+(hold-margin-20) took 15,616 hold buffers, against 963 at 10 ps, and left
+one edge of overflow, so it was dropped. Fixes: the stage keeps the
+incremental routes of its repair, whose table make now reads (route-5), and
+hold is repaired once more on the extracted wires after detailed routing,
+where the nets of every added or moved cell are routed again (route-6).
+
+========================== ========== ========== ==========
+figure                     route-4    route-5    route-6
+========================== ========== ========== ==========
+hold at FF, global route   +1.1 ps    +10.0 ps   +10.0 ps
+hold at FF, routed         +0.0 ps    +2.2 ps    +12.2 ps
+setup at SS, routed        +41.3 ps   +40.2 ps   +40.2 ps
+hold buffers after routing 0          0          1,379
+router violations          0          0          0
+capture check at FF        -0.9 ps    +1.3 ps    +12.1 ps
+========================== ========== ========== ==========
+
+The flow's static IR drop at SS with default activity fell to 8.3% (VDD)
+and 8.7% (VSS) on these runs, against a limit of 3%.
