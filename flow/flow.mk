@@ -109,11 +109,11 @@ $(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(
 	  $(FLOW_DIR)/7_1_global_route.log || (rm -f $@; exit 1)
 
 route: $(FLOW_DIR)/7_2_route.odb
-$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl $(LATE_SETUP)
 	$(call run_stage,flow/detail_route.tcl,7_2_route)
 
 finish: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_2_route.odb flow/finish.tcl
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_2_route.odb flow/finish.tcl $(LATE_SETUP)
 	$(call run_stage,flow/finish.tcl,8_finish)
 
 # GDS: the final DEF with the cells' layouts, the SRAMs left empty
