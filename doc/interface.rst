@@ -66,15 +66,18 @@ Bitstream input
 ~~~~~~~~~~~~~~~
 
 ``bs_tready`` is high only during a scan operation, while the front end has
-room, and never while ``rst_n`` is low. Each scan takes one packet, through
+room, and is low from the first clk edge that samples ``rst_n`` low until the
+next scan. Each scan takes one packet, through
 the beat with ``bs_tlast``. Beats offered outside a scan wait.
 
 Pixel output
 ~~~~~~~~~~~~
 
-``pix_tvalid`` is low while ``rst_n`` is low and outside an output pass. A
-beat offered stays, unchanged, until accepted. ``pix_tready`` may stall at
-any time.
+``pix_tvalid`` is low outside an output pass, and from the first clk edge
+that samples ``rst_n`` low until the next output pass; ``pix_tlast`` and
+``pix_tuser`` are low too after a core reset, until the first beat. A beat
+offered stays, unchanged, until accepted. ``pix_tready`` may stall at any
+time.
 
 Register port
 ~~~~~~~~~~~~~
