@@ -28,7 +28,7 @@ function:
 
 # Each step runs even when an earlier one failed, so one landing shows every
 # miss; the last line counts them.
-CI_STEPS := model-test unit-tests function flow-ci check-floorplan-placed check-floorplan-fault \
+CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault
 
@@ -43,10 +43,6 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the floorplan check on the design that CI places
-check-floorplan-placed: $(FLOW_DIR)/4_global_place.odb
-	CHECK_DEF=$(FLOW_DIR)/4_global_place.def $(CHECK) scripts/check_floorplan.tcl
-
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv
 
@@ -59,10 +55,12 @@ UNIT_TESTS := unit-entropy unit-upsample unit-ccache unit-regport unit-dequant u
 unit-tests: $(UNIT_TESTS)
 
 unit-entropy:
+	mkdir -p build
 	sh tb/unit/entropy_run.sh > build/unit-entropy.log 2>&1; status=$$?; tail -3 build/unit-entropy.log; \
 	  [ $$status -eq 0 ] && tail -1 build/unit-entropy.log | grep -q '^BENCH PASS'
 
 unit-upsample:
+	mkdir -p build
 	sh tb/unit/upsample_run.sh > build/unit-upsample.log 2>&1; status=$$?; tail -3 build/unit-upsample.log; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' build/unit-upsample.log
 
