@@ -39,6 +39,33 @@ The exceptions check notes that the false
 paths inside one clock at lines 48 and 52 of ``constraints/crossings.tcl``
 need the project's own proof; they passed.
 
+route-5
+-------
+
+The same checks on route-5 (four IDCT columns, hold repaired at global
+routing from routes kept incremental) all passed, in 31 minutes and 7.4 GB::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    figures: cell_area_um2=15437 wire_length_um=8.0323e+05 setup_slack_ns=0.046958 hold_slack_ns=0.008003
+
+Sign-off read 6 ps more hold at FF than the flow did, where route-2 had
+read 3 ps less, so the flow's margin is no guide to within a few ps either
+way. Route-6, which adds hold repair after detailed routing (+12.2 ps at FF
+in the flow), has not been through sign-off yet.
+
+========================== ========== ========== ========== ==========
+figure, sign-off (flow)    SS         FF         TT
+========================== ========== ========== ==========
+setup, function            +47.0      +235.6     +174.4
+                           (+40.2)    (+232.0)   (not timed)
+hold, function             +26.3      +8.0       +14.6
+                           (+14.7)    (+2.2)     (not timed)
+hold, shift                +26.3      +8.0       +14.1
+========================== ========== ========== ==========
+
+Times are in ps.
+
 Not run here: power and IR drop (the flow's own static analysis at SS with
 default activity read 20.8% on VDD for route-3, worst in the IDCT above the
 quantization tables), DRC and LVS of the merged GDS.
