@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: help ci model-test function early signoff pending-check clean
+.PHONY: help ci model-test function signoff clean
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -88,3 +88,29 @@ unit-dequant:
 
 unit-idct:
 	$(call unit_bench,idct,rtl/jdec_pkg.sv rtl/jdec_sram_32x46.sv tb/models/fakeram_32x46.v rtl/jdec_idct_pass.sv rtl/jdec_idct.sv rtl/jdec_dequant.sv,)
+
+# Every stage from the sources to GDS and the hand-off views, then the whole
+# sign-off and the project's own checks on the routed design. Each part runs
+# even when an earlier one failed; the last line counts them.
+SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist check-vt check-cache-latency \
+  check-scan check-clock-tree check-handoff
+SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
+  CLOCK_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in gds handoff; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
+	done; \
+	echo "== signoff run"; \
+	if signoff run signoff/jdec.toml --out build/signoff/jdec -j 8; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); missed="$$missed signoff-run"; fi; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_ON_LAYOUT); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "signoff: failed:$$missed"; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
