@@ -21,7 +21,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 # The function checks run on the sources alone.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/jdec.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
