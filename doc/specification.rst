@@ -594,29 +594,30 @@ clocks, resets and scan inputs on the west edge, and the pixel output and
 scan outputs on the east edge. Signals route on M1 to M7; M8 and M9 carry
 power.
 
-The outline follows from the cells and macros at 52% utilization. The
-scan-inserted cells take about 15,480 um2 and the fifteen macros 8,232 um2,
-so the core is (15,480 + 8,232) / 0.52 = about 45,600 um2. At 4:1 that is
-427 x 107 um; on the row and track grid the core is 436.32 x 105.84 um
-(46,180 um2) inside a die of 440.64 x 110.16 um. These figures are for
-IDCT_COLUMNS = 8 and are set again at RTL freeze. The trial floorplan of the
-plan (354 x 88 um) assumed 8,000 um2 of cells; the design has about twice
-the planned cell count, mostly in flops (about 20,000 registers).
+The outline follows from the cells and macros at 52% utilization, and was
+set at RTL freeze with IDCT_COLUMNS = 4. Synthesis gives 92,180 cells; after
+the scan swap the cells take about 14,300 um2 and the fifteen macros 8,232
+um2, so the core is (14,300 + 8,232) / 0.52 = about 43,300 um2, or 416 x 104
+um at 4:1. On the row and track grid the core is 419.04 x 101.52 um
+(42,541 um2, 53.0% used at the floorplan) inside a die of 423.36 x 105.84 um
+(44,809 um2). The trial floorplan of the plan (354 x 88 um) assumed 8,000
+um2 of cells; the design has about twice the planned cell count, mostly in
+flops (about 20,000 registers).
 
 From west to east:
 
 ===================== ======= ==============================================
 region                length  content
 ===================== ======= ==============================================
-port logic            26 um   AXI4 manager, register port, front end
-entropy and registers 116 um  entropy decoder with the AC value memory on the
+port logic            25 um   AXI4 manager, register port, front end
+entropy and registers 109 um  entropy decoder with the AC value memory on the
                               south edge, register file, Huffman tables
 coefficient cache     183 um  four bank groups along the north edge, each a
                               mirrored pair (FN, N) around a 10.8 um pin
                               channel; below them the cache control, read
                               pipeline and dequantizer with its two small
                               memories
-IDCT                  61 um   full height, east of the last group
+IDCT                  52 um   full height, east of the last group
 output stage          50 um   MCU buffers on the north edge, line buffers on
                               the south edge, upsampler between them
 ===================== ======= ==============================================
