@@ -102,3 +102,14 @@ sources.VSS = [
   ["M9", 392.996, 30.0],
   ["M9", 392.996, 80.0]
 ]
+
+# AXI4 attributes that the block never varies
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_arid", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst"]
+reason = "every burst uses ID 0, 16-byte beats and INCR, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid", "m_axi_bresp", "m_axi_rresp"]
+reason = "one ID in each direction with responses in order, and response codes not checked, as the interface description states"
