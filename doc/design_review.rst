@@ -1,7 +1,7 @@
 Aljanah-JDEC design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through
+Before design work, concrete cases were worked through the plan to break
 it. Each finding below held for the plan as first written, and the fix is
 now part of the specification. The last column names the testbench run, unit
 test or flow run that covers it; runs are named by their plusargs
@@ -48,22 +48,22 @@ First round
      - With reset synchronizers the ports stay live for about three edges after rst_n falls.
      - minor
      - Resets are synchronous to their own clocks and reach the port flops directly.
-     - test=reset_core, test=reset_reg
+     - test=core_reset, test=register_reset
    * - R7
      - Stale DRAM coefficients from the previous image survive a first scan that ends early, or MCU padding that a non-interleaved scan never reaches.
      - serious
      - Each image starts with a clear of its store; no coverage mask.
-     - test=pattern (store filled with a pattern; truncated first scan in test=errors)
+     - test=padding (store filled with a pattern); test=errors (truncated first scan)
    * - R8
      - Clock-gated units never see the synchronous reset, so          se pix_tvalid can stay high after reset.
      - rious   Ev
      - ery clock gate is open while rst_n is asserted.            th
-     - e four-state simulation (no unknown control output after reset); test=reset_core
+     - e four-state simulation (no unknown control output after reset); test=core_reset
    * - R9
      - A core reset alone breaks AXI4 on the shared fabric: after it, new W beats complete an old burst and stale R beats are taken as fills.
      - serious
      - The manager's tracking has its own reset (m_axi_aresetn); on rst_n alone it finishes open bursts with zero strobes and sinks outstanding responses; CTRL.ABORT does the same.
-     - test=reset_core against a memory model that is not reset; test=errors (abort)
+     - test=core_reset against a memory model that is not reset; test=errors (abort)
    * - R10
      - Back-to-back scans: a block still cached from the previous scan holds zeros outside that scan's band, and a drained block may be read back before its write completes.
      - serious
@@ -91,7 +91,7 @@ Second round
      - Sparse AC first scans (one coefficient and an end of band a block) need eight write beats a block for two symbols, so the symbol rate halves.
      - serious
      - AC first scans write only the beats from the first to the last nonzero coefficient, and nothing for an empty block.
-     - test=workload symbol_cycles on sparse and dense first scans
+     - test=workload symbol_cycles; the written beats are compared with the model's store in every run
    * - S3
      - The rest of a failed segment is taken as the start of the next scan.
      - serious
@@ -101,12 +101,12 @@ Second round
      - Chroma filtering mixes padding samples into the last visible column and row.
      - serious
      - Chroma is replicated at the real chroma width and height before filtering.
-     - test=pattern (padding unlike the edge)
+     - test=padding (padding unlike the edge)
    * - S5
      - In scan capture the register-port flops run on clk, and the crossing paths between them and the core flops have no hold check in either constrained mode.
      - serious
      - A capture timing check with scan_mode = 1 and scan_en = 0 at the 10 ns clock, with hold closed at SS and FF.
-     - open: the capture mode is not yet constrained (listed in signoff/pending)
+     - the project's capture-mode check (make check-capture) on the routed design, at SS and FF
    * - S6
      - A core reset can return an acknowledge for an access that the reset then repeats after it ends.
      - minor
