@@ -60,9 +60,9 @@ from = ["u_csr.ack_data"]
 reason = "held from before acknowledge_level rises until the request falls; the register port loads it after its synchronized acknowledge"
 
 # Static IR feed: the chip's bumps over the block, each rail on a 50 um grid
-# (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i), each
-# bump joined to the nearest M9 strap of its net. The integration notes
-# give the same pitch.
+# (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i, inside
+# the die), each bump joined to the nearest M9 strap of its net. The
+# integration notes give the same pitch.
 [power]
 sources.VDD = [
   ["M9", 14.996, 30.0],
@@ -80,9 +80,7 @@ sources.VDD = [
   ["M9", 317.396, 30.0],
   ["M9", 317.396, 80.0],
   ["M9", 382.196, 30.0],
-  ["M9", 382.196, 80.0],
-  ["M9", 425.396, 30.0],
-  ["M9", 425.396, 80.0]
+  ["M9", 382.196, 80.0]
 ]
 sources.VSS = [
   ["M9", 47.396, 30.0],
