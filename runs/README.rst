@@ -26,6 +26,7 @@ route-4                   493f6e3 finish         +41.3    0        +0.0    0    
 hold-margin-20            draft   global route   +34.0    0        +9.8    1        not run   n/a
 route-5                   3446d3f finish         +40.2    0        +2.2    0        0         14,952
 route-6                   d81b90a finish         +40.2    0        +12.2   0        0         15,055
+signoff-1                 8a47547 sign-off       met      0        +11.8   0        not done  15,055
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -39,3 +40,4 @@ Records:
   soft blockages there, the global routing adjustment, and hold after
   detailed routing.
 * ``signoff_layout.rst``: the sign-offs of the routed layout.
+* ``signoff_full.rst``: the whole sign-off of the frozen RTL on route-6.

@@ -1,0 +1,54 @@
+Whole sign-off of the frozen RTL
+================================
+
+The whole sign-off ran once on route-6 (RTL of commit 8a47547, IDCT_COLUMNS
+= 4, the layout of commit d81b90a's flow), the first run with every check
+in both modes::
+
+    signoff run signoff/jdec.toml --out build/signoff/jdec -j 4
+
+It was started from the routed database in the build folder, not from a
+clean checkout; ``make signoff`` now does both steps, but has not yet run
+from a clean checkout. The RTL is frozen at this run: the outline and the
+die size in the specification are those of this layout (die 423.36 x 105.84
+um, 44,809 um2).
+
+Checks that passed, in order of completion (seconds since the start)::
+
+    PASS  lock, size, design, placement (189), crossings (239), equiv (393)
+    PASS  bench (422), grid (589), lvs (653), electrical (1213)
+    PASS  parasitics, slack 36 of 36, corners (1219), coverage (1310)
+    PASS  power (1994), macros (2984), exceptions, constrained, clocks, sdc (3213)
+
+Slack, both modes, from the check's reports:
+
+====== ============ ============ ============
+mode   SS setup     hold (SS)    hold (FF)
+====== ============ ============ ============
+func   met          +33.4 ps     +11.8 ps
+shift  met          +33.4 ps     +11.8 ps
+====== ============ ============ ============
+
+Every path through an SRAM rests on its typical-only view with a 10%
+derate, so those slacks are estimates. LVS traced the GDS's metal and vias
+to the cells' pins; the kit has no LVS deck and the SRAMs are black boxes.
+
+Misses:
+
+* structure: 18 constant AXI4 outputs (IDs, sizes, burst types) and 12
+  unread inputs (response IDs and codes) were not listed. They are by
+  design, as the interface states; the configuration now lists them with
+  that reason.
+* ir: the first feed points were written for the earlier, wider outline,
+  and one VDD point fell outside the die (an error, not a figure). VSS read
+  3.26% against 3% at the north edge over cache group 2::
+
+      fail drop/VSS: 3.2649 % (at most 3), 22.9 mV at clock_macro_buffer_5 (254.448, 103.68)
+
+  The feed points now follow the frozen outline. The flow's own static
+  analysis at SS with default activity reads 8.3% on VDD and 8.7% on VSS for
+  the same layout, so the grid needs strengthening, which has not been done.
+
+Not finished when these notes were written: drc, gatesim, mutants, rtl,
+routing, goals, record, faults and levels. Their results are not claimed
+here.

@@ -6,29 +6,36 @@ block decodes each scan's entropy-coded segment into a whole-image
 coefficient store in DRAM through a 128-block tile cache, and an output pass
 then dequantizes, transforms and upsamples every block and streams 4:4:4
 YCbCr MCU tiles. It is hardened flat as one level, `jdec`, on ASAP7 at
-900 MHz, with about 99,000 cells and 15 SRAM macros.
+900 MHz, with about 92,000 cells and 15 SRAM macros.
 
 ![Placed layout, west edge on the left](doc/images/placement.png)
 
-**Status: not signed off.** The RTL, the testbench, the reference model and
-the flow through detailed placement are in place; clock tree, routing and
-the full sign-off run are in progress (see "Open items").
+**Status: not signed off.** The RTL is frozen (commit 8a47547,
+IDCT_COLUMNS = 4). The routed block passes sign-off's timing in both modes
+at every corner, but the whole sign-off has one miss (static IR drop on VSS)
+and several checks whose first whole run had not finished when these notes
+were written. The figures below name the run that gave them; runs/ has the
+records.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 0.63 V, 100 C | setup slack +0.6 ps after placement, ideal clocks | runs/placement.rst, placement-3 (IDCT_COLUMNS = 8) |
-| Huffman symbols | at most 2.0 cycles each | 1.998 | `make function`, bench run test=workload, commit 8a47547 |
+| core clock, setup | 1.111 ns at SS, 0.63 V, 100 C | met in both modes; +40.2 ps in the flow's own extracted timing | signoff-1 (slack 36 of 36), route-6 |
+| hold | at SS and FF, 8 ps uncertainty | +33.4 ps at SS, +11.8 ps at FF, both modes | signoff-1 |
+| Huffman symbols | at most 2.0 cycles each | 1.998 | bench run test=workload, signoff-1 |
 | correction bits | at most 1.0 cycle each | 1.002 | same run |
 | output pass | at most 64 / IDCT_COLUMNS cycles a block | 15.745 at 4 columns (63.0 of 64) | same run |
 | IDCT columns | 4 to 8 | 4 | same run (CAPS register) |
 | cache read latency | 4 cycles | 4 | `make check-cache-latency` (cache unit testbench) |
-| cells | about 50,000 (ceiling 100,000) | 98,904 at 8 columns, after synthesis | tools/README.rst |
-| utilization | 52% | 52.9% after detailed placement | runs/placement.rst, placement-3 |
-| SLVT share | at most 32% of cells | 5.9% after placement | runs/placement.rst, placement-3 |
-| scan | 12 chains within 10% | 12 chains of 1,683 to 1,684 flops | runs/placement.rst, placement-3 |
-| hold, port budgets, slew, IR drop, DRC, LVS | see the specification | not yet measured | |
+| cells | about 50,000 (ceiling 100,000) | 92,180 at 4 columns, 98,904 at 8, after synthesis | tools/README.rst, runs/placement.rst |
+| utilization | 52% | 53.0% at the floorplan (die 423.36 x 105.84 um) | route-6 floorplan log |
+| SLVT share | at most 32% of cells | 8.0% | route-6 |
+| scan | 12 chains within 10% | 12 chains of 1,569 flops each | route-6 (global placement log) |
+| static IR drop | at most 3% per rail | VSS 3.26% (miss), VDD not judged | signoff-1, signoff/pending |
+| port budgets, slew, capacitance, fanout | see the specification | met | signoff-1 (sdc, electrical, clocks) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passed; 26 of 30 and 17 of 20 mutants caught | `make function`, commit 7f419da |
+| DRC, gate-level simulation, RTL match | no marker; bench on netlists | not finished in signoff-1 | |
 
 ## Using the repository
 
@@ -36,20 +43,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, sign-off's lock, design, bench and
-mutant checks on the RTL, the flow from synthesis through global placement
-with its own checks, equivalence of that netlist with the RTL, the early
-sign-off on the placed design, and the project's own checks with their fault
-tests, and ends with a pass and fail count.
+It runs the reference model's tests, the unit testbenches, sign-off's lock,
+design, bench, coverage and mutant checks on the RTL, the flow from
+synthesis through global placement with its checks, equivalence of that
+netlist with the RTL, the early sign-off on the placed design, and the
+project's own checks with their fault tests, and ends with a pass and fail
+count.
 
-Other targets: `make place` (synthesis through detailed placement),
-`make flow-pictures`, `make checks`, `make model-test`,
-`python3 -m model.gen_cases --out tests/cases` (regenerates the test cases).
+`make signoff` builds every stage to GDS and the hand-off views, runs the
+whole sign-off and the project's own checks on the routed design. Other
+targets: `make place`, `make route`, `make gds`, `make handoff`,
+`make flow-pictures`, `make checks`, `make unit-tests`, `make model-test`,
+and `python3 -m model.gen_cases --out tests/cases` to regenerate the cases.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), Verilator, OpenROAD, KLayout, Yosys,
 Python 3 with Pillow and pytest, and the synthesis, place-and-route,
-simulation and equivalence tools listed with their versions in
+simulation and equivalence tools listed with their versions and steps in
 [tools/README.rst](tools/README.rst). The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
@@ -61,22 +71,26 @@ simulation and equivalence tools listed with their versions in
 | tb/ | top-level testbench, unit testbenches, macro and cell models |
 | model/ | Python reference model and the encoder for the test images |
 | tests/cases/ | test cases generated by the model |
-| doc/ | specification, interface, memory map, design review |
+| doc/ | specification, interface, memory map, design review, integration notes |
 | constraints/ | timing constraints by mode, clock and interface |
-| flow/ | floorplan, power grid, scan, placement and later stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish, hand-off |
 | tools/ | tool command lines and the synthesis script |
 | scripts/, checks/ | the project's own checks |
-| signoff/ | sign-off configuration and the specification's limits |
+| signoff/ | sign-off configuration, the specification's limits, open items |
 | runs/ | run table and run records |
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off in both modes have not
-  completed; hold, port budgets, electrical limits, IR drop, DRC and LVS are
-  unmeasured.
+- Static IR drop: VSS reads 3.26% against 3% in sign-off, and the flow's
+  own analysis at SS reads over 8%; the power grid has to be strengthened.
+- The first whole sign-off (signoff-1) had not finished DRC, gate-level
+  simulation, the RTL match, routing, goals, faults and levels when these
+  notes were written, and nothing has been recorded in runs/signoff.csv.
+  `make signoff` has not yet run from a clean checkout.
 - The cell count is about twice the plan's estimate, so the outline is
-  436 x 106 um rather than the trial 354 x 88 um.
+  423 x 106 um rather than the trial 354 x 88 um.
 - DC refinement scans run at one block every three cycles, below the plan's
   one a cycle (no locked target measures it).
-- The capture-mode hold check between the register port and the core flops
-  is not yet written.
+- Four mutants survive: two clock-gate and SRAM enables stuck on, an SRAM
+  write enable stuck on during reads, and the write path of one working
+  register's nonzero flag; no test has been found that each changes.
