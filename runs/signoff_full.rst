@@ -19,6 +19,7 @@ Checks that passed, in order of completion (seconds since the start)::
     PASS  bench (422), grid (589), lvs (653), electrical (1213)
     PASS  parasitics, slack 36 of 36, corners (1219), coverage (1310)
     PASS  power (1994), macros (2984), exceptions, constrained, clocks, sdc (3213)
+    PASS  routing (3551), rtl (3602), gatesim 24 of 24 (3987)
 
 Slack, both modes, from the check's reports:
 
@@ -45,10 +46,17 @@ Misses:
 
       fail drop/VSS: 3.2649 % (at most 3), 22.9 mV at clock_macro_buffer_5 (254.448, 103.68)
 
-  The feed points now follow the frozen outline. The flow's own static
-  analysis at SS with default activity reads 8.3% on VDD and 8.7% on VSS for
-  the same layout, so the grid needs strengthening, which has not been done.
+  The feed points now follow the frozen outline. A second run of power and
+  ir alone, with them, reads both rails just over the limit, each worst at
+  the north edge above a cache group, about 23 um above the nearest bump
+  row::
 
-Not finished when these notes were written: drc, gatesim, mutants, rtl,
-routing, goals, record, faults and levels. Their results are not claimed
-here.
+      fail drop/VDD: 3.1463 % (at most 3), 22 mV at clock_macro_buffer_2 (200.556, 103.41)
+      fail drop/VSS: 3.2649 % (at most 3), 22.9 mV at clock_macro_buffer_5 (254.448, 103.68)
+
+  The flow's own static analysis at SS with default activity reads 8.3% on
+  VDD and 8.7% on VSS for the same layout. The grid needs strengthening over
+  the macro row, which has not been done.
+
+Not finished when these notes were written: drc, mutants, goals, record,
+faults and levels. Their results are not claimed here.

@@ -12,8 +12,8 @@ YCbCr MCU tiles. It is hardened flat as one level, `jdec`, on ASAP7 at
 
 **Status: not signed off.** The RTL is frozen (commit 8a47547,
 IDCT_COLUMNS = 4). The routed block passes sign-off's timing in both modes
-at every corner, but the whole sign-off has one miss (static IR drop on VSS)
-and several checks whose first whole run had not finished when these notes
+at every corner, but the whole sign-off misses on static IR drop (both
+rails, just over 3%) and several checks whose first whole run had not finished when these notes
 were written. The figures below name the run that gave them; runs/ has the
 records.
 
@@ -32,10 +32,11 @@ records.
 | utilization | 52% | 53.0% at the floorplan (die 423.36 x 105.84 um) | route-6 floorplan log |
 | SLVT share | at most 32% of cells | 8.0% | route-6 |
 | scan | 12 chains within 10% | 12 chains of 1,569 flops each | route-6 (global placement log) |
-| static IR drop | at most 3% per rail | VSS 3.26% (miss), VDD not judged | signoff-1, signoff/pending |
+| static IR drop | at most 3% per rail | VDD 3.15%, VSS 3.26% (misses) | signoff-1 (power and ir rerun), signoff/pending |
 | port budgets, slew, capacitance, fanout | see the specification | met | signoff-1 (sdc, electrical, clocks) |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | passed; 26 of 30 and 17 of 20 mutants caught | `make function`, commit 7f419da |
-| DRC, gate-level simulation, RTL match | no marker; bench on netlists | not finished in signoff-1 | |
+| gate-level simulation, RTL match, routing | bench on both netlists; netlist equals the RTL; no router marker | passed | signoff-1 |
+| DRC | no marker | not finished in signoff-1 | |
 
 ## Using the repository
 
@@ -81,11 +82,12 @@ simulation and equivalence tools listed with their versions and steps in
 
 ## Open items
 
-- Static IR drop: VSS reads 3.26% against 3% in sign-off, and the flow's
-  own analysis at SS reads over 8%; the power grid has to be strengthened.
-- The first whole sign-off (signoff-1) had not finished DRC, gate-level
-  simulation, the RTL match, routing, goals, faults and levels when these
-  notes were written, and nothing has been recorded in runs/signoff.csv.
+- Static IR drop: VDD reads 3.15% and VSS 3.26% against 3% in sign-off,
+  and the flow's own analysis at SS reads over 8%; the power grid has to be
+  strengthened over the macro row.
+- The first whole sign-off (signoff-1) had not finished DRC, mutants, goals,
+  faults and levels when these notes were written, and nothing has been
+  recorded in runs/signoff.csv.
   `make signoff` has not yet run from a clean checkout.
 - The cell count is about twice the plan's estimate, so the outline is
   423 x 106 um rather than the trial 354 x 88 um.
