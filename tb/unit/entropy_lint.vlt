@@ -3,3 +3,6 @@
 lint_off -rule UNUSEDPARAM -file "*jdec_pkg.sv"
 // scan geometry and component fields are the cache's
 lint_off -rule UNUSEDSIGNAL -file "*jdec_entropy.sv" -match "*'scan_cfg'*"
+// the SRAM model's activity package, zero at the start, is the top-level testbench's
+lint_off -rule DECLFILENAME -file "*fakeram7_256x32.v"
+lint_off -rule PROCASSINIT -file "*fakeram7_256x32.v"
