@@ -44,7 +44,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/checks build/equiv
+	rm -rf build/synth build/flow build/signoff build/checks build/equiv build/handoff build/stamps
 
 # unit testbenches, each built alone in build/unit/NAME
 UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal
@@ -97,14 +97,17 @@ SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist 
 SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
   CLOCK_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@passed=0; failed=0; missed=""; \
-	for step in gds handoff; do \
+	for step in gds layout-picture handoff; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
 	done; \
 	echo "== signoff run"; \
-	if signoff run signoff/jdec.toml --out build/signoff/jdec -j 8; then passed=$$((passed + 1)); \
+	if signoff run signoff/jdec.toml --out build/signoff/jdec -j 8 $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); missed="$$missed signoff-run"; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \

@@ -89,7 +89,8 @@ CACHE_TB_FILES := rtl/jdec_pkg.sv $(sort $(wildcard rtl/jdec_ccache*.sv)) rtl/jd
   rtl/jdec_sram_256x64.sv tb/models/fakeram_256x64.v tb/unit/ccache_tb.sv
 CACHE_DIR := $(CHECKS_DIR)/ccache
 
-$(CACHE_DIR)/run.log: $(CACHE_TB_FILES)
+$(eval $(call stamp_rule,cache_bench,$(CACHE_TB_FILES)))
+$(CACHE_DIR)/run.log: $(call stamp,cache_bench)
 	mkdir -p $(CACHE_DIR)
 	$(VERILATE) -Mdir $(CACHE_DIR)/obj -o ccache_tb --top-module ccache_tb $(CACHE_TB_FILES) \
 	  > $(CACHE_DIR)/build.log 2>&1 || (tail -30 $(CACHE_DIR)/build.log; exit 1)

@@ -8,7 +8,23 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 RTL_FILES ?= rtl/jdec_pkg.sv $(filter-out rtl/jdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*)
-FLOW_SETUP := flow/setup.tcl $(FLOW_DIR)/macros.lef.list
+FLOW_SETUP_FILES := flow/setup.tcl
+
+# Content stamps. A stage depends on a stamp of its source files, and the
+# stamp is rewritten only when their content differs from the last build's,
+# so that a checkout's or a touch's new dates redo nothing. Built inputs
+# (databases, netlists, lists) stay direct prerequisites.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+
+define stamp_rule
+$(STAMP_DIR)/$(1).sha256: FORCE_STAMP
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE_STAMP
 
 # Each stage keeps its log; a failed stage shows the end of it.
 define run_stage
@@ -18,11 +34,13 @@ endef
 .PHONY: synth floorplan place global-place flow-ci check-design-fault flow-pictures check-floorplan check-floorplan-fault check-withdrawn-fault
 
 # macro views, without withdrawn macros
-$(FLOW_DIR)/macros.lef.list $(FLOW_DIR)/macros.lib.list: flow/macro_list.sh $(wildcard rtl/jdec_sram_*.sv)
+$(eval $(call stamp_rule,macros,flow/macro_list.sh $(wildcard rtl/jdec_sram_*.sv)))
+$(FLOW_DIR)/macros.lef.list $(FLOW_DIR)/macros.lib.list &: $(call stamp,macros)
 	flow/macro_list.sh $(PLATFORM_DIR) $(FLOW_DIR)
 
 synth: $(SYNTH_DIR)/jdec.v
-$(SYNTH_DIR)/jdec.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(FLOW_DIR)/macros.lib.list
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/check_withdrawn.sh))
+$(SYNTH_DIR)/jdec.v: $(call stamp,synth) $(FLOW_DIR)/macros.lib.list
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_DIR) jdec constraints/jdec_func.sdc $(FLOW_DIR)/macros.lib.list $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
@@ -30,19 +48,24 @@ $(SYNTH_DIR)/jdec.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(FLOW_DIR)/mac
 	flow/check_withdrawn.sh $@
 
 floorplan: $(FLOW_DIR)/2_power.odb
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/jdec.v flow/floorplan.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl $(FLOW_SETUP_FILES)))
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/jdec.v $(call stamp,floorplan) $(FLOW_DIR)/macros.lef.list
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
-$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/1_floorplan.odb flow/power.tcl
+$(eval $(call stamp_rule,power,flow/power.tcl flow/power_grid.tcl $(FLOW_SETUP_FILES)))
+$(FLOW_DIR)/2_power.odb: $(FLOW_DIR)/1_floorplan.odb $(call stamp,power)
 	$(call run_stage,flow/power.tcl,2_power)
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_power.odb flow/scan_swap.tcl
+$(eval $(call stamp_rule,scan_swap,flow/scan_swap.tcl $(FLOW_SETUP_FILES)))
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/2_power.odb $(call stamp,scan_swap)
 	$(call run_stage,flow/scan_swap.tcl,3_scan_swap)
 
 global-place: $(FLOW_DIR)/4_global_place.odb
-$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb flow/global_place.tcl $(CONSTRAINTS)
+$(eval $(call stamp_rule,global_place,flow/global_place.tcl $(FLOW_SETUP_FILES) $(CONSTRAINTS)))
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_scan_swap.odb $(call stamp,global_place)
 	$(call run_stage,flow/global_place.tcl,4_global_place)
 
 place: $(FLOW_DIR)/5_detail_place.odb
-$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl
+$(eval $(call stamp_rule,detail_place,flow/detail_place.tcl $(FLOW_SETUP_FILES) flow/check_withdrawn.sh))
+$(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb $(call stamp,detail_place)
 	$(call run_stage,flow/detail_place.tcl,5_detail_place)
 	flow/check_withdrawn.sh $(FLOW_DIR)/5_detail_place.def
 
@@ -94,26 +117,30 @@ check-withdrawn-fault: $(SYNTH_DIR)/jdec.v
 
 # Clock tree, routing and finish. Each stage starts from the last one's
 # database, at both corners.
-LATE_SETUP := flow/corners.tcl $(FLOW_DIR)/macros.lef.list
+LATE_SETUP_FILES := flow/corners.tcl
 
 .PHONY: cts route global-route finish gds
 
 cts: $(FLOW_DIR)/6_cts.odb
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb flow/clock_tree.tcl $(LATE_SETUP) $(CONSTRAINTS)
+$(eval $(call stamp_rule,cts,flow/clock_tree.tcl $(LATE_SETUP_FILES) $(CONSTRAINTS)))
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_detail_place.odb $(call stamp,cts)
 	$(call run_stage,flow/clock_tree.tcl,6_cts)
 
 global-route: $(FLOW_DIR)/7_1_global_route.odb
-$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb flow/global_route.tcl $(LATE_SETUP) $(CONSTRAINTS)
+$(eval $(call stamp_rule,global_route,flow/global_route.tcl $(LATE_SETUP_FILES) $(CONSTRAINTS)))
+$(FLOW_DIR)/7_1_global_route.odb: $(FLOW_DIR)/6_cts.odb $(call stamp,global_route)
 	$(call run_stage,flow/global_route.tcl,7_1_global_route)
 	@awk '/^Total / { total = $$NF } END { if (total != 0) { print "global route: overflow " total; exit 1 } }' \
 	  $(FLOW_DIR)/7_1_global_route.log || (rm -f $@; exit 1)
 
 route: $(FLOW_DIR)/7_2_route.odb
-$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb flow/detail_route.tcl $(LATE_SETUP)
+$(eval $(call stamp_rule,route,flow/detail_route.tcl $(LATE_SETUP_FILES)))
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_1_global_route.odb $(call stamp,route)
 	$(call run_stage,flow/detail_route.tcl,7_2_route)
 
 finish: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_2_route.odb flow/finish.tcl $(LATE_SETUP)
+$(eval $(call stamp_rule,finish,flow/finish.tcl $(LATE_SETUP_FILES)))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/7_2_route.odb $(call stamp,finish)
 	$(call run_stage,flow/finish.tcl,8_finish)
 
 # GDS: the final DEF with the cells' layouts, the SRAMs left empty
@@ -122,7 +149,8 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(shell cat $(FLOW_DIR)/macros.lef.list 2>/dev/null)
 
 gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+$(eval $(call stamp_rule,gds,flow/merge_gds.py))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,gds)
 	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ -r flow/merge_gds.py \
 	  > $(FLOW_DIR)/8_gds.log 2>&1 || (tail -30 $(FLOW_DIR)/8_gds.log; exit 1)
@@ -142,3 +170,10 @@ check-capture-fault: $(FLOW_DIR)/final.odb
 	! CAPTURE_DB=$(FLOW_DIR)/final.odb CAPTURE_SPEF=$(FLOW_DIR)/final.spef CAPTURE_SDC=constraints/jdec_capture.sdc \
 	  CAPTURE_HOLD_MARGIN=1000 $(PNR) scripts/check_capture.tcl > $(FLOW_DIR)/check_capture_fault.log 2>&1
 	grep 'check_capture: FAIL, hold slack' $(FLOW_DIR)/check_capture_fault.log
+
+# picture of the routed layout, from the merged GDS
+.PHONY: layout-picture
+layout-picture: $(FLOW_DIR)/layout.png
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd out=$@ -r flow/layout_picture.py > $(FLOW_DIR)/layout_picture.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/layout_picture.log; exit 1)

@@ -5,7 +5,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS FF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,jdec.gds jdec.lef jdec.pins jdec.v jdec.spef \
   jdec_func.sdc jdec_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),jdec_$(corner).lib))
-HANDOFF_SETUP := flow/handoff_setup.tcl $(FLOW_DIR)/macros.lib.list
+HANDOFF_SETUP := $(FLOW_DIR)/macros.lib.list
 
 # One session, its log kept; a failed one shows the end of it.
 define run_handoff
@@ -31,21 +31,25 @@ $(HANDOFF_DIR)/jdec.v: $(FLOW_DIR)/final.odb | $(HANDOFF_DIR)/.folder
 $(HANDOFF_DIR)/jdec.spef: $(FLOW_DIR)/final.odb | $(HANDOFF_DIR)/.folder
 	cp $(FLOW_DIR)/final.spef $@
 
-$(HANDOFF_DIR)/jdec.lef $(HANDOFF_DIR)/jdec.pins &: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl $(HANDOFF_SETUP) \
+$(eval $(call stamp_rule,handoff_abstract,flow/handoff_abstract.tcl flow/handoff_setup.tcl))
+$(HANDOFF_DIR)/jdec.lef $(HANDOFF_DIR)/jdec.pins &: $(FLOW_DIR)/final.odb $(call stamp,handoff_abstract) $(HANDOFF_SETUP) \
   | $(HANDOFF_DIR)/.folder
 	$(call run_handoff,,flow/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl $(HANDOFF_SETUP) \
-  $(CONSTRAINTS) | $(HANDOFF_DIR)/.folder
+$(eval $(call stamp_rule,handoff_sdc,flow/handoff_sdc.tcl flow/handoff_setup.tcl $(CONSTRAINTS)))
+$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(FLOW_DIR)/final.odb $(call stamp,handoff_sdc) $(HANDOFF_SETUP) \
+  | $(HANDOFF_DIR)/.folder
 	$(call run_handoff,,flow/handoff_sdc.tcl,sdc)
 
 # The timing views' constraints: function without the input drivers.
-$(HANDOFF_DIR)/model_func.sdc: $(CONSTRAINTS) | $(HANDOFF_DIR)/.folder
+$(eval $(call stamp_rule,handoff_constraints,$(CONSTRAINTS)))
+$(HANDOFF_DIR)/model_func.sdc: $(call stamp,handoff_constraints) | $(HANDOFF_DIR)/.folder
 	sed '/^set_driving_cell/d' constraints/jdec_func.sdc > $@
 	! grep -n set_driving_cell $@ $(filter %.tcl,$(CONSTRAINTS))
 
 # Each corner in a session of its own, with only its libraries loaded.
-$(HANDOFF_DIR)/jdec_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model_func.sdc flow/handoff_model.tcl $(HANDOFF_SETUP)
+$(eval $(call stamp_rule,handoff_model,flow/handoff_model.tcl flow/handoff_setup.tcl))
+$(HANDOFF_DIR)/jdec_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model_func.sdc $(call stamp,handoff_model) $(HANDOFF_SETUP)
 	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_model.tcl,model_$*)
 
 # The abstract's, the pin order's and the timing views' pins against the
