@@ -61,44 +61,44 @@ reason = "held from before acknowledge_level rises until the request falls; the 
 
 # Static IR feed: the chip's bumps over the block, each rail on a 50 um grid
 # (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i, inside
-# the die), each bump joined to the nearest M9 strap of its net. The
-# integration notes give the same pitch.
+# the die), each on the M9 strap of its net that runs under it (the M9 track
+# 36 nm east of the bump's centre). The integration notes give the same pitch.
 [power]
 sources.VDD = [
-  ["M9", 14.996, 30.0],
-  ["M9", 14.996, 80.0],
-  ["M9", 79.796, 30.0],
-  ["M9", 79.796, 80.0],
-  ["M9", 122.996, 30.0],
-  ["M9", 122.996, 80.0],
-  ["M9", 166.196, 30.0],
-  ["M9", 166.196, 80.0],
-  ["M9", 230.996, 30.0],
-  ["M9", 230.996, 80.0],
-  ["M9", 274.196, 30.0],
-  ["M9", 274.196, 80.0],
-  ["M9", 317.396, 30.0],
-  ["M9", 317.396, 80.0],
-  ["M9", 382.196, 30.0],
-  ["M9", 382.196, 80.0]
+  ["M9", 25.036, 30.0],
+  ["M9", 25.036, 80.0],
+  ["M9", 75.036, 30.0],
+  ["M9", 75.036, 80.0],
+  ["M9", 125.036, 30.0],
+  ["M9", 125.036, 80.0],
+  ["M9", 175.036, 30.0],
+  ["M9", 175.036, 80.0],
+  ["M9", 225.036, 30.0],
+  ["M9", 225.036, 80.0],
+  ["M9", 275.036, 30.0],
+  ["M9", 275.036, 80.0],
+  ["M9", 325.036, 30.0],
+  ["M9", 325.036, 80.0],
+  ["M9", 375.036, 30.0],
+  ["M9", 375.036, 80.0]
 ]
 sources.VSS = [
-  ["M9", 47.396, 30.0],
-  ["M9", 47.396, 80.0],
-  ["M9", 90.596, 30.0],
-  ["M9", 90.596, 80.0],
-  ["M9", 155.396, 30.0],
-  ["M9", 155.396, 80.0],
-  ["M9", 198.596, 30.0],
-  ["M9", 198.596, 80.0],
-  ["M9", 241.796, 30.0],
-  ["M9", 241.796, 80.0],
-  ["M9", 306.596, 30.0],
-  ["M9", 306.596, 80.0],
-  ["M9", 349.796, 30.0],
-  ["M9", 349.796, 80.0],
-  ["M9", 392.996, 30.0],
-  ["M9", 392.996, 80.0]
+  ["M9", 50.036, 30.0],
+  ["M9", 50.036, 80.0],
+  ["M9", 100.036, 30.0],
+  ["M9", 100.036, 80.0],
+  ["M9", 150.036, 30.0],
+  ["M9", 150.036, 80.0],
+  ["M9", 200.036, 30.0],
+  ["M9", 200.036, 80.0],
+  ["M9", 250.036, 30.0],
+  ["M9", 250.036, 80.0],
+  ["M9", 300.036, 30.0],
+  ["M9", 300.036, 80.0],
+  ["M9", 350.036, 30.0],
+  ["M9", 350.036, 80.0],
+  ["M9", 400.036, 30.0],
+  ["M9", 400.036, 80.0]
 ]
 
 # AXI4 attributes that the block never varies
