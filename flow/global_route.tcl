@@ -27,6 +27,15 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build_dir/7_1_congestion.rpt
 
+# The first incremental route can leave a gcell edge or two over the
+# held-back capacity at the cache macros' pin channels (one M6 edge at their
+# north end with the grid on the bump map). Each further round reroutes only
+# the nets around such edges, and does nothing once there are none.
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  global_route -end_incremental -verbose -congestion_report_file $build_dir/7_1_congestion.rpt
+}
+
 check_placement -verbose
 global_connect
 
