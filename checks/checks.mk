@@ -177,3 +177,15 @@ check-clock-tree-fault:
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-clock-tree CLOCK_SDC=$(CHECKS_DIR)/clock_fault/clk_only.sdc \
 	  CLOCK_DIR=$(CHECKS_DIR)/clock_fault
 	grep 'no clock reg_clk' $(CHECKS_DIR)/clock_fault/clock.log
+
+# IR feed points: the sign-off configuration's block against the bump map.
+.PHONY: check-bump-sources check-bump-sources-fault
+check-bump-sources:
+	python3 scripts/bump_sources.py signoff/jdec.toml
+
+# A copy with one feed point moved by 0.1 um: the check must fail.
+check-bump-sources-fault:
+	mkdir -p $(CHECKS_DIR)
+	sed 's/\["M9", 75.036, 26.5\]/["M9", 75.036, 26.6]/' signoff/jdec.toml > $(CHECKS_DIR)/fault_sources.toml
+	! cmp -s signoff/jdec.toml $(CHECKS_DIR)/fault_sources.toml
+	! python3 scripts/bump_sources.py $(CHECKS_DIR)/fault_sources.toml

@@ -42,12 +42,14 @@ track. Nothing of the chip may route over the block below M8.
 Supplies
 --------
 
-VDD and VSS come in on the M9 straps, 1.6 um wide at a 21.6 um pitch for each
-net. The block's IR limit of 3% per rail assumes bumps on a 50 um grid for
-each rail directly over the block, each landing on one M9 strap (the
-specification's power grid section gives the sites). A chip whose bumps are
-sparser must feed the straps through its own grid and budget that drop apart
-from the block's.
+VDD and VSS come in on the M9 straps, 1.6 um wide, one pair every 10 um
+(VSS at x = 10.036 + 10i um from the die's west edge, VDD 5 um east of each).
+The block's IR limit of 3% per rail assumes bumps on a 50 um grid for each
+rail directly over the block, at the sites the specification's power grid
+section gives, each on a pad at least 16 um square centred over an M9 strap
+of its net, so that the pad joins that strap over its whole height. A chip
+whose bumps are sparser, off those straps or on smaller pads must feed the
+straps through its own grid and budget that drop apart from the block's.
 
 Clocks and resets
 -----------------

@@ -632,13 +632,20 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 rails follow the rows; M5 and M6 straps at a 5.4 um pitch; M7
-straps at 21.6 um; an M8 and M9 mesh at 21.6 um whose M9 straps (1.6 um wide)
-are the block's supply pins. Each macro connects from its M4 pins to M5.
+straps at 21.6 um; an M8 mesh at 10.8 um and M9 straps (1.6 um wide) at 10 um
+for each net, whose M9 straps are the block's supply pins. Each macro
+connects from its M4 pins to M5. The M9 straps follow the bump map below: a
+VSS strap on every 10 um from the die's west edge (on the M9 track 36 nm
+east of it) and a VDD strap 5 um east of each, so that a strap of each rail
+runs under each of its bumps.
 
 Sign-off feeds the grid at the chip's bumps over the block, not along every
 strap: each rail has bumps on a 50 um grid (rows at y = 30 and 80 um, VDD at
-x = 25 + 50i, VSS at x = 50 + 50i), each joined to the nearest M9 strap of
-its net. For IR analysis each coefficient macro and each line buffer draws
-1.2 mW and every other macro 0.6 mW. The block's limit is 3% static drop per
-rail; the chip's grid above the bumps is outside it, so the chip must budget
-its own drop apart from the block's 3%.
+x = 25 + 50i, VSS at x = 50 + 50i). Each bump lands on a 16 um square pad
+centred over the M9 strap of its net beneath it, and feeds that strap over the
+pad's height (five feed points 3.5 um apart). With a single feed point a bump,
+the route-6 layout on this grid read 2.99% on VDD and 2.26% on VSS (run
+records, power grid trials). For IR analysis each coefficient macro and each
+line buffer draws 1.2 mW and every other macro 0.6 mW. The block's limit is 3%
+static drop per rail; the chip's grid above the bumps is outside it, so the
+chip must budget its own drop apart from the block's 3%.

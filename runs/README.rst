@@ -41,3 +41,5 @@ Records:
   detailed routing.
 * ``signoff_layout.rst``: the sign-offs of the routed layout.
 * ``signoff_full.rst``: the whole sign-off of the frozen RTL on route-6.
+* ``power_grid.rst``: the power grid on the bump map, and the IR trials on
+  route-6 that chose it.

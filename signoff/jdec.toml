@@ -61,44 +61,173 @@ reason = "held from before acknowledge_level rises until the request falls; the 
 
 # Static IR feed: the chip's bumps over the block, each rail on a 50 um grid
 # (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i, inside
-# the die), each on the M9 strap of its net that runs under it (the M9 track
-# 36 nm east of the bump's centre). The integration notes give the same pitch.
+# the die), each on a 16 um pad over the M9 strap of its net that runs under
+# it. The integration notes give the same pitch and the pad.
+# Written by scripts/bump_sources.py; edit that script, not these lines.
 [power]
 sources.VDD = [
+  ["M9", 25.036, 23.0],
+  ["M9", 25.036, 26.5],
   ["M9", 25.036, 30.0],
+  ["M9", 25.036, 33.5],
+  ["M9", 25.036, 37.0],
+  ["M9", 25.036, 73.0],
+  ["M9", 25.036, 76.5],
   ["M9", 25.036, 80.0],
+  ["M9", 25.036, 83.5],
+  ["M9", 25.036, 87.0],
+  ["M9", 75.036, 23.0],
+  ["M9", 75.036, 26.5],
   ["M9", 75.036, 30.0],
+  ["M9", 75.036, 33.5],
+  ["M9", 75.036, 37.0],
+  ["M9", 75.036, 73.0],
+  ["M9", 75.036, 76.5],
   ["M9", 75.036, 80.0],
+  ["M9", 75.036, 83.5],
+  ["M9", 75.036, 87.0],
+  ["M9", 125.036, 23.0],
+  ["M9", 125.036, 26.5],
   ["M9", 125.036, 30.0],
+  ["M9", 125.036, 33.5],
+  ["M9", 125.036, 37.0],
+  ["M9", 125.036, 73.0],
+  ["M9", 125.036, 76.5],
   ["M9", 125.036, 80.0],
+  ["M9", 125.036, 83.5],
+  ["M9", 125.036, 87.0],
+  ["M9", 175.036, 23.0],
+  ["M9", 175.036, 26.5],
   ["M9", 175.036, 30.0],
+  ["M9", 175.036, 33.5],
+  ["M9", 175.036, 37.0],
+  ["M9", 175.036, 73.0],
+  ["M9", 175.036, 76.5],
   ["M9", 175.036, 80.0],
+  ["M9", 175.036, 83.5],
+  ["M9", 175.036, 87.0],
+  ["M9", 225.036, 23.0],
+  ["M9", 225.036, 26.5],
   ["M9", 225.036, 30.0],
+  ["M9", 225.036, 33.5],
+  ["M9", 225.036, 37.0],
+  ["M9", 225.036, 73.0],
+  ["M9", 225.036, 76.5],
   ["M9", 225.036, 80.0],
+  ["M9", 225.036, 83.5],
+  ["M9", 225.036, 87.0],
+  ["M9", 275.036, 23.0],
+  ["M9", 275.036, 26.5],
   ["M9", 275.036, 30.0],
+  ["M9", 275.036, 33.5],
+  ["M9", 275.036, 37.0],
+  ["M9", 275.036, 73.0],
+  ["M9", 275.036, 76.5],
   ["M9", 275.036, 80.0],
+  ["M9", 275.036, 83.5],
+  ["M9", 275.036, 87.0],
+  ["M9", 325.036, 23.0],
+  ["M9", 325.036, 26.5],
   ["M9", 325.036, 30.0],
+  ["M9", 325.036, 33.5],
+  ["M9", 325.036, 37.0],
+  ["M9", 325.036, 73.0],
+  ["M9", 325.036, 76.5],
   ["M9", 325.036, 80.0],
+  ["M9", 325.036, 83.5],
+  ["M9", 325.036, 87.0],
+  ["M9", 375.036, 23.0],
+  ["M9", 375.036, 26.5],
   ["M9", 375.036, 30.0],
-  ["M9", 375.036, 80.0]
+  ["M9", 375.036, 33.5],
+  ["M9", 375.036, 37.0],
+  ["M9", 375.036, 73.0],
+  ["M9", 375.036, 76.5],
+  ["M9", 375.036, 80.0],
+  ["M9", 375.036, 83.5],
+  ["M9", 375.036, 87.0]
 ]
 sources.VSS = [
+  ["M9", 50.036, 23.0],
+  ["M9", 50.036, 26.5],
   ["M9", 50.036, 30.0],
+  ["M9", 50.036, 33.5],
+  ["M9", 50.036, 37.0],
+  ["M9", 50.036, 73.0],
+  ["M9", 50.036, 76.5],
   ["M9", 50.036, 80.0],
+  ["M9", 50.036, 83.5],
+  ["M9", 50.036, 87.0],
+  ["M9", 100.036, 23.0],
+  ["M9", 100.036, 26.5],
   ["M9", 100.036, 30.0],
+  ["M9", 100.036, 33.5],
+  ["M9", 100.036, 37.0],
+  ["M9", 100.036, 73.0],
+  ["M9", 100.036, 76.5],
   ["M9", 100.036, 80.0],
+  ["M9", 100.036, 83.5],
+  ["M9", 100.036, 87.0],
+  ["M9", 150.036, 23.0],
+  ["M9", 150.036, 26.5],
   ["M9", 150.036, 30.0],
+  ["M9", 150.036, 33.5],
+  ["M9", 150.036, 37.0],
+  ["M9", 150.036, 73.0],
+  ["M9", 150.036, 76.5],
   ["M9", 150.036, 80.0],
+  ["M9", 150.036, 83.5],
+  ["M9", 150.036, 87.0],
+  ["M9", 200.036, 23.0],
+  ["M9", 200.036, 26.5],
   ["M9", 200.036, 30.0],
+  ["M9", 200.036, 33.5],
+  ["M9", 200.036, 37.0],
+  ["M9", 200.036, 73.0],
+  ["M9", 200.036, 76.5],
   ["M9", 200.036, 80.0],
+  ["M9", 200.036, 83.5],
+  ["M9", 200.036, 87.0],
+  ["M9", 250.036, 23.0],
+  ["M9", 250.036, 26.5],
   ["M9", 250.036, 30.0],
+  ["M9", 250.036, 33.5],
+  ["M9", 250.036, 37.0],
+  ["M9", 250.036, 73.0],
+  ["M9", 250.036, 76.5],
   ["M9", 250.036, 80.0],
+  ["M9", 250.036, 83.5],
+  ["M9", 250.036, 87.0],
+  ["M9", 300.036, 23.0],
+  ["M9", 300.036, 26.5],
   ["M9", 300.036, 30.0],
+  ["M9", 300.036, 33.5],
+  ["M9", 300.036, 37.0],
+  ["M9", 300.036, 73.0],
+  ["M9", 300.036, 76.5],
   ["M9", 300.036, 80.0],
+  ["M9", 300.036, 83.5],
+  ["M9", 300.036, 87.0],
+  ["M9", 350.036, 23.0],
+  ["M9", 350.036, 26.5],
   ["M9", 350.036, 30.0],
+  ["M9", 350.036, 33.5],
+  ["M9", 350.036, 37.0],
+  ["M9", 350.036, 73.0],
+  ["M9", 350.036, 76.5],
   ["M9", 350.036, 80.0],
+  ["M9", 350.036, 83.5],
+  ["M9", 350.036, 87.0],
+  ["M9", 400.036, 23.0],
+  ["M9", 400.036, 26.5],
   ["M9", 400.036, 30.0],
-  ["M9", 400.036, 80.0]
+  ["M9", 400.036, 33.5],
+  ["M9", 400.036, 37.0],
+  ["M9", 400.036, 73.0],
+  ["M9", 400.036, 76.5],
+  ["M9", 400.036, 80.0],
+  ["M9", 400.036, 83.5],
+  ["M9", 400.036, 87.0]
 ]
 
 # AXI4 attributes that the block never varies
