@@ -55,8 +55,23 @@ Misses:
       fail drop/VSS: 3.2649 % (at most 3), 22.9 mV at clock_macro_buffer_5 (254.448, 103.68)
 
   The flow's own static analysis at SS with default activity reads 8.3% on
-  VDD and 8.7% on VSS for the same layout. The grid needs strengthening over
-  the macro row, which has not been done.
+  VDD and 8.7% on VSS for the same layout. The power grid trials record
+  what followed.
 
-Not finished when these notes were written: drc, mutants, goals, record,
-faults and levels. Their results are not claimed here.
+Not finished in that run: drc, mutants, goals, record, faults and levels.
+A later run of structure, drc, goals, faults, levels and record alone on the
+same layout (``--only``, commit 8a47547's layout with the configuration of
+commit b8e234e) gave::
+
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  drc          3 of 3 items passed, 1572 s
+            note: the deck ran on 95 of the die's 473 windows; --seed draws others
+            note: 56222 markers lie in 15 rules that stock blocks break too, and are not judged
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    ERROR goals        0 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+
+goals and record judge figures of the bench and the other checks, which
+that partial run did not measure; they are errors of the partial run, not
+results. Mutants ran in ``make function`` only (26 of 30, 17 of 20).
