@@ -582,7 +582,13 @@ from ``scan_in[i]`` to ``scan_out[i]``. No chain ends
 on a synchronizer's first stage. The front end, entropy decoder, dequantizer,
 IDCT and upsampler each have one clock gate (``jdec_clock_gate``, with its
 test enable on ``scan_en``), enabled while their operation is busy and forced
-open while ``rst_n`` is asserted, so that gated flops see the reset.
+open while ``rst_n`` is asserted, so that gated flops see the reset. The
+entropy decoder's gate also opens for an AC_VALUES access and the
+dequantizer's for a QUANT access, because those memories run on the gated
+clocks. The bench holds the SRAMs to this: the quantization memories see
+clock edges only in an output pass, a QUANT access or a core reset (and four
+edges after each), the AC value memory is never enabled during a DC scan,
+and no SRAM sees its write enable without its chip enable.
 
 Floorplan
 ---------
