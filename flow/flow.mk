@@ -175,5 +175,6 @@ check-capture-fault: $(FLOW_DIR)/final.odb
 .PHONY: layout-picture
 layout-picture: $(FLOW_DIR)/layout.png
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.gds flow/layout_picture.py
-	klayout -zz -rd gds=$< -rd out=$@ -r flow/layout_picture.py > $(FLOW_DIR)/layout_picture.log 2>&1 \
+	klayout -zz -rd gds=$< -rd lefs="$$(cat $(FLOW_DIR)/macros.lef.list)" -rd out=$@ -r flow/layout_picture.py \
+	  > $(FLOW_DIR)/layout_picture.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/layout_picture.log; exit 1)
