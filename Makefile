@@ -30,7 +30,7 @@ function:
 # miss; the last line counts them.
 CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
-  check-reset check-reset-fault check-bump-sources check-bump-sources-fault
+  check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \

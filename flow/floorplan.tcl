@@ -226,10 +226,26 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
-# Pins: ports on the west edge, pixels and scan outputs on the east, none on
-# north or south; M4 and M6.
-set east_pins [get_ports {pix_* scan_out*}]
-set west_pins [get_ports {m_axi_* bs_* reg_* clk rst_n scan_en scan_mode scan_in*}]
+# Scan pins in chain order: scan_in[i] on the west edge and scan_out[i] on
+# the east edge, each at the middle of the i-th of twelve strips from the
+# south, so that the stitch by height joins chain i to both of its pins.
+set die [[ord::get_db_block] getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set strip_height [expr {[$die dy] / double($dbu) / 12}]
+for {set chain 0} {$chain < 12} {incr chain} {
+  set y [expr {$die_bottom + ($chain + 0.5) * $strip_height}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M4 -location [list $die_left $y] \
+    -pin_size {0.084 0.024} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M4 -location [list $die_right $y] \
+    -pin_size {0.084 0.024} -force_to_die_boundary
+}
+
+# Other pins: ports on the west edge, pixels on the east, none on north or
+# south; M4 and M6.
+set east_pins [get_ports {pix_*}]
+set west_pins [get_ports {m_axi_* bs_* reg_* clk rst_n scan_en scan_mode}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*

@@ -7,7 +7,9 @@ from collections import defaultdict
 
 CHAIN_COUNT = 12
 BALANCE = 1.10
-SEARCH_DEPTH = 6
+# buffers and inverters between two chain members: hold repair on the routed
+# layout puts up to six buffers after a scan input port
+SEARCH_DEPTH = 32
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDFH")
