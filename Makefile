@@ -91,7 +91,8 @@ unit-idct:
 
 # Every stage from the sources to GDS and the hand-off views, then the whole
 # sign-off and the project's own checks on the routed design. Each part runs
-# even when an earlier one failed; the last line counts them.
+# even when an earlier one failed; the last line counts them. The sign-off run
+# counts as passed only on SIGNOFF PASS.
 SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist check-vt check-cache-latency \
   check-scan check-clock-tree check-handoff
 SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
@@ -107,8 +108,10 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
 	done; \
 	echo "== signoff run"; \
-	if signoff run signoff/jdec.toml --out build/signoff/jdec -j 8 $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); missed="$$missed signoff-run"; fi; \
+	mkdir -p build/signoff; \
+	signoff run signoff/jdec.toml --out build/signoff/jdec -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/jdec.log; \
+	if grep -q '^SIGNOFF PASS' build/signoff/jdec.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); missed="$$missed signoff-run($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/jdec.log | tail -1))"; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_ON_LAYOUT); then passed=$$((passed + 1)); \

@@ -9,7 +9,9 @@ without macros. The commit is the one whose files the run used.
 From the clock tree on, clocks are propagated, both corners (SS and FF) are
 loaded, and hold is the worst over them; from route-2 on it covers the scan
 shift mode too. Routed runs are timed on extracted parasitics. DRC counts
-the router's own violations; the KLayout deck has not run on them.
+the router's own violations; from signoff-2 on, the sign-off's deck ran
+too, with no marker in the rules it judges. Cell area for route-7 on is
+sign-off's figure.
 
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 run                       commit  stage reached  WNS (ps) TNS (ps) hold    overflow DRC       cell area
@@ -27,6 +29,10 @@ hold-margin-20            draft   global route   +34.0    0        +9.8    1    
 route-5                   3446d3f finish         +40.2    0        +2.2    0        0         14,952
 route-6                   d81b90a finish         +40.2    0        +12.2   0        0         15,055
 signoff-1                 8a47547 sign-off       met      0        +11.8   0        not done  15,055
+route-7                   97ff8af finish         +35.2    0        +12.4   0        0         15,556
+signoff-2                 97ff8af sign-off       met      0        +12.0   0        0         15,556
+route-8                   9e3eff2 finish         +50.5    0        +11.0   0        0         15,564
+signoff-3                 9e3eff2 sign-off       met      0        +10.9   0        0         15,564
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -43,3 +49,5 @@ Records:
 * ``signoff_full.rst``: the whole sign-off of the frozen RTL on route-6.
 * ``power_grid.rst``: the power grid on the bump map, and the IR trials on
   route-6 that chose it.
+* ``signoff_clean.rst``: the whole sign-offs from a clean checkout
+  (signoff-2 and signoff-3), their misses and the project's own checks.

@@ -1,0 +1,19 @@
+name,figure,value
+jdec,bench_correction_bit_cycles,1.002
+jdec,bench_idct_columns,4
+jdec,bench_output_block_cycles,15.745
+jdec,bench_symbol_cycles,1.998
+jdec,cell_area_um2,15563.6
+jdec,core_area_um2,42540.9
+jdec,die_area_um2,44808.4
+jdec,excepted_endpoints,488
+jdec,exceptions,19
+jdec,hold_slack_ns,0.01091
+jdec,max_delays_ns,1.111
+jdec,output_block_rate,62.98
+jdec,period_ns,1.111
+jdec,power_mw,58.4468
+jdec,setup_slack_ns,0.055865
+jdec,synth_cells,92165
+jdec,timed_endpoints,78309
+jdec,wire_length_um,809093
