@@ -59,12 +59,6 @@ scheme = "qualified"
 from = ["u_csr.ack_data"]
 reason = "held from before acknowledge_level rises until the request falls; the register port loads it after its synchronized acknowledge"
 
-# The outline frozen with the RTL, 423.36 x 105.84 um at 52% utilization
-# (specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 44808.5
-
 # Static IR feed: the chip's bumps over the block, each rail on a 50 um grid
 # (rows at y = 30 and 80 um; VDD at x = 25 + 50i, VSS at x = 50 + 50i, inside
 # the die), each on a 16 um pad over the M9 strap of its net that runs under
