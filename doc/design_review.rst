@@ -55,10 +55,10 @@ First round
      - Each image starts with a clear of its store; no coverage mask.
      - test=padding (store filled with a pattern); test=errors (truncated first scan)
    * - R8
-     - Clock-gated units never see the synchronous reset, so          se pix_tvalid can stay high after reset.
-     - rious   Ev
-     - ery clock gate is open while rst_n is asserted.            th
-     - e four-state simulation (no unknown control output after reset); test=core_reset
+     - Clock-gated units never see the synchronous reset, so pix_tvalid can stay high after reset.
+     - serious
+     - Every clock gate is open while rst_n is asserted.
+     - the four-state simulation (no unknown control output after reset); test=core_reset
    * - R9
      - A core reset alone breaks AXI4 on the shared fabric: after it, new W beats complete an old burst and stale R beats are taken as fills.
      - serious
@@ -110,5 +110,5 @@ Second round
    * - S6
      - A core reset can return an acknowledge for an access that the reset then repeats after it ends.
      - minor
-     - The acknowledge, its request synchronizer and the read data t register are not reset by rst_n, so an access performed before the reset completes once, and never twice.
-     - est=reset_reg, regport unit test
+     - The acknowledge, its request synchronizer and the read data register are not reset by rst_n, so an access performed before the reset completes once, and never twice.
+     - test=register_reset, regport unit test
