@@ -30,7 +30,8 @@ function:
 # miss; the last line counts them.
 CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
-  check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault
+  check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
+  check-memory-map check-memory-map-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -94,9 +95,9 @@ unit-idct:
 # even when an earlier one failed; the last line counts them. The sign-off run
 # counts as passed only on SIGNOFF PASS.
 SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist check-vt check-cache-latency \
-  check-scan check-clock-tree check-handoff
+  check-scan check-clock-tree check-handoff check-memory-map
 SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
-  CLOCK_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
+  CLOCK_DEF=build/flow/final.def MAP_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

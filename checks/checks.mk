@@ -189,3 +189,28 @@ check-bump-sources-fault:
 	sed 's/\["M9", 75.036, 26.5\]/["M9", 75.036, 26.6]/' signoff/jdec.toml > $(CHECKS_DIR)/fault_sources.toml
 	! cmp -s signoff/jdec.toml $(CHECKS_DIR)/fault_sources.toml
 	! python3 scripts/bump_sources.py $(CHECKS_DIR)/fault_sources.toml
+
+# Memory map: the macro table of the document against the macros of a
+# placed DEF. Macros are fixed from the floorplan on, so the global
+# placement that CI builds gives the same table as the routed DEF.
+MAP_DEF ?= build/flow/4_global_place.def
+
+.PHONY: check-memory-map check-memory-map-fault
+
+check-memory-map: $(MAP_DEF)
+	mkdir -p $(CHECKS_DIR)/memory_map
+	cp doc/memory_map.rst $(CHECKS_DIR)/memory_map/memory_map.rst
+	python3 scripts/memory_map.py $(MAP_DEF) --update $(CHECKS_DIR)/memory_map/memory_map.rst
+	diff doc/memory_map.rst $(CHECKS_DIR)/memory_map/memory_map.rst
+
+# a DEF without the upper quantization table's macro
+check-memory-map-fault: $(MAP_DEF)
+	mkdir -p $(CHECKS_DIR)/memory_map
+	grep -v 'u_dequant\.u_quant_high\.u_macro ' $(MAP_DEF) > $(CHECKS_DIR)/memory_map/fault.def
+	! cmp -s $(MAP_DEF) $(CHECKS_DIR)/memory_map/fault.def
+	cp doc/memory_map.rst $(CHECKS_DIR)/memory_map/fault.rst
+	! python3 scripts/memory_map.py $(CHECKS_DIR)/memory_map/fault.def --update $(CHECKS_DIR)/memory_map/fault.rst \
+	  > $(CHECKS_DIR)/memory_map/fault.log 2>&1
+	cat $(CHECKS_DIR)/memory_map/fault.log
+	grep -q 'missing macro u_dequant.u_quant_high.u_macro' $(CHECKS_DIR)/memory_map/fault.log
+	cmp -s doc/memory_map.rst $(CHECKS_DIR)/memory_map/fault.rst
