@@ -14,6 +14,7 @@ help:
 
 include flow/flow.mk
 include checks/checks.mk
+include checks/rates.mk
 include flow/handoff.mk
 
 # reference model and its generated cases
@@ -31,7 +32,7 @@ function:
 CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
-  check-memory-map check-memory-map-fault
+  check-memory-map check-memory-map-fault check-rate-stall
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -530,26 +530,47 @@ no cycle: one working register is decoded while the other is written back and
 reloaded. DC refinement scans carry one bit per block, so block handling
 sets their rate. The cache sustains one DC refinement block per cycle (one
 fill, one read, one write and one drain beat, each in its own group), but
-the entropy decoder reaches one block every three cycles: with two working
-registers and a 4-cycle read, only two loads are in flight. This is below
-the plan's one block a cycle, and no throughput target measures it.
+the entropy decoder reaches one block every 3.5 cycles: with two working
+registers and a 4-cycle read, only two loads are in flight, and each register
+needs seven cycles a block (one to request the beat, four for the read, one
+to decode the bit and one to take the next block). This is below the plan's
+one block a cycle. ``FIGURE dc_refinement_block_cycles`` records it, and no
+throughput target reads it.
 
-The figures are measured by the top-level testbench in steady state at the
-bitstream port, over a window inside a long scan, with a memory model that
-returns one beat per cycle after a fixed latency and with ``pix_tready``
-always high. Over a window of C cycles in which the decoder takes the bits of
-S symbols and B correction bits:
+The top-level testbench measures the rates at the block's ports, with a
+memory model that returns one beat per cycle after a fixed latency and with
+``pix_tready`` always high. What crosses a port in a window of cycles is not
+what the decoder takes in that window, because the front end buffers the
+bitstream ahead of the decoder and the cache fetches ahead of it too. So for
+each scan type the testbench decodes two scans that are identical, tables
+included, except that the long one holds N extra blocks in the middle. Each
+scan is timed from its first bitstream beat accepted
+(``bs_tvalid`` and ``bs_tready`` high) to its last AXI4 write response
+(``m_axi_bvalid`` and ``m_axi_bready`` high). The start of the decode and the
+drain after its last block take the same cycles in both scans, so these
+fixed offsets cancel in the difference. With dC the long scan's cycles less
+the short one's, and dS, dB and dN the reference model's counts of symbols,
+correction bits and blocks in the extra blocks:
 
-* ``FIGURE symbol_cycles`` = C / S on an AC first scan;
-* ``FIGURE correction_bit_cycles`` = (C - 2 S) / B on an AC refinement scan;
-* ``FIGURE output_block_cycles`` = cycles per block over the output pass of
-  a 4:2:0 frame, from the first to the last pixel beat, divided by the block
-  count; it must be at most ``64 / IDCT_COLUMNS``;
-* ``FIGURE idct_columns`` = ``IDCT_COLUMNS``.
+====================================== ============================== =====================
+figure                                 measured on                    value
+====================================== ============================== =====================
+``FIGURE symbol_cycles``               AC first scan pair             dC / dS
+``FIGURE correction_bit_cycles``       AC refinement scan pair        (dC - 2 dS) / dB
+``FIGURE dc_refinement_block_cycles``  DC refinement scan pair        dC / dN
+``FIGURE output_block_cycles``         output pass of a 4:2:0 frame   cycles from the first to
+                                                                      the last pixel beat, over
+                                                                      the block count
+``FIGURE idct_columns``                CAPS                           ``IDCT_COLUMNS``
+====================================== ============================== =====================
 
-Where a refinement scan's blocks carry fewer correction bits than their
-fetch takes beats (a sparse block), the memory, at one beat per cycle, sets
-the rate instead, and the workload avoids such blocks in its window.
+``FIGURE output_block_cycles`` must be at most ``64 / IDCT_COLUMNS``.
+
+The extra blocks of the AC refinement pair must be dense, with more
+correction bits in each than its fetch takes beats, so that the decoder and
+not the memory sets the rate. Where a refinement scan's blocks carry fewer
+correction bits than their fetch takes beats (a sparse block), the memory, at
+one beat per cycle, sets the rate instead.
 
 Clocks and modes
 ----------------

@@ -27,12 +27,16 @@ class Case:
         self.dc_tables = [None] * 4
         self.ac_tables = [None] * 4
         self.frame = None
+        self.rate_pairs = {}
         self.program.read(reg.ID, reg.ID_VALUE)
         self.program.write(reg.IRQ_ENABLE, 1)
 
     def set_frame(self, frame, qtables):
+        """Start a frame. A case may decode several, and only the last one
+        has an output pass."""
         self.frame = frame
         self.qtables = qtables
+        self.clean_scans = []
         self.program.frame(frame)
 
     def clear(self):
@@ -74,13 +78,12 @@ class Case:
         segments = [segment for scan, segment in self.clean_scans]
         return jpeg_file(self.frame, self.qtables, scans, segments)
 
-    def longest(self, kind):
-        best = None
-        for index, packet in enumerate(self.packets):
-            if self.packet_kinds[index] == kind:
-                if best is None or len(packet) > len(self.packets[best]):
-                    best = index
-        return NONE_INDEX if best is None else best
+    def rate_pair(self, kind, short, long):
+        """Mark two packets of one scan type whose scans differ only by extra
+        blocks in the middle, for the bench's rate figures."""
+        if self.packet_kinds[short] != kind or self.packet_kinds[long] != kind:
+            raise ValueError("%s: packets %d and %d are not both %s scans" % (self.name, short, long, kind))
+        self.rate_pairs[kind] = (short, long)
 
     def write(self, folder):
         self.program.end()
@@ -91,10 +94,10 @@ class Case:
             len(self.store.memory) // 16,
             len(self.pixels),
             len(self.packets),
-            self.longest("ac_first"),
-            self.longest("ac_refine"),
             self.frame.block_count(),
         ]
+        for kind in ("ac_first", "ac_refine", "dc_refine"):
+            layout += self.rate_pairs.get(kind, (NONE_INDEX, NONE_INDEX))
         files = {
             "program.hex": self.program.lines(),
             "stream.hex": stream,

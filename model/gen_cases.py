@@ -9,7 +9,7 @@ from .crafted import (beat_coverage, beat_coverage_blocks, dc_sizes, interleave,
                       shaped_table, symbol_blocks, symbol_values)
 from .decoder import decode_scan
 from .encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, quantize_frame,
-                      scaled_quant, standard_script)
+                      scaled_quant, scan_tables, standard_script)
 from .frame import GREY, YUV420, YUV422, YUV444, Frame, Scan, Store
 from .images import synthetic
 
@@ -33,11 +33,54 @@ def run_script(case, frame, coefficients, scans, fixed=None):
         case.scan(scan, tables, packet, expect_cause=0)
 
 
+# Rate pairs: a short greyscale frame of two block rows and a long one with
+# RATE_ROWS more rows between the same two, so that each scan type's long
+# scan has 16 * RATE_ROWS extra blocks in the middle and is otherwise the
+# short one. Both are coded with the long scan's tables.
+RATE_ROWS = 8
+RATE_SCANS = [
+    Scan([0], 1, 63, 0, 2),
+    Scan([0], 1, 63, 2, 1),
+    Scan([0], 0, 0, 1, 0),
+]
+
+
+def rate_frames(case, luma, qtables):
+    long_rows = luma[:RATE_ROWS + 2]
+    short_rows = [long_rows[0], long_rows[-1]]
+
+    # The extra blocks must carry more correction bits than a block's
+    # eight fetch beats, so that the decoder and not the memory sets the rate.
+    for row in long_rows[1:-1]:
+        for block in row:
+            if sum(1 for k in range(1, 64) if abs(block[k]) >> RATE_SCANS[1].ah) <= 8:
+                raise ValueError("a middle block of the rate frames is sparse")
+
+    frames = []
+    for rows in (short_rows, long_rows):
+        frame = Frame(GREY, 8 * len(rows[0]), 8 * len(rows), BASE)
+        frames.append((frame, [[[list(block) for block in row] for row in rows]]))
+    long_frame, long_coefficients = frames[1]
+    tables = [scan_tables(long_frame, scan, long_coefficients) for scan in RATE_SCANS]
+
+    pairs = {}
+    for frame, coefficients in frames:
+        case.set_frame(frame, qtables)
+        case.clear()
+        for scan, scan_table in zip(RATE_SCANS, tables):
+            packet = encode_scan(frame, scan, coefficients, scan_table)[0]
+            case.scan(scan, scan_table, packet, expect_cause=0)
+            pairs.setdefault(scan.kind(), []).append(len(case.packets) - 1)
+    for kind, (short, long) in pairs.items():
+        case.rate_pair(kind, short, long)
+
+
 def workload():
     qtables = [scaled_quant(LUMA_QUANT, 100), scaled_quant(CHROMA_QUANT, 90)]
     frame = Frame(YUV420, 128, 128, BASE)
     coefficients = quantize_frame(frame, padded_image(frame, 11, noise=48, texture=16), qtables)
     case = Case("workload", BASE, frame.store_bytes, 101)
+    rate_frames(case, coefficients[0], qtables)
     case.set_frame(frame, qtables)
     case.clear()
     run_script(case, frame, coefficients, standard_script(3))
