@@ -15,7 +15,7 @@ proc read_list {file} {
   return $lines
 }
 
-# The SRAMs have one typical view, which serves both corners.
+# The SRAMs have one typical view, which serves every corner.
 proc corner_libraries {process} {
   global lib_dir build_dir
   set libraries {}

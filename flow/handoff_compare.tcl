@@ -1,0 +1,39 @@
+# Routed timing at one corner against which the timing model is compared:
+# the worst setup path from the data inputs and to the outputs of each
+# interface, with the model's constraints and the delivered parasitics.
+
+source flow/handoff_setup.tcl
+set corner $::env(HANDOFF_CORNER)
+read_corner $corner
+read_db $build_dir/final.odb
+read_spef $handoff_dir/jdec_SS_TT_FF.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+set report $handoff_dir/compare_$corner.rpt
+set channel [open $report w]
+puts $channel "corner $corner"
+close $channel
+
+set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+set outputs [lmap port [all_outputs] { get_full_name $port }]
+
+foreach interface {m_axi bs pix reg} {
+  foreach direction {input output} {
+    set names [lsearch -all -inline -glob [expr {$direction eq "input" ? $data_inputs : $outputs}] ${interface}_*]
+    set channel [open $report a]
+    puts $channel "section $interface $direction [llength $names]"
+    close $channel
+    if {![llength $names]} {
+      continue
+    }
+    if {$direction eq "input"} {
+      report_checks -from [get_ports $names] -path_delay max -group_path_count 1 -format full -digits 3 >> $report
+    } else {
+      report_checks -to [get_ports $names] -path_delay max -group_path_count 1 -format full -digits 3 >> $report
+    }
+  }
+}
+puts "handoff: routed timing at $corner in $report"
