@@ -1,71 +1,445 @@
 Aljanah-JDEC integration notes
 ==============================
 
-``jdec`` is delivered as a hardened flat block for the channel between the
-video decoder and the GPU. This page lists what chip integration needs
-beyond the ports and registers of the interface description.
+``jdec`` is the progressive JPEG decoder block of the TV application
+processor, hardened flat on ASAP7 at 900 MHz for the channel between the
+video decoder (north) and the GPU (south). It reads and writes its
+coefficient store in DRAM through an AXI4 manager, takes each scan's
+entropy-coded segment on an AXI4-Stream input, is programmed through a
+four-phase register port on its own clock, and streams MCU tiles out of its
+east edge. The ports and registers are in the interface description, and the
+behaviour behind them in the specification.
 
-Hand-off views
---------------
+The figures on this page come from signoff-3 unless a row names another run.
+signoff-3 ran ``make signoff`` from a clean checkout of commit 9e3eff2
+(layout route-8) and ended SIGNOFF OPEN. Every check passed, but one
+throughput goal is missed (the correction-bit figure, 1.002 cycles against
+1.0), so the block is not signed off. The run records (*Whole sign-off from a
+clean checkout*) give the details. Figures marked *estimate* rest on the
+SRAMs' typical-only timing views or on assumed SRAM power (see `What the
+views leave out`_).
 
-``make handoff`` builds every view from the routed database in
-``build/handoff/``. None of them is committed; each is rebuilt from the
-committed sources.
+Outline and pins
+----------------
 
-=============== ======================================================
-view            content
-=============== ======================================================
-GDS             ``jdec.gds``, the routed block with its filler cells,
-                merged with the cells' layouts; the SRAMs stay empty
-                cells, since the kit ships them without layout
-LEF             ``jdec.lef``, the abstract: outline, pins on M4 and M6,
-                M9 supply straps, obstructions on M1 to M9
-Liberty         ``jdec_SS.lib`` and ``jdec_FF.lib``, each written in a
-                session with that corner alone, for the functional mode
-                and without the input drivers
-netlist         ``jdec.v``, the routed netlist with scan chains
-SPEF            ``jdec.spef``, the one extraction, which serves both
-                corners because the kit gives one set of RC rules
-SDC             ``jdec_func.sdc`` and ``jdec_shift.sdc``
-pin order       ``jdec.pins``, each pin with its edge, layer and position
-                in um, from south to north along the west and east edges
-=============== ======================================================
+The block is 423.36 x 105.84 um, the outline frozen with the RTL. Its core
+of 419.04 x 101.52 um starts 2.16 um inside each die edge. Every signal pin
+sits on the west or east edge, and there are none on the north or south
+edges.
 
-Placement in the chip
----------------------
+=================================== ====== ====== ====== ===================
+interface                           edge   M4     M6     y (um)
+=================================== ====== ====== ====== ===================
+AXI4 manager (``m_axi_*``)          west   242    169    0.78 to 105.04
+bitstream input (``bs_*``)          west   43     32     41.29 to 64.33
+register port (``reg_*``)           west   46     34     2.22 to 38.29
+``clk``, ``rst_n``, ``scan_en``,    west          4      31.63 to 56.72
+``scan_mode``
+``scan_in``                         west   12            4.43 to 101.44
+pixel output (``pix_*``)            east   119    77     28.62 to 79.21
+``scan_out``                        east   12            4.43 to 101.44
+total                                      474    316    790 pins
+=================================== ====== ====== ====== ===================
 
-The block must be placed in R0 or MX, so that the AXI4, bitstream and
-register pins face west toward their sources and the pixel pins face east.
-Its pins sit on M4 and M6 on the west and east edges only, at every other
-track. Nothing of the chip may route over the block below M8.
+The counts and positions are read from route-8's routed DEF (signoff-3).
+``reg_clk`` and ``reg_rst_n`` are counted with the register port, and
+``m_axi_aresetn`` with the AXI4 manager. The floorplan puts every pin on M4
+or M6, on the layer's track grid. M4 pins (84 x 24 nm) sit on the 48 nm M4
+grid and M6 pins (69 x 32 nm) on the 64 nm M6 grid, and the pin placer keeps
+one track free between two pins (96 nm and 128 nm apart). The scan pins are
+fixed first, at the middle of twelve 8.82 um strips from the south, so
+``scan_in[i]`` and ``scan_out[i]`` share one height. Two of them have a
+placed M4 pin on the next track, 48 nm away: ``scan_in[3]`` (between
+``reg_rdata[4]`` and ``m_axi_araddr[2]``) and ``scan_in[9]`` (above
+``m_axi_rdata[60]``). The pin order view gives every pin's exact position.
 
-Supplies
---------
+The block is placed in R0 or MX, so that the AXI4, bitstream and register
+pins face west toward their sources and the pixel pins face east. Every
+position on this page is in the block's own R0 frame. Signals route inside
+the block on M1 to M7, and M8 and M9 carry its power grid. The block was
+extracted, timed and checked with nothing above it, so the chip routes no
+signal across the outline. A chip wire over it, on M8 or M9 between the
+straps included, would fall outside the block's extraction, timing and IR
+analysis.
 
-VDD and VSS come in on the M9 straps, 1.6 um wide, one pair every 10 um
-(VSS at x = 10.036 + 10i um from the die's west edge, VDD 5 um east of each).
-The block's IR limit of 3% per rail assumes bumps on a 50 um grid for each
-rail directly over the block, at the sites the specification's power grid
-section gives, each on a pad at least 16 um square centred over an M9 strap
-of its net, so that the pad joins that strap over its whole height. A chip
-whose bumps are sparser, off those straps or on smaller pads must feed the
-straps through its own grid and budget that drop apart from the block's.
+Power
+-----
+
+VDD and VSS enter on the M9 straps, which are the block's supply pins. The
+grid below them is the one of the specification's section *Power grid*:
+
+====== ============ ====================== ===================================
+layer  width (um)   pitch, each net (um)   role
+====== ============ ====================== ===================================
+M1, M2 0.018        every row              rails along the standard-cell rows
+M5     0.12         5.4                    straps, which also take the SRAMs'
+                                           M4 supply pins
+M6     0.288        5.4                    straps
+M7     0.544        21.6                   straps carrying M6 up to the mesh
+M8     1.6          10.8                   east-west mesh
+M9     1.6          10.0                   north-south supply pins, VSS at
+                                           x = 10.036 + 10i um, VDD 5 um east
+                                           of each
+====== ============ ====================== ===================================
+
+In route-8's DEF there are 41 VDD and 42 VSS straps on M9, each running from
+y = 2.151 to 103.689 um, with 3.4 um between neighbouring straps.
+
+The chip's bumps over the block are expected on a 50 um grid for each rail,
+in two rows, so that a strap of each rail runs under each of its bumps:
+
+====== ============================ ========== ====================== =====
+rail   bump x (um)                  rows y     strap under the pad    bumps
+                                    (um)       x (um)
+====== ============================ ========== ====================== =====
+VDD    25 + 50i, i = 0 to 7         30, 80     25.036 + 50i           16
+VSS    50 + 50i, i = 0 to 7         30, 80     50.036 + 50i           16
+====== ============================ ========== ====================== =====
+
+Each bump must land on a pad at least 16 um square, centred over the M9 strap
+of its net beneath it, and joined to that strap over the pad's whole height.
+Sign-off models this as five feed points 3.5 um apart along the strap, 80
+points a rail. A 16 um pad also covers the two straps of the other rail,
+5 um to either side of its centre, so its vias must land on the centre strap
+alone.
+
+============================================= ============== ============== ===================================
+feed                                          VDD drop       VSS drop       run
+============================================= ============== ============== ===================================
+16 um pad over each bump's strap              1.34%          1.35%          signoff-3 (ir), estimate
+one point a bump on the nearest strap         2.99%          2.26%          route-6 with the present grid
+                                                                            rebuilt on it, trial B of *Power
+                                                                            grid trials*, estimate
+============================================= ============== ============== ===================================
+
+The limit is 3% static drop per rail. A chip whose bumps match the table and
+the pad leaves about 1.65 points of margin on each rail. A chip that can give
+a bump only a single point of contact leaves 0.01 points on VDD, a figure
+from route-6 that was not rerun on route-8. Bumps that are
+sparser than the table, off its straps or on smaller pads must feed the
+straps through the chip's own grid, and that drop is the chip's to budget.
+The chip's grid above the bumps is outside the block's 3% in every case.
+The block draws 58.4 mW at TT on the decoding workload, 38.5 mW of it in the
+SRAMs (signoff-3, power, estimate).
 
 Clocks and resets
 -----------------
 
-``clk`` (1.111 ns) and ``reg_clk`` (10 ns) are asynchronous. In scan the
-chip drives ``scan_mode`` = 1, which clocks the register port's flops from
-``clk``; all twelve chains are then on ``clk``. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The chip's reset controller asserts and
-releases ``rst_n`` and ``m_axi_aresetn`` together, synchronous to ``clk``,
-and ``reg_rst_n`` synchronous to ``reg_clk``. The register port's reset rule
-holds while three ``clk`` periods are shorter than two ``reg_clk`` periods.
+=========== ====================== ===================================================
+clock       frequency              use
+=========== ====================== ===================================================
+``clk``     900 MHz (1.111 ns)     every unit but the register port's ``reg_clk`` side
+``clk``     100 MHz (10 ns)        scan shift and capture, with ``scan_mode`` = 1
+``reg_clk`` 100 MHz (10 ns)        register port, asynchronous to ``clk``
+=========== ====================== ===================================================
 
-Timing at the ports
--------------------
+The constraints allow 30 ps of clock uncertainty for setup and 8 ps for hold
+on both clocks, with 5% on-chip variation. Jitter of the chip's clocks beyond
+that is not covered. In signoff-3 the mean clock arrival at the block's
+registers, measured from the clock port, was:
 
-Port budgets count from the mean clock arrival at the block's registers:
-AXI4 600 ps, bitstream 500 ps, pixel 450 ps, register port 5 ns, in and out,
-every other port 40% of its clock. Every port is registered next to its pins
-and driven or loaded as by a BUFx4 cell and 10 fF.
+=========== ========== ========== ==========
+clock       SS (ps)    TT (ps)    FF (ps)
+=========== ========== ========== ==========
+``clk``     325.3      244.1      198.6
+``reg_clk`` 124.7      93.5       76.0
+=========== ========== ========== ==========
+
+The three resets are active low and synchronous to their own clocks, and the
+block takes them without synchronizers. The chip's reset controller must
+therefore both assert and release ``rst_n`` and ``m_axi_aresetn`` on ``clk``
+edges and ``reg_rst_n`` on ``reg_clk`` edges, within the port budgets below.
+Both clocks must run during a reset. The clock gates are forced open while
+``rst_n`` is low so that the gated flops see it, and that takes ``clk``
+edges.
+
+At power-up the sequence is:
+
+1. Start ``clk`` and ``reg_clk`` with all three resets low.
+2. Hold ``rst_n`` and ``m_axi_aresetn`` low for at least four ``reg_clk``
+   periods (40 ns, 36 ``clk`` cycles at 900 MHz), and ``reg_rst_n`` with
+   them.
+3. Release ``rst_n`` and ``m_axi_aresetn`` together on a ``clk`` edge, and
+   ``reg_rst_n`` on a ``reg_clk`` edge.
+4. Software writes the tables held in memories (the AC values and the
+   quantization tables) before they are used, since their contents are
+   undefined after power-up.
+
+The reset check runs this sequence, and in signoff-3 it found no control
+output unknown after it, on the RTL or on the routed netlist. After power-up
+each reset has its own use, as the specification's section *Abort and
+resets* sets out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - reset
+     - alone
+     - effect
+   * - ``rst_n``
+     - allowed
+     - Returns every core register to its reset value (every register reads
+       zero but ID and CAPS); the memory-held tables keep their contents.
+       ``bs_tready`` and ``pix_tvalid`` are low from the first ``clk`` edge
+       that samples ``rst_n`` low. A register access waits until the reset
+       ends. With ``m_axi_aresetn`` high, the AXI4 manager issues no new
+       address, completes an open write burst with zero strobes and accepts
+       and discards outstanding R and B responses. The bitstream source must
+       be restarted before the next scan.
+   * - ``m_axi_aresetn``
+     - never
+     - Asserted and released only together with ``rst_n``, for at least one
+       ``clk`` edge. It resets the AXI4 manager's transaction tracking, and
+       every channel valid drops, whatever burst is open, so the
+       interconnect's side of the port must be reset with it.
+   * - ``reg_rst_n``
+     - allowed
+     - Resets the register port's ``reg_clk`` side only, and ``reg_ack`` is low
+       from the second ``reg_clk`` edge of the reset. The core decodes on. A
+       request in flight is abandoned, and its write has taken effect unless
+       the request was up for fewer than about five core cycles. This relies
+       on three ``clk`` periods being shorter than two ``reg_clk`` periods,
+       so ``clk`` must run above 150 MHz whenever ``reg_rst_n`` is used with
+       ``reg_clk`` at 100 MHz.
+
+Scan
+----
+
+Every flop is a scan flop, in 12 chains of 1,569 flops each (18,828 in all,
+from signoff-3's scan check, which shifted every chain on the routed
+netlist). Chain i runs from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge.
+
+========== ============== ============ ================================
+mode       ``scan_mode``  ``scan_en``  clock
+========== ============== ============ ================================
+function   0              0            ``clk`` 900 MHz, ``reg_clk``
+shift      1              1            ``clk`` 100 MHz
+capture    1              0            ``clk`` 100 MHz
+========== ============== ============ ================================
+
+With ``scan_mode`` = 1 the register port's flops run on ``clk``, so every
+chain has one clock and ``reg_clk`` is not used. ``scan_en`` also holds the
+clock gates open. The three resets are held high in shift and capture. Each
+chain has an odd number of inversions, so a bit shifted in at ``scan_in[i]``
+comes out inverted at ``scan_out[i]`` after 1,569 shift edges (the scan
+check's chain table, signoff-3). Capture is timed at 10 ns by the project's
+own capture check (hold +33.1 ps at SS and +11.0 ps at FF, signoff-3), not by
+the hand-off constraints.
+
+Port timing
+-----------
+
+A port budget is the chip's share of the clock cycle, counted from the clock
+edge at the block's registers (the mean arrival above). An input must be
+stable at its pin no later than the budget after that edge, and an output
+leaves the chip the budget from its pin to the capturing register. Every
+minimum delay is zero, so the block's hold checks assume that the chip's
+inputs change no earlier than that edge and that the chip needs no hold time
+of its own beyond it.
+
+==================================== =========== ============= ====================
+ports                                clock       budget, in    budget, in
+                                                 and out       shift
+==================================== =========== ============= ====================
+AXI4 manager, ``m_axi_aresetn``      ``clk``     600 ps        4 ns
+bitstream input                      ``clk``     500 ps        4 ns
+pixel output                         ``clk``     450 ps        4 ns
+register port, ``reg_rst_n``         ``reg_clk`` 5 ns          4 ns, on ``clk``
+``rst_n``, ``scan_en``,              ``clk``     444 ps (40%)  4 ns
+``scan_mode``, ``scan_in``,
+``scan_out``
+==================================== =========== ============= ====================
+
+Every input is driven as by a ``BUFx4_ASAP7_75t_L`` and every output loaded
+with 10 fF, in both modes. In shift every port has 40% of the 10 ns clock and
+the resets are held inactive. signoff-3 met every budget in both modes, with
+20.3 ps of skew among the port registers.
+
+AXI4 manager
+------------
+
+================================ ==============================================
+property                         value
+================================ ==============================================
+data, address                    128 bits, 40 bits
+IDs                              ``awid`` and ``arid`` always 0, one ID each
+                                 way; ``bid`` and ``rid`` are not read
+bursts                           INCR, ``awsize``/``arsize`` = 4 (16-byte
+                                 beats), one to eight beats inside one
+                                 128-byte block, never across 4 KB
+responses                        expected in order; ``rresp`` and ``bresp``
+                                 are not checked
+write strobes                    exactly the coefficients of the scan's band;
+                                 all set for the clear
+ordering                         no address read that the same operation
+                                 wrote; every B response waited for before
+                                 DONE
+================================ ==============================================
+
+Because the response codes are not checked, a slave or decode error reaches
+neither STATUS nor ``reg_irq``, so the chip must report bus errors elsewhere.
+The port has no lock, cache, protection, QoS, region or user signals, and the
+interconnect supplies its own values for them.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed database into
+``build/handoff/``. None of them is committed, and each is rebuilt from the
+committed sources.
+
+====================================== ==================================================
+view                                   content
+====================================== ==================================================
+``jdec.gds``                           the flow's final layout with its fillers, merged
+                                       with the standard cells' layouts. The kit has no
+                                       SRAM layouts, so each of the 15 SRAMs is an
+                                       empty cell.
+``jdec.v``                             the routed netlist with its scan chains
+``jdec_SS_TT_FF.spef``                 the flow's own extraction, one file that serves
+                                       SS, TT and FF
+``jdec.lef``                           the abstract: outline, the 790 signal pins on M4
+                                       and M6 on the west and east edges, the VDD and
+                                       VSS pins on M9, and obstructions
+``jdec.pins``                          one line for each signal pin with its edge,
+                                       layer, centre x and y in um and interface, the
+                                       west edge first and then the east, each from
+                                       south to north
+``jdec_SS.lib``, ``jdec_TT.lib``,      timing models of the function mode, one corner
+``jdec_FF.lib``                        each, on the delivered parasitics and without
+                                       the input drivers. The ``reg_`` ports are timed
+                                       on ``reg_clk`` and every other port on ``clk``.
+``jdec_func.sdc``, ``jdec_shift.sdc``  both modes' constraints as the routed block
+                                       resolves them, grouped by interface with each
+                                       budget in a comment. Port delays are referenced
+                                       to the clock pin of an internal register at the
+                                       mean clock arrival at SS.
+``model_compare.rst``                  the timing models compared with the routed
+                                       netlist's own timing, with and without OCV
+====================================== ==================================================
+
+The hand-off check of ``make handoff`` on the layout of signoff-3 (route-8)
+held the netlist, the abstract, the pin order, the three timing models and the
+parasitics to the netlist's 790 ports, and found the 15 SRAMs in ``jdec.gds``
+as empty cells. signoff-3 itself checked an earlier set of views, without
+``jdec_TT.lib`` and ``model_compare.rst``.
+
+Sign-off extracts the routed layout once, with the kit's one set of RC rules,
+and times every corner on that extraction, so one file is handed off for all
+three. It is the flow's own extraction, with 150.1 pF of total net
+capacitance (``make handoff`` on route-8). Sign-off's own re-extraction of the
+same layout gave 138.2 pF (signoff-3), so the delivered parasitics are the more
+pessimistic of the two.
+
+The abstract's obstructions keep the chip's router out of the block but let it
+reach every pin from the edge:
+
+================ ================================================================
+layer            in the abstract
+================ ================================================================
+M1 to M3, M5, M7 blocked over the whole outline
+M4               signal pins, blocked over the outline except a strip 0.084 um
+                 deep (the pins' depth) along the west and east edges
+M6               signal pins, blocked over the outline except a strip 0.069 um
+                 deep (the pins' depth) along the west and east edges
+M8               blocked on its 18 power straps only
+M9               the VDD and VSS straps as pins, with no obstruction
+================ ================================================================
+
+The abstract leaves M8 between its straps and M9 between the supply pins
+open. The chip must still route no signal over the block on those layers, as
+`Outline and pins`_ explains.
+
+The timing models leave the block's OCV out of their clock-to-output arcs,
+which carry nominal delays. The chip must therefore derate the block's delay
+arcs as it derates its own cells (5%). The models' setup checks, on the other
+hand, already equal the routed netlist's setup with the 5% derates, so the
+chip must not derate the block's timing checks as well. Hold was not compared.
+
+In the models 32 data ports have no setup or clock-to-output arc:
+
+* the AXI4 outputs that never change (``m_axi_arid``, ``m_axi_awid``,
+  ``m_axi_arsize``, ``m_axi_awsize``, ``m_axi_arburst`` and
+  ``m_axi_awburst``, 18 bits),
+* the AXI4 inputs that the block never reads (``m_axi_bid``,
+  ``m_axi_bresp``, ``m_axi_rid`` and ``m_axi_rresp``, 12 bits),
+* ``scan_en`` and ``scan_mode``, which the function mode holds at 0.
+
+The models also give seven of the twelve scan inputs (``scan_in[0]`` to
+``scan_in[6]``) setup and hold checks against ``reg_clk`` in function mode.
+The constraints limit the paths from these pins to 1,111 ps and give them no
+hold check, so these seven pins must be timed by the hand-off constraints and
+not by the models. The other five scan inputs are checked against ``clk``,
+as the constraints set them.
+
+Timing models against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table comes from ``make handoff`` on the layout of signoff-3 (route-8).
+For each interface it gives the port with the worst setup slack among its
+data inputs and the one with the worst slack among its outputs, at each
+corner. The routed netlist is timed with the models' constraints and the
+delivered parasitics, once with the 5% derates and once with every derate at
+1.0 (nominal). Setup is the time the data must arrive at the pin before the
+clock edge at the block's clock pin, and clock-to-output the time from that
+edge to the data at the pin, both in ps and without the constraints' clock
+uncertainty.
+
+====== ================ =============== ======= ======== ======= ===== =========== ===========
+corner port             kind            clock   routed   routed  model model minus model minus
+                                                with OCV nominal       routed      routed with
+                                                                       nominal     OCV
+====== ================ =============== ======= ======== ======= ===== =========== ===========
+SS     m_axi_arready    setup           clk     73.0     42.8    73.0  +30.2       0.0
+SS     m_axi_wdata[4]   clock-to-output clk     682.1    649.6   649.9 +0.3        -32.2
+SS     bs_tvalid        setup           clk     93.2     61.7    93.2  +31.5       0.0
+SS     bs_tready        clock-to-output clk     499.5    475.7   476.2 +0.5        -23.3
+SS     pix_tready       setup           clk     148.5    114.5   148.5 +34.0       0.0
+SS     pix_tvalid       clock-to-output clk     498.6    474.8   475.1 +0.3        -23.5
+SS     reg_rst_n        setup           reg_clk 229.8    208.6   229.8 +21.2       0.0
+SS     reg_rdata[4]     clock-to-output reg_clk 401.8    382.6   382.8 +0.2        -18.9
+TT     m_axi_arready    setup           clk     39.2     16.9    39.2  +22.3       0.0
+TT     m_axi_wdata[103] clock-to-output clk     505.9    481.8   482.0 +0.2        -23.9
+TT     bs_tvalid        setup           clk     50.6     27.7    50.6  +22.9       0.0
+TT     bs_tready        clock-to-output clk     364.7    347.3   347.6 +0.3        -17.1
+TT     pix_tready       setup           clk     92.8     67.8    92.8  +25.1       0.0
+TT     pix_tvalid       clock-to-output clk     361.3    344.1   344.5 +0.4        -16.8
+TT     reg_rst_n        setup           reg_clk 167.0    151.2   167.0 +15.9       0.0
+TT     reg_rdata[4]     clock-to-output reg_clk 283.2    269.7   269.9 +0.1        -13.4
+FF     m_axi_arready    setup           clk     25.7     7.7     25.7  +18.0       0.0
+FF     m_axi_wdata[103] clock-to-output clk     417.7    397.8   398.1 +0.3        -19.6
+FF     bs_tvalid        setup           clk     29.8     11.6    29.9  +18.2       0.0
+FF     bs_tready        clock-to-output clk     287.7    274.0   274.3 +0.2        -13.5
+FF     pix_tready       setup           clk     64.1     44.0    64.1  +20.1       0.0
+FF     pix_tvalid       clock-to-output clk     283.3    269.8   270.1 +0.3        -13.2
+FF     reg_rst_n        setup           reg_clk 133.7    120.8   133.7 +12.9       0.0
+FF     reg_rdata[4]     clock-to-output reg_clk 214.8    204.5   204.6 +0.1        -10.1
+====== ================ =============== ======= ======== ======= ===== =========== ===========
+
+Clock-to-output in the models is within 0.5 ps of the routed netlist's
+nominal figure and 95.3% of its figure with OCV, close to 1/1.05. Setup in
+the models equals the routed netlist's with OCV to within 0.1 ps and lies
+12.9 to 34.0 ps above its nominal figure. The largest difference from the
+routed netlist with OCV is -32.2 ps, at ``m_axi_wdata[4]`` at SS.
+
+What the views leave out
+------------------------
+
+* The SRAMs have typical-only timing views, which serve every corner with
+  10% derating either way. Every figure that rests on them is an estimate:
+  timing through the SRAMs, the SRAMs' share of power, and the IR drop, for
+  which the specification assumes 1.2 mW for each coefficient macro and line
+  buffer and 0.6 mW for every other macro.
+* The kit ships the SRAMs without layouts, so ``jdec.gds`` holds them as
+  empty cells and only their abstracts were used. The chip must merge real
+  memory layouts, and DRC and LVS saw nothing inside the SRAMs.
+* The DRC deck ran on a sample of 95 of the die's 473 windows in signoff-3,
+  with no marker in the rules it judges. The router reported no violation
+  over the whole block (route-8).
+* ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without
+  extracting devices.
+* ASAP7 has no antenna rules, so antennas were not checked.
+* The timing views cover the function mode only, and the capture mode has no
+  hand-off constraints.

@@ -60,8 +60,9 @@ $(HANDOFF_DIR)/jdec_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/
 	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_model.tcl,model_$*)
 
 # The models' setup and clock-to-output at the worst port of each interface
-# against the routed netlist's timing at the same corner, each corner in a
-# session of its own with the models' constraints.
+# against the routed netlist's timing at the same corner, with the
+# constraints' OCV derates and without them, each corner in a session of its
+# own with the models' constraints.
 handoff-compare: $(HANDOFF_DIR)/model_compare.rst
 
 $(eval $(call stamp_rule,handoff_compare,flow/handoff_compare.tcl flow/handoff_setup.tcl))
@@ -91,8 +92,8 @@ check-handoff:
 # with one pin renamed, its supplies moved to M8 and its M4 obstruction over
 # the west pins; a pin order with a port in the wrong interface; a timing
 # view without a pin; parasitics without a port; and a layout that lacks an
-# SRAM. The model comparison must fail on that timing view and on a routed
-# report without its required times.
+# SRAM. The model comparison must fail on that timing view, on a routed
+# report without its required times and on one without its nominal sections.
 HANDOFF_FAULT_GDS = import klayout.db as db; layout = db.Layout(); layout.read("$(HANDOFF_DIR)/jdec.gds"); \
   next(instance for instance in layout.top_cell().each_inst() if instance.cell.name.startswith("fakeram")).delete(); \
   layout.write("$(HANDOFF_DIR)/fault.gds")
@@ -122,6 +123,10 @@ check-handoff-fault:
 	  --corner TT $(HANDOFF_DIR)/fault_TT.lib $(HANDOFF_DIR)/compare_TT.rpt > $(HANDOFF_DIR)/compare_fault.log 2>&1
 	! python3 scripts/compare_models.py --sdc $(HANDOFF_DIR)/model_func.sdc --out $(HANDOFF_DIR)/fault_compare.rst \
 	  --corner TT $(HANDOFF_DIR)/jdec_TT.lib $(HANDOFF_DIR)/fault_compare_TT.rpt >> $(HANDOFF_DIR)/compare_fault.log 2>&1
+	sed '/^section nominal /,$$d' $(HANDOFF_DIR)/compare_TT.rpt > $(HANDOFF_DIR)/fault_nominal_TT.rpt
+	! python3 scripts/compare_models.py --sdc $(HANDOFF_DIR)/model_func.sdc --out $(HANDOFF_DIR)/fault_compare.rst \
+	  --corner TT $(HANDOFF_DIR)/jdec_TT.lib $(HANDOFF_DIR)/fault_nominal_TT.rpt >> $(HANDOFF_DIR)/compare_fault.log 2>&1
 	cat $(HANDOFF_DIR)/compare_fault.log
 	grep -q 'fault_TT.lib: port pix_tvalid missing' $(HANDOFF_DIR)/compare_fault.log
 	grep -q "fault_compare_TT.rpt: m_axi input: no line 'data required time'" $(HANDOFF_DIR)/compare_fault.log
+	grep -q 'fault_nominal_TT.rpt: no section for nominal m_axi input' $(HANDOFF_DIR)/compare_fault.log

@@ -188,7 +188,7 @@ class Model:
             types = {timing.attributes.get("timing_type", "") for timing in pin.children("timing")}
             if not types & {"setup_rising", "setup_falling", "rising_edge", "falling_edge"}:
                 names.append(name)
-        return bus_ranges(names)
+        return sorted(names)
 
     def figure(self, port, clock, kind, conditions):
         """Setup (kind 'setup') or clock-to-output ('output') of a port against a clock, in ps."""
@@ -250,7 +250,8 @@ def bus_ranges(names):
 
 # Routed timing: one worst path a section
 
-SECTION = re.compile(r"^section (\w+) (input|output) (\d+)$", re.MULTILINE)
+SECTION = re.compile(r"^section (nominal )?(\w+) (input|output) (\d+)$", re.MULTILINE)
+MODES = (("ocv", ""), ("nominal", "nominal "))
 
 
 def value_of(lines, label):
@@ -300,18 +301,22 @@ def read_report(path):
     sections = {}
     marks = list(SECTION.finditer(text))
     for index, mark in enumerate(marks):
-        interface, direction, count = mark.group(1), mark.group(2), int(mark.group(3))
+        mode = "nominal" if mark.group(1) else "ocv"
+        interface, direction, count = mark.group(2), mark.group(3), int(mark.group(4))
+        label = f"{mark.group(1) or ''}{interface} {direction}"
+        if (mode, interface, direction) in sections:
+            raise Fault(f"{path}: {label} twice")
         body = text[mark.end():marks[index + 1].start() if index + 1 < len(marks) else len(text)]
         if count == 0:
-            sections[(interface, direction)] = None
+            sections[(mode, interface, direction)] = None
             continue
         try:
             paths = read_paths(body)
         except Fault as fault:
-            raise Fault(f"{path}: {interface} {direction}: {fault}")
+            raise Fault(f"{path}: {label}: {fault}")
         if not paths:
-            raise Fault(f"{path}: {interface} {direction}: no path in the report")
-        sections[(interface, direction)] = min(paths, key=lambda found: found["slack"])
+            raise Fault(f"{path}: {label}: no path in the report")
+        sections[(mode, interface, direction)] = min(paths, key=lambda found: found["slack"])
     return corner.group(1), sections
 
 
@@ -372,16 +377,26 @@ def main():
                 raise Fault(f"{report_path}: corner {found}, not {corner}")
             for interface, _ in INTERFACES:
                 for direction in ("input", "output"):
-                    if (interface, direction) not in sections:
-                        raise Fault(f"{report_path}: no section for {interface} {direction}")
-                    path = sections[(interface, direction)]
-                    if path is None:
+                    found_paths = {}
+                    for mode, label in MODES:
+                        if (mode, interface, direction) not in sections:
+                            raise Fault(f"{report_path}: no section for {label}{interface} {direction}")
+                        found_paths[mode] = sections[(mode, interface, direction)]
+                    if found_paths["ocv"] is None and found_paths["nominal"] is None:
                         continue
-                    netlist, port, clock = netlist_figure(path, direction)
+                    if None in found_paths.values():
+                        raise Fault(f"{report_path}: {interface} {direction} has ports with the derates or "
+                                    "without them, not both")
+                    ocv, port, clock = netlist_figure(found_paths["ocv"], direction)
+                    nominal, nominal_port, nominal_clock = netlist_figure(found_paths["nominal"], direction)
+                    # Both figures must be of one port, or the columns compare different paths.
+                    if (nominal_port, nominal_clock) != (port, clock):
+                        raise Fault(f"{report_path}: {interface} {direction}: the worst port is {port} on {clock} "
+                                    f"with the derates and {nominal_port} on {nominal_clock} without them")
                     kind = "setup" if direction == "input" else "output"
                     conditions = inputs if direction == "input" else outputs
                     figure = model.figure(port, clock, kind, conditions)
-                    rows.append((corner, interface, direction, port, clock, netlist, figure))
+                    rows.append((corner, interface, direction, port, clock, ocv, nominal, figure))
 
                     # the model's own worst port of the interface
                     ranked = []
@@ -397,6 +412,8 @@ def main():
                     if worst[1] != port and worst[0] > figure + 0.5:
                         notes.append(f"At {corner} the model's worst {interface} {direction} is {worst[1]} "
                                      f"({worst[0]:.1f} ps), where the routed netlist's is {port}.")
+        if not rows:
+            raise Fault("no figure to compare")
     except (Fault, OSError) as fault:
         sys.exit(f"compare_models: FAIL, {fault}")
 
@@ -413,18 +430,21 @@ def main():
         "",
         "For each interface, the port with the worst setup slack among its data inputs and the one with the "
         "worst slack among its outputs are taken from the routed netlist. Setup is the time the data must "
-        "arrive at the pin before the clock edge at the block's clock pin; clock-to-output is the time from "
-        "that edge to the data at the pin. Both are in ps. The netlist's figures leave out the constraints' "
-        "clock uncertainty, since the model carries none and the chip applies its own. The model is read at "
-        f"zero input and clock transition and, at an output, {load:g} fF of load added to the pin's own "
+        "arrive at the pin before the clock edge at the block's clock pin, and clock-to-output is the time from "
+        "that edge to the data at the pin. Both are in ps. The netlist is timed twice in each session, first "
+        "with the constraints' OCV derates (with OCV) and then with every derate at 1.0 (nominal), and the "
+        "worst port must be the same both times. The netlist's figures leave out the constraints' clock "
+        "uncertainty, since the model carries none and the chip applies its own. The model is read at zero "
+        f"input and clock transition and, at an output, {load:g} fF of load added to the pin's own "
         "capacitance, as the constraints set them.",
         "",
     ]
-    header = ("corner", "interface", "port", "kind", "clock", "netlist", "model", "model - netlist")
+    header = ("corner", "port", "kind", "clock", "routed with OCV", "routed nominal", "model",
+              "model minus routed nominal", "model minus routed with OCV")
     table = [header] + [
-        (corner, interface, port, "setup" if direction == "input" else "clock-to-output", clock,
-         f"{netlist:.1f}", f"{figure:.1f}", difference(figure - netlist))
-        for corner, interface, direction, port, clock, netlist, figure in rows]
+        (corner, port, "setup" if direction == "input" else "clock-to-output", clock,
+         f"{ocv:.1f}", f"{nominal:.1f}", f"{figure:.1f}", difference(figure - nominal), difference(figure - ocv))
+        for corner, interface, direction, port, clock, ocv, nominal, figure in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines.append(rule)
@@ -433,34 +453,53 @@ def main():
     for row in table[1:]:
         lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
+
+    # rows: corner, interface, direction, port, clock, with OCV, nominal, model
+    worst = {}
+    for column, label in ((6, "nominal"), (5, "with OCV")):
+        worst[label] = max(rows, key=lambda row: abs(row[7] - row[column]))
     lines.append("")
-    worst = max(rows, key=lambda row: abs(row[6] - row[5]))
-    lines.append(f"Over {len(rows)} figures at {corners}, the largest difference is {difference(worst[6] - worst[5])} ps "
-                 f"({worst[3]} at {worst[0]}).")
+    lines.append(f"Over {len(rows)} figures at {corners}, the largest difference from the routed netlist is "
+                 f"{difference(worst['nominal'][7] - worst['nominal'][6])} ps nominal ({worst['nominal'][3]} at "
+                 f"{worst['nominal'][0]}) and {difference(worst['with OCV'][7] - worst['with OCV'][5])} ps with OCV "
+                 f"({worst['with OCV'][3]} at {worst['with OCV'][0]}).")
     for kind, label in (("input", "Setup"), ("output", "Clock-to-output")):
-        ratios = [row[6] / row[5] for row in rows if row[2] == kind and row[5] > 0]
-        if ratios:
+        parts = []
+        for column, reference in ((6, "nominal"), (5, "with OCV")):
+            selected = [row for row in rows if row[2] == kind]
+            if not selected:
+                break
+            low = min(row[7] - row[column] for row in selected)
+            high = max(row[7] - row[column] for row in selected)
+            span = difference(low) if difference(low) == difference(high) else \
+                f"{difference(low)} to {difference(high)}"
+            ratios = [row[7] / row[column] for row in selected if row[column] > 0]
+            share = ""
+            if ratios:
+                first, last = f"{100 * min(ratios):.1f}%", f"{100 * max(ratios):.1f}%"
+                share = f", {first if first == last else first + ' to ' + last} of it"
+            parts.append(f"{span} ps against the routed netlist {reference}{share}")
+        if len(parts) == 2:
             lines.append("")
-            low, high = f"{100 * min(ratios):.1f}%", f"{100 * max(ratios):.1f}%"
-            lines.append(f"{label} in the model is {low if low == high else low + ' to ' + high} of the "
-                         "routed netlist's.")
+            lines.append(f"{label} in the model differs by {parts[0]}, and by {parts[1]}.")
     if len({tuple(names) for names in unarced.values()}) == 1:
         names = next(iter(unarced.values()))
         lines.append("")
-        lines.append("Data ports without a setup or clock-to-output arc in the model at every corner: "
-                     f"{', '.join(names) if names else 'none'}.")
+        lines.append(f"Data ports without a setup or clock-to-output arc in the model at every corner ({len(names)}): "
+                     f"{', '.join(bus_ranges(names)) if names else 'none'}.")
     else:
         for corner, names in unarced.items():
             lines.append("")
-            lines.append(f"Data ports without a setup or clock-to-output arc in the model at {corner}: "
-                         f"{', '.join(names) if names else 'none'}.")
+            lines.append(f"Data ports without a setup or clock-to-output arc in the model at {corner} ({len(names)}): "
+                         f"{', '.join(bus_ranges(names)) if names else 'none'}.")
     if notes:
         lines.append("")
         lines.extend(notes)
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"compare_models: PASS, {len(rows)} figures at {corners}, the largest difference "
-          f"{worst[6] - worst[5]:+.1f} ps ({worst[3]} at {worst[0]}), in {arguments.out}")
+    row = worst["nominal"]
+    print(f"compare_models: PASS, {len(rows)} figures at {corners}, the largest difference from the nominal "
+          f"netlist {row[7] - row[6]:+.1f} ps ({row[3]} at {row[0]}), in {arguments.out}")
 
 
 if __name__ == "__main__":
