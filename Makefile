@@ -14,6 +14,7 @@ help:
 
 include flow/flow.mk
 include checks/checks.mk
+include checks/paths.mk
 include checks/rates.mk
 include flow/handoff.mk
 
@@ -96,7 +97,7 @@ unit-idct:
 # even when an earlier one failed; the last line counts them. The sign-off run
 # counts as passed only on SIGNOFF PASS.
 SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist check-vt check-cache-latency \
-  check-scan check-clock-tree check-handoff check-memory-map
+  check-scan check-clock-tree check-handoff check-memory-map check-rate-stall report-paths
 SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
   CLOCK_DEF=build/flow/final.def MAP_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
 
