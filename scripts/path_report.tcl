@@ -67,8 +67,9 @@ close $channel
 read_def $::env(PATHS_DEF)
 
 # Parasitics. Without PATHS_SPEF they are extracted here with the kit's
-# rules and via resistances, as sign-off extracts them: the flow's own
-# SPEF carries no via resistance, which moves its slack by some 5 ps.
+# rules and via resistances, as sign-off extracts them. The flow's own SPEF
+# holds about 9% more wire capacitance (150.1 pF against 138.2 pF on
+# route-8), which moves the worst setup slack by some 5 ps.
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   set spef_file $::env(PATHS_SPEF)
 } else {
