@@ -142,6 +142,26 @@ Decoding follows T.81 Annex G.1.2 bit for bit:
 * DC first sizes 12 to 15 are decoded as written (S extra bits, the result
   kept to 16 bits) and raise no error.
 
+What the block does with a band outside the table (Se below Ss, or Ss = 0
+with Se > 0) is not defined, and software must write only the bands of the
+table. From a reading of the RTL, not a simulation, an AC refinement band
+with Se / 8 below Ss / 8 fetches no beat and never ends. ABORT ends such a
+scan, as it ends any other.
+
+Each working register keeps a nonzero flag beside each of its 64
+coefficients, and only AC refinement scans read the flags, to find the
+coefficients that take a correction bit. A refinement block is decoded only
+after every beat from Ss / 8 to Se / 8 has arrived, and a load sets each
+flag from its coefficient. The decoder then reads only the flags of the band
+from its current position on, and every write goes to a position that it
+has just passed, or to a coefficient whose flag is already set. A flag that
+a decoder write sets is therefore not read again before the register is
+cleared (the next block of a first scan) or reloaded (the next block of a
+refinement scan). The write still sets it, so that the register always
+describes its own coefficients. A fault that leaves that flag clear cannot be
+seen at the block's ports, so the sign-off mutant that does this survives
+every test.
+
 Huffman lookup
 ~~~~~~~~~~~~~~
 
