@@ -66,3 +66,9 @@ equiv: build/flow/4_global_place.v build/synth/jdec.v
 	  "log_file: equiv.log" >> job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 
+
+# Attempt to prove that sign-off's surviving mutant changes no output of the
+# entropy decoder. Outside CI: each attempt takes up to 20 minutes.
+.PHONY: mutant-proof
+mutant-proof:
+	bash tools/mutant_wreg_proof.sh
