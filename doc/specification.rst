@@ -613,6 +613,16 @@ the request level and the acknowledge level each pass a two-flop synchronizer
 (``jdec_sync``), and address, write data and read data are held stable while
 the level that qualifies them is high.
 
+The scan chains also pass between the register port's flops and the core's
+where a strip holds both, and between those flops and the scan ports. In
+function the constraints bound these scan paths to one core period and
+check no hold on them, because no scan data input is read while
+``scan_en`` = 0. The equivalence check of the stitched netlist against the
+RTL (``make equiv``, in CI) proves this: it holds ``scan_en`` at 0, and the
+RTL has no scan path, so a scan data input that reached a register would
+make the two differ. In shift every one of these paths is timed, setup and
+hold, on clk.
+
 Scan and clock gating
 ---------------------
 
