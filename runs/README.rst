@@ -33,6 +33,7 @@ route-7                   97ff8af finish         +35.2    0        +12.4   0    
 signoff-2                 97ff8af sign-off       met      0        +12.0   0        0         15,556
 route-8                   9e3eff2 finish         +50.5    0        +11.0   0        0         15,564
 signoff-3                 9e3eff2 sign-off       met      0        +10.9   0        0         15,564
+signoff-4                 bda597b sign-off       met      0        +10.9   0        0         15,564
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -51,3 +52,7 @@ Records:
   route-6 that chose it.
 * ``signoff_clean.rst``: the whole sign-offs from a clean checkout
   (signoff-2 and signoff-3), their misses and the project's own checks.
+* ``bench_rates.rst``: the rate figures measured at the ports from pairs of
+  scans, and the stalled copy that the method must see.
+* ``signoff_closure.rst``: signoff-4, the closure run with the rates
+  measured at the ports, and the worst paths on record.

@@ -1,8 +1,9 @@
 name,figure,value
-jdec,bench_correction_bit_cycles,1.002
+jdec,bench_correction_bit_cycles,1
+jdec,bench_dc_refinement_block_cycles,3.5
 jdec,bench_idct_columns,4
 jdec,bench_output_block_cycles,15.745
-jdec,bench_symbol_cycles,1.998
+jdec,bench_symbol_cycles,2
 jdec,cell_area_um2,15563.6
 jdec,core_area_um2,42540.9
 jdec,die_area_um2,44808.4
@@ -12,7 +13,7 @@ jdec,hold_slack_ns,0.01091
 jdec,max_delays_ns,1.111
 jdec,output_block_rate,62.98
 jdec,period_ns,1.111
-jdec,power_mw,58.4468
+jdec,power_mw,58.1242
 jdec,setup_slack_ns,0.055865
 jdec,synth_cells,92165
 jdec,timed_endpoints,78309
