@@ -48,3 +48,31 @@ at five points along a 16 um pad, a size that the integration notes now ask
 of the chip, and that feed is the one sign-off uses from here on. The
 single-point figures of B stay in the specification as the bound for a chip
 that cannot meet that pad.
+
+Single feed point on route-8
+----------------------------
+
+Trial B's single-point figure was taken on route-6 with the grid rebuilt on
+it. The same feed was then judged on route-8, the routed layout of the
+release, as it stands (ir-single-8): a copy of signoff/jdec.toml, outside
+the repository, that keeps only the middle one of each bump's five feed
+points (x as in the table of sources, y = 30 and 80 um, 16 points a rail),
+with ``signoff run COPY --only power,ir -j 2``. Both checks passed::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed, 813 s
+            note: static, with ideal supplies: VDD at the 16 points of power.sources; VSS at the 16 points of power.sources
+
+    drop/VDD  2.9687 % (at most 3), 20.8 mV at u_ccache.g_group[1].u_group.u_low.u_macro (218.042, 82.848)
+    drop/VSS  2.0836 % (at most 3), 14.6 mV at clock_macro_buffer_5 (254.448, 103.68)
+
+======================== ========== ========== ==========
+feed on route-8          VDD drop   VSS drop   run
+======================== ========== ========== ==========
+16 um pad (5 points)     1.34%      1.35%      signoff-4
+one point a bump         2.97%      2.08%      ir-single-8
+======================== ========== ========== ==========
+
+With one point a bump the release layout stays inside 3% on both rails, by
+0.03 points on VDD. Both figures are estimates, since the SRAMs' power is the
+specification's assumption.
