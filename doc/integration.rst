@@ -10,14 +10,14 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-The figures on this page come from signoff-3 unless a row names another run.
-signoff-3 ran ``make signoff`` from a clean checkout of commit 9e3eff2
-(layout route-8) and ended SIGNOFF OPEN. Every check passed, but one
-throughput goal is missed (the correction-bit figure, 1.002 cycles against
-1.0), so the block is not signed off. The run records (*Whole sign-off from a
-clean checkout*) give the details. Figures marked *estimate* rest on the
-SRAMs' typical-only timing views or on assumed SRAM power (see `What the
-views leave out`_).
+This page describes release 1.0 (commit b376c23, layout route-8). Its
+figures come from the release's two runs from a clean checkout unless a row
+names another run: signoff-5, ``make signoff`` with the project's own checks
+on the routed design, and release-1, ``signoff run signoff/jdec.toml
+--release``. Both gave SIGNOFF PASS. The run records (*Release 1.0*) give
+their report lines. Figures marked *estimate* rest on the SRAMs'
+typical-only timing views or on assumed SRAM power (see `What the views
+leave out`_).
 
 Outline and pins
 ----------------
@@ -41,7 +41,7 @@ pixel output (``pix_*``)            east   119    77     28.62 to 79.21
 total                                      474    316    790 pins
 =================================== ====== ====== ====== ===================
 
-The counts and positions are read from route-8's routed DEF (signoff-3).
+The counts and positions are read from route-8's routed DEF (signoff-5).
 ``reg_clk`` and ``reg_rst_n`` are counted with the register port, and
 ``m_axi_aresetn`` with the AXI4 manager. The floorplan puts every pin on M4
 or M6, on the layer's track grid. M4 pins (84 x 24 nm) sit on the 48 nm M4
@@ -106,21 +106,19 @@ alone.
 ============================================= ============== ============== ===================================
 feed                                          VDD drop       VSS drop       run
 ============================================= ============== ============== ===================================
-16 um pad over each bump's strap              1.34%          1.35%          signoff-3 (ir), estimate
-one point a bump on the nearest strap         2.99%          2.26%          route-6 with the present grid
-                                                                            rebuilt on it, trial B of *Power
+16 um pad over each bump's strap              1.34%          1.35%          release-1 (ir), estimate
+one point a bump on the nearest strap         2.97%          2.08%          ir-single-8 on route-8, *Power
                                                                             grid trials*, estimate
 ============================================= ============== ============== ===================================
 
 The limit is 3% static drop per rail. A chip whose bumps match the table and
 the pad leaves about 1.65 points of margin on each rail. A chip that can give
-a bump only a single point of contact leaves 0.01 points on VDD, a figure
-from route-6 that was not rerun on route-8. Bumps that are
+a bump only a single point of contact leaves 0.03 points on VDD. Bumps that are
 sparser than the table, off its straps or on smaller pads must feed the
 straps through the chip's own grid, and that drop is the chip's to budget.
 The chip's grid above the bumps is outside the block's 3% in every case.
-The block draws 58.4 mW at TT on the decoding workload, 38.5 mW of it in the
-SRAMs (signoff-3, power, estimate).
+The block draws 58.1 mW at TT on the decoding workload, 38.3 mW of it in the
+SRAMs (release-1, power, estimate).
 
 Clocks and resets
 -----------------
@@ -135,7 +133,7 @@ clock       frequency              use
 
 The constraints allow 30 ps of clock uncertainty for setup and 8 ps for hold
 on both clocks, with 5% on-chip variation. Jitter of the chip's clocks beyond
-that is not covered. In signoff-3 the mean clock arrival at the block's
+that is not covered. In release-1 the mean clock arrival at the block's
 registers, measured from the clock port, was:
 
 =========== ========== ========== ==========
@@ -165,7 +163,7 @@ At power-up the sequence is:
    quantization tables) before they are used, since their contents are
    undefined after power-up.
 
-The reset check runs this sequence, and in signoff-3 it found no control
+The reset check runs this sequence, and in signoff-5 it found no control
 output unknown after it, on the RTL or on the routed netlist. After power-up
 each reset has its own use, as the specification's section *Abort and
 resets* sets out:
@@ -207,7 +205,7 @@ Scan
 ----
 
 Every flop is a scan flop, in 12 chains of 1,569 flops each (18,828 in all,
-from signoff-3's scan check, which shifted every chain on the routed
+from signoff-5's scan check, which shifted every chain on the routed
 netlist). Chain i runs from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge.
 
@@ -224,8 +222,8 @@ chain has one clock and ``reg_clk`` is not used. ``scan_en`` also holds the
 clock gates open. The three resets are held high in shift and capture. Each
 chain has an odd number of inversions, so a bit shifted in at ``scan_in[i]``
 comes out inverted at ``scan_out[i]`` after 1,569 shift edges (the scan
-check's chain table, signoff-3). Capture is timed at 10 ns by the project's
-own capture check (hold +33.1 ps at SS and +11.0 ps at FF, signoff-3), not by
+check's chain table, signoff-5). Capture is timed at 10 ns by the project's
+own capture check (hold +33.1 ps at SS and +11.0 ps at FF, signoff-5), not by
 the hand-off constraints.
 
 Port timing
@@ -254,7 +252,7 @@ register port, ``reg_rst_n``         ``reg_clk`` 5 ns          4 ns, on ``clk``
 
 Every input is driven as by a ``BUFx4_ASAP7_75t_L`` and every output loaded
 with 10 fF, in both modes. In shift every port has 40% of the 10 ns clock and
-the resets are held inactive. signoff-3 met every budget in both modes, with
+the resets are held inactive. release-1 met every budget in both modes, with
 20.3 ps of skew among the port registers.
 
 AXI4 manager
@@ -320,17 +318,16 @@ view                                   content
                                        netlist's own timing, with and without OCV
 ====================================== ==================================================
 
-The hand-off check of ``make handoff`` on the layout of signoff-3 (route-8)
+The hand-off check of ``make handoff`` in signoff-5 (route-8)
 held the netlist, the abstract, the pin order, the three timing models and the
 parasitics to the netlist's 790 ports, and found the 15 SRAMs in ``jdec.gds``
-as empty cells. signoff-3 itself checked an earlier set of views, without
-``jdec_TT.lib`` and ``model_compare.rst``.
+as empty cells.
 
 Sign-off extracts the routed layout once, with the kit's one set of RC rules,
 and times every corner on that extraction, so one file is handed off for all
 three. It is the flow's own extraction, with 150.1 pF of total net
 capacitance (``make handoff`` on route-8). Sign-off's own re-extraction of the
-same layout gave 138.2 pF (signoff-3), so the delivered parasitics are the more
+same layout gave 138.2 pF (release-1), so the delivered parasitics are the more
 pessimistic of the two.
 
 The abstract's obstructions keep the chip's router out of the block but let it
@@ -377,7 +374,7 @@ as the constraints set them.
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table comes from ``make handoff`` on the layout of signoff-3 (route-8).
+The table comes from ``make handoff`` in signoff-5 (route-8).
 For each interface it gives the port with the worst setup slack among its
 data inputs and the one with the worst slack among its outputs, at each
 corner. The routed netlist is timed with the models' constraints and the
@@ -435,7 +432,7 @@ What the views leave out
 * The kit ships the SRAMs without layouts, so ``jdec.gds`` holds them as
   empty cells and only their abstracts were used. The chip must merge real
   memory layouts, and DRC and LVS saw nothing inside the SRAMs.
-* The DRC deck ran on a sample of 95 of the die's 473 windows in signoff-3,
+* The DRC deck ran on a sample of 95 of the die's 473 windows in release-1,
   with no marker in the rules it judges. The router reported no violation
   over the whole block (route-8).
 * ASAP7 has no LVS deck, so LVS traced the metal to the cells' pins without

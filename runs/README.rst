@@ -34,6 +34,9 @@ signoff-2                 97ff8af sign-off       met      0        +12.0   0    
 route-8                   9e3eff2 finish         +50.5    0        +11.0   0        0         15,564
 signoff-3                 9e3eff2 sign-off       met      0        +10.9   0        0         15,564
 signoff-4                 bda597b sign-off       met      0        +10.9   0        0         15,564
+signoff-5                 b376c23 sign-off       met      0        +10.9   0        0         15,564
+release-1                 b376c23 release        met      0        +10.9   0        0         15,564
+ir-single-8               b376c23 power, IR      n/a      n/a      n/a     n/a      n/a       15,564
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -56,3 +59,5 @@ Records:
   scans, and the stalled copy that the method must see.
 * ``signoff_closure.rst``: signoff-4, the closure run with the rates
   measured at the ports, and the worst paths on record.
+* ``release.rst``: release 1.0, the whole sign-off and the release run from
+  a clean checkout of the release commit.

@@ -1,0 +1,75 @@
+Release 1.0
+===========
+
+Release 1.0 of ``jdec``, the progressive JPEG decoder block, is commit
+b376c23. It holds the frozen RTL (IDCT_COLUMNS = 4), its testbench and
+reference model, the constraints of the function and shift modes, the
+layout flow that rebuilds the routed block (layout route-8) from those
+sources, the sign-off configuration with the specification's limits, and
+the scripts that build the hand-off views.
+
+Sign-off
+--------
+
+Both runs started from a clean checkout of the release commit, with an
+empty build folder and an empty HOME.
+
+============ ================================================ ===============
+run          command                                          verdict
+============ ================================================ ===============
+signoff-5    ``make signoff``                                 SIGNOFF PASS,
+                                                              every project
+                                                              check passed
+release-1    ``signoff run signoff/jdec.toml --release``      SIGNOFF PASS
+============ ================================================ ===============
+
+==================================== ============================ ==========================
+figure                               limit                        release-1
+==================================== ============================ ==========================
+setup, function, SS                  met at 1.111 ns              +55.9 ps
+hold, SS and FF, both modes          met                          +32.8 ps, +10.9 ps
+Huffman symbols                      at most 2.0 cycles each      2.0000
+correction bits                      at most 1.0 cycle each       1.0000
+output pass                          at most 16 cycles a block    15.745
+IR drop, VDD and VSS                 at most 3%                   1.34%, 1.35% (estimate)
+power at TT, workload                reported                     58.1 mW (estimate)
+cells after synthesis                about 50,000                 92,165
+die                                  at most 44,808.5 um2         44,808 um2
+lines, branches covered              at least 90%                 98.4%, 98.5%
+mutants, control mutants             26 of 30, 14 of 20           29 of 30, 20 of 20
+DRC markers, router violations       none                         0, 0
+==================================== ============================ ==========================
+
+The project's own checks in signoff-5 also passed: cache read latency 4
+cycles, SLVT share 9.5%, 12 scan chains of 1,569 flops each shifted on the
+routed netlist, reset on the RTL and the routed netlist, capture-mode
+timing, the clock tree, the floorplan, the memory map and the hand-off
+views.
+
+Views delivered
+---------------
+
+``make handoff`` builds them into ``build/handoff``: the routed GDS (the
+SRAMs as empty cells), the gate netlist, one SPEF for the SS, TT and FF
+corners, the LEF abstract, the pin order, Liberty timing models at SS, TT
+and FF for the function mode, the constraints of both modes, and the
+comparison of the models with the routed netlist. The integration notes
+describe each of them and what the chip must supply.
+
+Known limitations
+-----------------
+
+* Figures that rest on the SRAMs' typical-only views or assumed power are
+  estimates, and the SRAMs' layouts are empty in the kit.
+* DRC ran on a sample of 95 of 473 windows. LVS traced metal to the cells'
+  pins, as ASAP7 has no LVS deck, and there are no antenna rules.
+* The IR figure assumes a 16 um pad over the strap under each bump; with one
+  feed point a bump the release layout reads 2.97% on VDD (ir-single-8).
+* One mutant survives; no input can show it, and the equivalence attempt on
+  it was undecided.
+* The timing models' clock-to-output arcs are nominal, so the chip must
+  derate them.
+* DC refinement scans run at 3.5 cycles a block.
+* The cell count is about twice the plan's estimate.
+
+The README lists every open item with its figure and cause.

@@ -1,0 +1,145 @@
+Release 1.0
+===========
+
+Both runs of the release started from a fresh clone of commit b376c23, with
+an empty build folder and an empty HOME, one after the other in the same
+clone. The RTL and layout scripts are those of signoff-3 and signoff-4, and
+synthesis and every layout stage rebuilt route-8 with the same figures
+again. The limits are the specification's locked file, which holds the
+frozen outline as a die-area goal, and signoff/pending holds no row.
+
+signoff-5: make signoff
+-----------------------
+
+``make signoff`` built every stage to GDS, the layout picture and the
+hand-off views, ran the whole sign-off and then the project's own checks on
+the routed design, and ended ``signoff: 13 passed, 0 failed``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  bench        16 of 16 items passed, 65 s
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  crossings    6 of 6 items passed, 129 s
+    PASS  design       14 of 14 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  grid         7 of 7 items passed, 334 s
+    PASS  lvs          7 of 7 items passed, 396 s
+    PASS  parasitics   3 of 3 items passed, 643 s
+    PASS  electrical   13 of 13 items passed, 643 s
+    PASS  slack        36 of 36 items passed, 644 s
+    PASS  corners      11 of 11 items passed, 644 s
+    PASS  power        4 of 4 items passed, 853 s
+    PASS  macros       19 of 19 items passed, 1005 s
+    PASS  ir           2 of 2 items passed, 1195 s
+    PASS  gatesim      24 of 24 items passed, 1286 s
+    PASS  constrained  19 of 19 items passed, 1464 s
+    PASS  clocks       13 of 13 items passed, 1464 s
+    PASS  exceptions   3 of 3 items passed, 1464 s
+    PASS  sdc          23 of 23 items passed, 1464 s
+    PASS  routing      6 of 6 items passed, 1520 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  mutants      2 of 2 items passed, 1777 s
+    PASS  rtl          7 of 7 items passed, 2520 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks on the routed design:
+
+=================== =========================================================
+check               result
+=================== =========================================================
+check-floorplan     utilization 54.6%, 12 chains of 1,569 flops, pins and
+                    macros as planned
+check-capture       hold +33.1 ps at SS and +11.0 ps at FF, setup +5,488.7 ps
+check-reset         on the RTL, 0 unknown or busy samples of the 20 control
+                    outputs in four states, and 16 of 16 random starts passed
+check-reset-netlist on the routed netlist, the same four-state result, and 8
+                    of 8 random starts passed
+check-vt            SLVT 9.5% of cells (9,883)
+check-cache-latency 4 cycles
+check-scan          12 chains of 1,569 flops, each shifted on the routed
+                    netlist, 256 bits compared a chain, 0 wrong
+check-clock-tree    clk registers 35.1 ps skew, SRAM clock pins 32.4 ps,
+                    reg_clk registers 10.7 ps
+check-handoff       790 ports in the netlist, the abstract, the pin order, 3
+                    timing models and the parasitics; 15 SRAMs in the GDS
+check-memory-map    15 macros, the document's table unchanged
+check-rate-stall    1.0156 cycles a correction bit on the stalled copy
+report-paths        the tables of signoff-4 again
+=================== =========================================================
+
+Notes that stand: the rtl check rests 623 of its 58,030 compare points on
+20,000 random cycles rather than a proof; the exceptions check asks for the
+project's proof of the scan-path exceptions at lines 48 and 52 of the
+crossing constraints, which the specification (*Clocks and modes*) gives;
+mutant 17 survives (the specification, *Scan types*); DRC ran on 95 of 473
+windows; LVS traced metal to pins; SRAM figures are estimates.
+
+release-1: the release bars
+---------------------------
+
+``signoff run signoff/jdec.toml --release --out build/signoff/release -j 8``
+ran in the same clone after signoff-5, on its build. A release counts
+mutants of the design's own bench only (the project has no extra bench) and
+leaves nothing open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  bench        16 of 16 items passed, 66 s
+    PASS  placement    4 of 4 items passed, 77 s
+    PASS  design       14 of 14 items passed, 132 s
+    PASS  crossings    6 of 6 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  coverage     3 of 3 items passed, 170 s
+    PASS  lvs          7 of 7 items passed, 390 s
+    PASS  grid         7 of 7 items passed, 490 s
+    PASS  electrical   13 of 13 items passed, 655 s
+    PASS  parasitics   3 of 3 items passed, 659 s
+    PASS  slack        36 of 36 items passed, 662 s
+    PASS  corners      11 of 11 items passed, 662 s
+    PASS  macros       19 of 19 items passed, 1158 s
+    PASS  power        4 of 4 items passed, 1279 s
+    PASS  gatesim      24 of 24 items passed, 1555 s
+    PASS  ir           2 of 2 items passed, 1570 s
+    PASS  constrained  19 of 19 items passed, 1604 s
+    PASS  clocks       13 of 13 items passed, 1605 s
+    PASS  exceptions   3 of 3 items passed, 1605 s
+    PASS  sdc          23 of 23 items passed, 1605 s
+    PASS  drc          3 of 3 items passed, 1669 s
+    PASS  routing      6 of 6 items passed, 1729 s
+    PASS  mutants      2 of 2 items passed, 1863 s
+    PASS  rtl          7 of 7 items passed, 2286 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: bench_symbol_cycles=2 bench_correction_bit_cycles=1 bench_dc_refinement_block_cycles=3.5 bench_output_block_cycles=15.745 bench_idct_columns=4 synth_cells=92165 die_area_um2=44808 core_area_um2=42541 cell_area_um2=15564 wire_length_um=8.0909e+05 power_mw=58.124 period_ns=1.111 setup_slack_ns=0.055865 hold_slack_ns=0.01091 timed_endpoints=78309 exceptions=19 excepted_endpoints=488 max_delays_ns=1.111 output_block_rate=62.98
+    SIGNOFF PASS jdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Frozen, antenna, rebuilt, levels and faults had nothing to judge: the
+configuration freezes nothing, ASAP7 has no antenna rules, no committed view
+is listed for rebuilding, there is no hardened sub-block, and the project
+lists no fault of its own. The record check compared the run's figures with
+runs/signoff.csv, written by signoff-4, and all 21 agreed.
+
+======================================= ============== ==============
+figure                                  signoff-3      release-1
+======================================= ============== ==============
+verdict                                 OPEN           PASS (release)
+checks passed                           27             29
+correction bits (cycles a bit)          1.002, miss    1.0000
+symbols (cycles a symbol)               1.998          2.0000
+DC refinement (cycles a block)          not measured   3.5000
+output pass (cycles a block)            15.745         15.745
+setup, function, SS                     +55.9 ps       +55.9 ps
+hold, SS / FF                           +32.8 / +10.9  +32.8 / +10.9
+IR drop, VDD / VSS                      1.34% / 1.35%  1.34% / 1.35%
+power at TT, workload                   58.4 mW        58.1 mW
+lines, branches                         98.4%, 98.5%   98.4%, 98.5%
+mutants, control mutants                29/30, 20/20   29/30, 20/20
+DRC markers judged, router violations   0, 0           0, 0
+cells after synthesis                   92,165         92,165
+die                                     44,808 um2     44,808 um2
+======================================= ============== ==============
