@@ -163,7 +163,7 @@ log_file: equiv.log
 trace_vcd: difference.vcd
 EOF
 
-  # the checker's threads key bounds its search, not its helpers: pin it
+  # the checker's threads key bounds its search, not its worker processes: pin it
   local cpus
   cpus=$(python3 -c "import os; print(','.join(str(c) for c in sorted(os.sched_getaffinity(0))[:$THREADS]))")
   local status=0
