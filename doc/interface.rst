@@ -55,7 +55,15 @@ block (at most eight beats), so none crosses a 4 KB boundary. Reads use ID
 0 and writes ID 0; responses are expected in order. A read fetches the beats
 that the scan type needs, a write sends the beats that it writes, with
 ``wstrb`` set for exactly the band's coefficients. The clear writes whole
-blocks with all strobes set. ``rresp`` and ``bresp`` are not checked.
+blocks with all strobes set.
+
+From release 1.1, every R beat and B response is checked (release 1.0
+reads neither ``rresp`` nor ``bresp``, and STATUS bit 7 reads zero). SLVERR
+and DECERR (``rresp`` or ``bresp`` bit 1 set) are bus errors. OKAY and EXOKAY both count as success,
+since the block issues no exclusive access. A bus error sets
+STATUS.BUS_ERROR, and the operation otherwise runs to its normal end, with
+read data used as received. ``rid``, ``bid`` and bit 0 of ``rresp`` and
+``bresp`` are not read.
 
 AXI4 does not order a read against an earlier write. The block never reads
 an address that it has written in the same operation, and waits for every B
@@ -113,7 +121,8 @@ address     name             type fields
 0x001       CAPS             RO   [3:0] IDCT_COLUMNS
 0x002       CTRL             WO   [0] CLEAR, [1] SCAN, [2] OUTPUT, [3] ABORT
 0x003       STATUS           RO   [0] BUSY, [1] DONE, [2] SEG_ERROR, [3] ABORTED,
-                                  [4] CMD_ERROR, [6:5] OP, [9:8] ERROR_CAUSE
+                                  [4] CMD_ERROR, [6:5] OP, [7] BUS_ERROR,
+                                  [9:8] ERROR_CAUSE
 0x004       IRQ_STATUS       W1C  [0] DONE, [1] ERROR
 0x005       IRQ_ENABLE       RW   [0] DONE, [1] ERROR
 0x006       BLOCKS           RO   [23:0] blocks finished by the last scan
@@ -145,12 +154,14 @@ as 1 while BUSY is clear; BUSY is then set until DONE. Any other write of a
 start bit sets CMD_ERROR and starts nothing. ABORT while BUSY stops the
 operation (see the specification); ABORT while idle does nothing.
 
-STATUS.DONE, SEG_ERROR, ABORTED, ERROR_CAUSE and CMD_ERROR are cleared by the
-next accepted start. OP holds the kind of the last operation started (1
-clear, 2 scan, 3 output).
+STATUS.DONE, SEG_ERROR, ABORTED, BUS_ERROR, ERROR_CAUSE and CMD_ERROR are
+cleared by the next accepted start. OP holds the kind of the last operation
+started (1 clear, 2 scan, 3 output). BUS_ERROR is set by an error response
+to any request of the operation in progress, and stays set until the next
+start or ``rst_n``.
 
 IRQ_STATUS.DONE is set when an operation ends; ERROR when it ends with
-SEG_ERROR or ABORTED, or when CMD_ERROR is set. ``reg_irq`` is high while
+SEG_ERROR, ABORTED or BUS_ERROR, or when CMD_ERROR is set. ``reg_irq`` is high while
 any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit.
 
 The AC value memory and the quantization memories are read and written only
@@ -177,4 +188,31 @@ rst_n during AXI4 traffic                        every write burst whose address
                                                  offered stays, later beats carry zero
                                                  strobes; outstanding R and B accepted
                                                  and dropped
+error response in the middle of an operation     BUS_ERROR set; the beat is used as
+                                                 received and the operation runs on
+error response on the operation's last B         BUS_ERROR set no later than DONE; the
+response                                         ERROR interrupt is set with DONE
+error response during the drain after ABORT      BUS_ERROR set, as are ABORTED and DONE;
+                                                 ERROR set at the end
+error response in the cycle that ABORT is taken  BUS_ERROR and ABORTED both set
+error response to a read still queued at a       BUS_ERROR set; the beat is discarded
+normal end
+error response to a request issued before        dropped while ``rst_n`` is low and
+``rst_n``                                        during the drain after it; BUS_ERROR
+                                                 stays clear, even for an operation
+                                                 started since (in the first cycle
+                                                 after the reset, or an empty clear
+                                                 that ends inside the drain)
+m_axi_aresetn with rst_n                         nothing outstanding after it, since the
+                                                 subordinate is reset too; BUS_ERROR
+                                                 clear
+error response with BUS_ERROR already set        no change; ERROR set once at the end
+ABORT with a start bit while busy, with an       ERROR set at the write (CMD_ERROR) and
+error response                                   again at the end; software that clears
+                                                 it in between sees it twice
+rst_n with BUS_ERROR set                         BUS_ERROR cleared with every status bit
+reg_rst_n with BUS_ERROR set                     BUS_ERROR kept, like the other core
+                                                 status bits
+start with BUS_ERROR set                         BUS_ERROR cleared with the other status
+                                                 bits
 ================================================ =============================================

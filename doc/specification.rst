@@ -228,11 +228,49 @@ Scan end
 ~~~~~~~~
 
 At the end of every scan, with or without an error, and at the end of every
-clear and output pass, the cache stops issuing reads, accepts and discards
-every outstanding R beat, drains every written beat, waits for every B
-response and invalidates all slots, and only then reports done. No block is
+clear and output pass, the cache stops making read requests, accepts and
+discards every outstanding R beat, drains every written beat, waits for every
+B response and invalidates all slots, and only then reports done. No block is
 held across an operation boundary, and old read data never reaches a later
-scan.
+scan. Note that at a normal end (not after ABORT) up to two reads already in
+the AXI4 manager's request queue are still issued; their beats are discarded
+like the others.
+
+Bus errors
+~~~~~~~~~~
+
+Every R beat and B response that the AXI4 manager accepts is checked, and
+SLVERR or DECERR (bit 1 of ``rresp`` or ``bresp``) sets STATUS.BUS_ERROR.
+Nothing else changes: a read beat with an error is used as received, a scan
+goes on decoding, the output pass goes on emitting pixels, and the operation
+ends as it would have, with DONE. IRQ_STATUS.ERROR is then set together with
+DONE, as for SEG_ERROR. BUS_ERROR is sticky for the operation and is cleared
+by the next accepted start and by ``rst_n``.
+
+The manager registers the response code with the handshake, in the same
+flop stage as the beat, so ``rresp`` and ``bresp`` see the AXI4 input budget
+and nothing else. The error flag reaches the register file one cycle later.
+The operation's end waits for the last response to pass the manager's
+outstanding counts and for the cache to report idle, which takes longer
+than the flag, so an error on the last B response is in STATUS when DONE is
+set and counts toward the ERROR interrupt of that operation.
+
+Responses accepted during ABORT's drain and during the end of every
+operation, the discarded read beats included, belong to the operation and
+set BUS_ERROR too; after ABORT, ABORTED and BUS_ERROR are then both set.
+Responses to requests that were issued before ``rst_n`` never do. The
+manager has its own flag for this, set while ``rst_n`` is low and cleared
+once it has drained every request issued before the reset (the drain's other
+signals look the same after ABORT and after a reset). While the flag is set,
+accepted responses set nothing, even when an operation has been started
+since (an empty clear, for example, can end inside the drain). An operation
+started in the first cycle after the reset has its requests held until that
+drain ends, so its own responses never meet the old ones. With
+``m_axi_aresetn`` the chip resets the AXI4 subordinate too, so nothing is
+outstanding after it and no response is dropped.
+
+Release 1.0 does not check responses: STATUS bit 7 reads zero there, and the
+rest of this section does not apply.
 
 Abort and resets
 ~~~~~~~~~~~~~~~~
@@ -277,7 +315,8 @@ port flops take them without synchronizers.
 ``m_axi_aresetn``
    Asserted and released by the chip only together with ``rst_n``, for at
    least one clk edge. It resets the AXI4 manager's tracking, so all channel
-   valids drop.
+   valids drop. The chip resets the AXI4 subordinate with it, so no response
+   to an earlier request arrives after it.
 
 ``reg_rst_n`` (register port)
    Resets the register port's reg_clk side only, and ``reg_ack`` is low from
@@ -706,3 +745,57 @@ records, power grid trials). For IR analysis each coefficient macro and each
 line buffer draws 1.2 mW and every other macro 0.6 mW. The block's limit is 3%
 static drop per rail; the chip's grid above the bumps is outside it, so the
 chip must budget its own drop apart from the block's 3%.
+
+Release 1.1: bus errors by functional ECO
+-----------------------------------------
+
+Release 1.0 did not read ``rresp`` or ``bresp``. Release 1.1 adds
+STATUS.BUS_ERROR (see *Bus errors*) as a functional ECO on release 1.0's
+routed database, so the rest of the layout keeps its sign-off. The frozen
+design stays as it is: ``rtl/``, ``tb/`` and the layout scripts still
+rebuild release 1.0's database, which the ECO starts from. The RTL and
+bench changes are patches in ``eco/``, applied by make to a copy under the
+build folder.
+
+The ECO stage starts from release 1.0's final database (routed and filled,
+the one that release 1.0 signed off) and runs in one session:
+
+1. Synthesize the patched RTL with the release's synthesis script.
+2. Find the changed registers. Synthesis is deterministic but not local: a
+   change in one unit moves gates in every other, so cones cannot be
+   compared gate by gate. Instead both netlists are simulated on the same
+   8,192 random states of every register, macro output and port, with scan
+   held off, and a register input changes when its value differs on some
+   state or when its cone reads a register that only the new netlist has.
+   Registers are paired by name, and an unpaired old register stops the
+   stage. The simulation only chooses what to copy; the equivalence check
+   of sign-off proves the result.
+3. Copy the changed cones from the new netlist. Where a net of the routed
+   database carries the same values (and is neither nearly constant nor fed
+   by a new register), it is used as it is, so only the gates between the
+   new logic and the existing nets are added. New registers become scan
+   flops. Cells that then drive nothing are removed.
+4. Place each new cell at the mean of what it connects to, then legalize
+   with every start cell locked. Filler is removed first and put back last,
+   so the new cells take filler sites.
+5. Clock each new flop from the leaf net of the nearest start flop under the
+   same clock root (the ungated ``clk`` tree for the manager and the register
+   file), traced back through the tree's buffers. A read port that had no
+   load gets an input buffer, as every other port has.
+6. Stitch each new flop into the chain just ahead of that same start flop.
+   Chain i still runs from ``scan_in[i]`` to ``scan_out[i]``, and a chain
+   grows by a flop or two (about 1,570 flops each), well inside 10%.
+7. Incremental global route, and detailed route of the nets whose pins
+   changed. Then extraction, and hold repair in both modes at FF (the new
+   scan hops and input paths are first timed here) with the same margin as
+   release 1.0, followed by a detailed route of what it changed. Fill, GDS
+   and the layout picture. A database is saved after each step.
+
+The ECO has its own sign-off configuration with the same limits and a
+``[frozen]`` table whose start is release 1.0's final database. Ports, pins,
+pin order, outline and the placement of every start cell are kept; each
+exception is listed with its reason (the removed dead gates by name, and
+the filler around the new cells). Its equivalence check compares the ECO's
+netlist with the patched RTL's synthesis, and its RTL check with the patched
+RTL. The list of unread inputs keeps only bit 0 of ``rresp`` and ``bresp``,
+with ``rid`` and ``bid``.
