@@ -546,6 +546,23 @@ lane. Units to registers: ``bsfe_done``, ``ent_done`` with ``ent_error``
 abort each unit sends its done pulse once it is quiet; ``bsfe_done`` and
 ``ent_done`` (with no cause) follow at once.
 
+The register file loads ``op_kind`` at the edge that raises ``op_start``,
+and only for an accepted start, which names exactly one operation. A CTRL
+write with no start bit starts nothing, and one with two or three start
+bits, or with any start bit while busy, sets CMD_ERROR instead, so neither
+raises ``op_start``. ``rst_n`` clears both flops together. After the first
+clk edge, whatever the inputs and the state before it, a pulse on
+``op_start`` therefore always comes with the clear, scan or output kind, and
+OP_NONE is seen only from a core reset up to the first accepted start, while
+``op_start`` is low. ``make prove-start-kind`` proves this by k-induction over
+the register file with free inputs and a free start state, and fails on a
+copy whose start ignores the kind. The cache reads ``op_kind`` only with
+``op_start``, so its test for OP_NONE before it leaves idle never decides
+anything. The sign-off control mutant that forces that test true changes no
+output and no test can catch it; where the mutant check's equivalence proof
+for it is cut off by its time limit, it counts as a survivor, so the control
+figure depends on the machine.
+
 Memories and the cache
 ----------------------
 
