@@ -816,3 +816,21 @@ the filler around the new cells). Its equivalence check compares the ECO's
 netlist with the patched RTL's synthesis, and its RTL check with the patched
 RTL. The list of unread inputs keeps only bit 0 of ``rresp`` and ``bresp``,
 with ``rid`` and ``bid``.
+
+The ECO's own targets, set before its first run, are goals of its sign-off
+configuration:
+
+=========================== ================== ==========================================
+target                      bound              reason
+=========================== ================== ==========================================
+start cells moved           0                  every start cell stays where release 1.0
+                                               put it
+cells added                 at most 138        twice the 69 cells that the synthesis
+                                               difference names (63 gates of the changed
+                                               cones, 4 registers, 2 input buffers), to
+                                               leave room for hold buffers
+worst setup slack           at least 45.9 ps   release 1.0's 55.9 ps less 10 ps
+worst hold slack            at least 5.9 ps    release 1.0's 10.9 ps less 5 ps
+=========================== ================== ==========================================
+
+Every other limit is release 1.0's, from the same limits file.
