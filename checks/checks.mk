@@ -85,8 +85,10 @@ check-vt-fault:
 	! python3 scripts/check_vt_mix.py $(CHECKS_DIR)/vt_fault/all_slvt.v
 
 # Cache read latency: the cache testbench's figure is exactly 4 cycles.
-CACHE_TB_FILES := rtl/jdec_pkg.sv $(sort $(wildcard rtl/jdec_ccache*.sv)) rtl/jdec_axi_mgr.sv \
-  rtl/jdec_sram_256x64.sv tb/models/fakeram_256x64.v tb/unit/ccache_tb.sv
+# CACHE_RTL_DIR names the RTL's folder (the ECO's patched copy, say).
+CACHE_RTL_DIR ?= rtl
+CACHE_TB_FILES := $(CACHE_RTL_DIR)/jdec_pkg.sv $(sort $(wildcard $(CACHE_RTL_DIR)/jdec_ccache*.sv)) \
+  $(CACHE_RTL_DIR)/jdec_axi_mgr.sv $(CACHE_RTL_DIR)/jdec_sram_256x64.sv tb/models/fakeram_256x64.v tb/unit/ccache_tb.sv
 CACHE_DIR := $(CHECKS_DIR)/ccache
 
 $(eval $(call stamp_rule,cache_bench,$(CACHE_TB_FILES)))
@@ -182,6 +184,7 @@ check-clock-tree-fault:
 .PHONY: check-bump-sources check-bump-sources-fault
 check-bump-sources:
 	python3 scripts/bump_sources.py signoff/jdec.toml
+	python3 scripts/bump_sources.py signoff/jdec_eco.toml
 
 # A copy with one feed point moved by 0.1 um: the check must fail.
 check-bump-sources-fault:
@@ -214,3 +217,23 @@ check-memory-map-fault: $(MAP_DEF)
 	cat $(CHECKS_DIR)/memory_map/fault.log
 	grep -q 'missing macro u_dequant.u_quant_high.u_macro' $(CHECKS_DIR)/memory_map/fault.log
 	cmp -s doc/memory_map.rst $(CHECKS_DIR)/memory_map/fault.rst
+
+# The register file's start invariant: an op_start pulse always carries a
+# clear, scan or output kind, from any state after the first clk edge
+# (specification, Unit boundaries). k-induction over the RTL.
+PROOF_DIR := $(CHECKS_DIR)/proofs
+
+.PHONY: prove-start-kind prove-start-kind-fault
+prove-start-kind:
+	mkdir -p $(PROOF_DIR)
+	sby -f -d $(PROOF_DIR)/start_kind checks/proofs/csr_start_kind.sby > $(PROOF_DIR)/start_kind.log 2>&1; \
+	  status=$$?; tail -1 $(PROOF_DIR)/start_kind.log; [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(PROOF_DIR)/start_kind.log
+
+# The same proof with a start that does not look at the kind: it must fail.
+prove-start-kind-fault:
+	mkdir -p $(PROOF_DIR)/fault/rtl
+	sed 's/^\(  assign start_legal = \).*/\1!busy;/' rtl/jdec_csr.sv > $(PROOF_DIR)/fault/rtl/jdec_csr.sv
+	! cmp -s rtl/jdec_csr.sv $(PROOF_DIR)/fault/rtl/jdec_csr.sv
+	sed 's|^rtl/jdec_csr.sv$$|$(PROOF_DIR)/fault/rtl/jdec_csr.sv|' checks/proofs/csr_start_kind.sby > $(PROOF_DIR)/fault.sby
+	! sby -f -d $(PROOF_DIR)/start_kind_fault $(PROOF_DIR)/fault.sby > $(PROOF_DIR)/start_kind_fault.log 2>&1
+	grep 'DONE (FAIL' $(PROOF_DIR)/start_kind_fault.log

@@ -101,8 +101,9 @@ flow-pictures: $(FLOW_DIR)/5_detail_place.odb
 	PICTURE_DEF=$(FLOW_DIR)/picture.def PICTURE_PNG=$(FLOW_DIR)/placement.png $(PICTURE) flow/picture.tcl
 
 # the placed block against the floorplan and scan targets
-check-floorplan: $(FLOW_DIR)/5_detail_place.odb
-	CHECK_DEF=$(FLOW_DIR)/5_detail_place.def $(CHECK) scripts/check_floorplan.tcl
+FLOORPLAN_DEF ?= $(FLOW_DIR)/5_detail_place.def
+check-floorplan: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK) scripts/check_floorplan.tcl
 
 # A copy of the placed DEF with one cache macro turned to S: the check must fail.
 check-floorplan-fault: $(FLOW_DIR)/5_detail_place.odb
@@ -159,11 +160,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamp,gds)
 # from the core's flops are timed for hold too, which neither sign-off mode
 # does. Routed layout, extracted parasitics, SS and FF.
 .PHONY: check-capture check-capture-fault
-check-capture: $(FLOW_DIR)/final.odb
-	CAPTURE_DB=$(FLOW_DIR)/final.odb CAPTURE_SPEF=$(FLOW_DIR)/final.spef CAPTURE_SDC=constraints/jdec_capture.sdc \
-	  $(PNR) scripts/check_capture.tcl > $(FLOW_DIR)/check_capture.log 2>&1 || \
-	  (grep '^check_capture' $(FLOW_DIR)/check_capture.log; exit 1)
-	grep '^check_capture' $(FLOW_DIR)/check_capture.log
+CAPTURE_LAYOUT ?= $(FLOW_DIR)
+check-capture: $(CAPTURE_LAYOUT)/final.odb
+	CAPTURE_DB=$(CAPTURE_LAYOUT)/final.odb CAPTURE_SPEF=$(CAPTURE_LAYOUT)/final.spef CAPTURE_SDC=constraints/jdec_capture.sdc \
+	  $(PNR) scripts/check_capture.tcl > $(CAPTURE_LAYOUT)/check_capture.log 2>&1 || \
+	  (grep '^check_capture' $(CAPTURE_LAYOUT)/check_capture.log; exit 1)
+	grep '^check_capture' $(CAPTURE_LAYOUT)/check_capture.log
 
 # The same check asked for a hold margin that no layout gives: it must fail.
 check-capture-fault: $(FLOW_DIR)/final.odb

@@ -2,6 +2,8 @@
 # Included by the top Makefile from the project's root, after the flow.
 
 HANDOFF_DIR := build/handoff
+# Release 1.1 hands off the ECO's layout.
+HANDOFF_LAYOUT := $(ECO_FLOW_DIR)
 HANDOFF_CORNERS := SS TT FF
 
 # Sign-off extracts once, with the kit's one set of RC rules, and times SS,
@@ -15,7 +17,7 @@ HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 
 # One session, its log kept; a failed one shows the end of it.
 define run_handoff
-	$(1) $(HANDOFF_PNR) $(2) > $(HANDOFF_DIR)/$(3).log 2>&1 || (tail -30 $(HANDOFF_DIR)/$(3).log; exit 1)
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) $(1) $(HANDOFF_PNR) $(2) > $(HANDOFF_DIR)/$(3).log 2>&1 || (tail -30 $(HANDOFF_DIR)/$(3).log; exit 1)
 endef
 
 .PHONY: handoff handoff-compare check-handoff check-handoff-fault
@@ -28,22 +30,22 @@ $(HANDOFF_DIR)/.folder:
 	touch $@
 
 # copies of the flow's layout, netlist and parasitics
-$(HANDOFF_DIR)/jdec.gds: $(FLOW_DIR)/final.gds | $(HANDOFF_DIR)/.folder
+$(HANDOFF_DIR)/jdec.gds: $(HANDOFF_LAYOUT)/final.gds | $(HANDOFF_DIR)/.folder
 	cp $< $@
 
-$(HANDOFF_DIR)/jdec.v: $(FLOW_DIR)/final.odb | $(HANDOFF_DIR)/.folder
-	cp $(FLOW_DIR)/final.v $@
+$(HANDOFF_DIR)/jdec.v: $(HANDOFF_LAYOUT)/final.odb | $(HANDOFF_DIR)/.folder
+	cp $(HANDOFF_LAYOUT)/final.v $@
 
-$(HANDOFF_SPEF): $(FLOW_DIR)/final.odb | $(HANDOFF_DIR)/.folder
-	cp $(FLOW_DIR)/final.spef $@
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT)/final.odb | $(HANDOFF_DIR)/.folder
+	cp $(HANDOFF_LAYOUT)/final.spef $@
 
 $(eval $(call stamp_rule,handoff_abstract,flow/handoff_abstract.tcl flow/handoff_setup.tcl))
-$(HANDOFF_DIR)/jdec.lef $(HANDOFF_DIR)/jdec.pins &: $(FLOW_DIR)/final.odb $(call stamp,handoff_abstract) $(HANDOFF_SETUP) \
+$(HANDOFF_DIR)/jdec.lef $(HANDOFF_DIR)/jdec.pins &: $(HANDOFF_LAYOUT)/final.odb $(call stamp,handoff_abstract) $(HANDOFF_SETUP) \
   | $(HANDOFF_DIR)/.folder
 	$(call run_handoff,,flow/handoff_abstract.tcl,abstract)
 
 $(eval $(call stamp_rule,handoff_sdc,flow/handoff_sdc.tcl flow/handoff_setup.tcl $(CONSTRAINTS)))
-$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) \
+$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) \
   $(call stamp,handoff_sdc) $(HANDOFF_SETUP) | $(HANDOFF_DIR)/.folder
 	$(call run_handoff,,flow/handoff_sdc.tcl,sdc)
 
@@ -55,7 +57,7 @@ $(HANDOFF_DIR)/model_func.sdc: $(call stamp,handoff_constraints) | $(HANDOFF_DIR
 
 # Each corner in a session of its own, with only its libraries loaded.
 $(eval $(call stamp_rule,handoff_model,flow/handoff_model.tcl flow/handoff_setup.tcl))
-$(HANDOFF_DIR)/jdec_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
+$(HANDOFF_DIR)/jdec_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
   $(call stamp,handoff_model) $(HANDOFF_SETUP)
 	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_model.tcl,model_$*)
 
@@ -66,7 +68,7 @@ $(HANDOFF_DIR)/jdec_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/
 handoff-compare: $(HANDOFF_DIR)/model_compare.rst
 
 $(eval $(call stamp_rule,handoff_compare,flow/handoff_compare.tcl flow/handoff_setup.tcl))
-$(HANDOFF_DIR)/compare_%.rpt: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
+$(HANDOFF_DIR)/compare_%.rpt: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
   $(call stamp,handoff_compare) $(HANDOFF_SETUP)
 	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_compare.tcl,compare_$*)
 

@@ -1,7 +1,7 @@
 # Abstract and pin order of the routed block
 
 source flow/handoff_setup.tcl
-read_db $build_dir/final.odb
+read_db $layout_dir/final.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -5,7 +5,7 @@
 
 source flow/handoff_setup.tcl
 read_corner SS
-read_db $build_dir/final.odb
+read_db $layout_dir/final.odb
 read_spef $handoff_dir/jdec_SS_TT_FF.spef
 set ::clock_tree_built 1
 

@@ -4,6 +4,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set build_dir build/flow
+set layout_dir $::env(HANDOFF_LAYOUT)
 set handoff_dir build/handoff
 
 set_thread_count 2
