@@ -153,10 +153,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Scan chains, traced from each scan_in through the flops' QN to the next
-# SI, through any buffers that repair put in between.
+# SI, through any buffers that repair put in between. On the routed layout
+# hold repair puts up to seven buffers behind a scan input.
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
     set further {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
