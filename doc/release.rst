@@ -36,9 +36,14 @@ power at TT, workload                reported                     58.1 mW (estim
 cells after synthesis                about 50,000                 92,165
 die                                  at most 44,808.5 um2         44,808 um2
 lines, branches covered              at least 90%                 98.4%, 98.5%
-mutants, control mutants             26 of 30, 14 of 20           29 of 30, 20 of 20
+mutants, control mutants             26 of 30, 14 of 20           29 of 30, 20 of 20 [#]_
 DRC markers, router violations       none                         0, 0
 ==================================== ============================ ==========================
+
+.. [#] 19 of 20 on a machine where the equivalence proof of control mutant
+   97 is cut off by the mutant check's time limit: no input can reveal that
+   mutant (specification, Unit boundaries), so it is replaced where the
+   proof ends and counts as a survivor where it does not.
 
 The project's own checks in signoff-5 also passed: cache read latency 4
 cycles, SLVT share 9.5%, 12 scan chains of 1,569 flops each shifted on the

@@ -143,3 +143,13 @@ DRC markers judged, router violations   0, 0           0, 0
 cells after synthesis                   92,165         92,165
 die                                     44,808 um2     44,808 um2
 ======================================= ============== ==============
+
+The control-mutant figure depends on the machine. Control mutant 97 (the
+cache's test of ``op_kind`` against OP_NONE when it leaves idle, stuck at 1)
+changes no output (specification, Unit boundaries), and sign-off replaces
+it only when its equivalence proof ends within the mutant check's time
+limit. On this machine it ended, so the figure is 20 of 20. ``make
+signoff`` from a clean checkout of f65d3fb (the same design, bench and
+scripts) on another machine, with an empty build folder and HOME, had that
+proof cut off near 14 s and gave 19 of 20, with every other figure of this
+table reproduced.

@@ -39,7 +39,7 @@ reproduced exactly.
 | static IR drop | at most 3% per rail | 1.34% on VDD, 1.35% on VSS, bumps on 16 um pads (estimate) | release-1 (ir) |
 | power | reported | 58.1 mW at TT on the workload (estimate) | release-1 (power) |
 | port budgets, slew, capacitance, fanout | see the specification | met | release-1 (sdc, electrical, clocks, constrained) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.4%, branches 98.5%; 29 of 30 and 20 of 20 control mutants caught | release-1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.4%, branches 98.5%; 29 of 30, and 20 of 20 control mutants (19 of 20 where the proof of control mutant 97 is cut off by its time limit) | release-1 |
 | gate-level simulation, RTL match, routing, DRC, LVS | bench on the netlists; netlist equals the RTL; no router or deck marker | passed | release-1 |
 
 Figures marked estimate rest on the SRAMs' typical-only views or on the
