@@ -109,6 +109,7 @@ ECO_ON_LAYOUT := CHECKS_DIR=build/checks/eco PATHS_DIR=build/checks/eco/paths FL
   CAPTURE_LAYOUT=$(ECO_FLOW_DIR) RESET_NETLIST=$(ECO_FLOW_DIR)/final.v VT_INPUT=$(ECO_FLOW_DIR)/final.def \
   CACHE_RTL_DIR=$(ECO_SRC)/rtl SCAN_DEF=$(ECO_FLOW_DIR)/final.def CLOCK_DEF=$(ECO_FLOW_DIR)/final.def \
   CLOCK_SPEF=$(ECO_FLOW_DIR)/final.spef MAP_DEF=$(ECO_FLOW_DIR)/final.def PATHS_DEF=$(ECO_FLOW_DIR)/final.def
+# The two runs go one after the other: each takes about 20 GB at its peak.
 SIGNOFF_CONFIGS := jdec jdec_eco
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -121,17 +122,10 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
 	done; \
 	mkdir -p build/signoff; \
-	case "$(SIGNOFF_FLAGS)" in \
-	  *--record*) for config in $(SIGNOFF_CONFIGS); do \
-	      echo "== signoff run $$config"; \
-	      signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1; \
-	    done ;; \
-	  *) echo "== signoff run $(SIGNOFF_CONFIGS), side by side"; \
-	    for config in $(SIGNOFF_CONFIGS); do \
-	      signoff run signoff/$$config.toml --out build/signoff/$$config -j 7 $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
-	    done; \
-	    wait ;; \
-	esac; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== signoff run $$config"; \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1; \
+	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== signoff run $$config"; \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' build/signoff/$$config.log; \
