@@ -102,7 +102,7 @@ flow-pictures: $(FLOW_DIR)/5_detail_place.odb
 
 # the placed block against the floorplan and scan targets
 FLOORPLAN_DEF ?= $(FLOW_DIR)/5_detail_place.def
-check-floorplan: $(FLOORPLAN_DEF)
+check-floorplan: $(FLOORPLAN_DEF:.def=.odb)
 	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK) scripts/check_floorplan.tcl
 
 # A copy of the placed DEF with one cache macro turned to S: the check must fail.
