@@ -267,8 +267,9 @@ IDs                              ``awid`` and ``arid`` always 0, one ID each
 bursts                           INCR, ``awsize``/``arsize`` = 4 (16-byte
                                  beats), one to eight beats inside one
                                  128-byte block, never across 4 KB
-responses                        expected in order; ``rresp`` and ``bresp``
-                                 are not checked
+responses                        expected in order; bit 1 of ``rresp`` and
+                                 ``bresp`` checked (release 1.1), bit 0 not
+                                 read
 write strobes                    exactly the coefficients of the scan's band;
                                  all set for the clear
 ordering                         no address read that the same operation
@@ -276,15 +277,40 @@ ordering                         no address read that the same operation
                                  DONE
 ================================ ==============================================
 
-Because the response codes are not checked, a slave or decode error reaches
-neither STATUS nor ``reg_irq``, so the chip must report bus errors elsewhere.
-The port has no lock, cache, protection, QoS, region or user signals, and the
+From release 1.1, an SLVERR or DECERR on any R beat or B response sets
+STATUS.BUS_ERROR and, at the end of the operation, IRQ_STATUS.ERROR. The
+operation otherwise runs to its end with the data as received, so software
+must treat an image decoded with BUS_ERROR set as damaged. Responses to
+requests issued before a core reset are dropped without setting it. The chip
+must reset its AXI4 subordinate with ``m_axi_aresetn``, since the block
+expects no response to an earlier request after that reset. The port has no
+lock, cache, protection, QoS, region or user signals, and the
 interconnect supplies its own values for them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed layout, and the chip
+sees the same block at its edges:
+
+* Ports, pins, pin order and outline are unchanged, and the abstract is the
+  same but for the new cells' obstructions on M1 and M2.
+* ``m_axi_rresp[1]`` and ``m_axi_bresp[1]`` are now read. Each has an input
+  buffer next to its pin and goes to a flop of the AXI4 manager, so the
+  timing models now carry setup and hold arcs for them, and 30 data ports
+  have none (32 in release 1.0).
+* STATUS bit 7 is BUS_ERROR, and IRQ_STATUS.ERROR is also set at the end of
+  an operation with BUS_ERROR (interface description, Registers).
+* Four scan flops joined the chain from ``scan_in[7]``, which now has 1,573
+  flops; the other eleven keep 1,569.
+* Every cell of release 1.0 stays where it was, but for the 18 gates of the
+  old status read cone that the ECO removed; 74 cells were added (the
+  bus-error logic, two input buffers and three hold buffers).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into
+``make handoff`` builds every view from the ECO's routed database into
 ``build/handoff/``. None of them is committed, and each is rebuilt from the
 committed sources.
 
@@ -355,13 +381,13 @@ arcs as it derates its own cells (5%). The models' setup checks, on the other
 hand, already equal the routed netlist's setup with the 5% derates, so the
 chip must not derate the block's timing checks as well. Hold was not compared.
 
-In the models 32 data ports have no setup or clock-to-output arc:
+In the models 30 data ports have no setup or clock-to-output arc:
 
 * the AXI4 outputs that never change (``m_axi_arid``, ``m_axi_awid``,
   ``m_axi_arsize``, ``m_axi_awsize``, ``m_axi_arburst`` and
   ``m_axi_awburst``, 18 bits),
-* the AXI4 inputs that the block never reads (``m_axi_bid``,
-  ``m_axi_bresp``, ``m_axi_rid`` and ``m_axi_rresp``, 12 bits),
+* the AXI4 inputs that the block never reads (``m_axi_bid``, ``m_axi_rid``
+  and bit 0 of ``m_axi_bresp`` and ``m_axi_rresp``, 10 bits),
 * ``scan_en`` and ``scan_mode``, which the function mode holds at 0.
 
 The models also give seven of the twelve scan inputs (``scan_in[0]`` to
