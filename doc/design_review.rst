@@ -134,47 +134,47 @@ first written.
      - Comparing cones gate by gate marks almost every register as changed: a trial patch that changes two registers moves 18,272 of 18,828 register cones after synthesis, in units it does not touch.
      - serious
      - Changed registers are found by simulating both netlists on the same random register, macro and port states, plus every cone that reads a new register; the equivalence check of sign-off proves the result.
-     - the ECO stage's cone report; sign-off equiv on the ECO configuration
+     - eco-1's cone report (six register inputs); equiv and rtl in signoff-eco-2
    * - E2
      - Copying whole cones adds about 570 cells for a few gates of change, removes about 100 start cells unlisted, and loads existing nets (one on an SRAM read path with 81.6 ps of slack) that only a repair of new nets would not see.
      - serious
      - Existing nets with the same values are used as they are, so only gates between them and the new logic are copied; removed cells are listed with their reason; the whole design is timed after the ECO.
-     - ECO run record; sign-off slack on the ECO configuration
+     - eco-1 (65 gates copied, 43 nets reused, 18 removed and listed); slack in signoff-eco-2
    * - E3
      - A new flop connected by name to ``clk`` sits on the tree's root, about 350 ps early against its neighbours; a leaf picked by distance alone can be a gated one that is off during an output pass.
      - serious
      - Each new flop takes the leaf net of the nearest start flop under the same root, traced through the tree's buffers; unread ports get an input buffer.
-     - ECO run record (clock net per new flop); sign-off clocks and slack
+     - eco-1 (each new flop on a ``clk`` leaf); clocks and slack in signoff-eco-2
    * - E4
      - After ABORT the cache leaves its aborting state while R beats are still outstanding, and the manager then looks the same as in the drain after ``rst_n``, so neither gating works; the text said both count and do not count for an empty clear started in the reset drain.
      - moderate
      - The manager has its own flag for the reset drain; responses before a reset never count, and the text says which rule wins.
-     - bench runs listed in the ECO run record
+     - test=core_reset (old responses all errors after rst_n alone, an empty clear started in the first cycle after it), test=errors (errors in ABORT's drain); the hand mutants of the drain flag
    * - E5
      - New scan hops stitched after hold repair get none.
      - moderate
      - Stitching comes before routing; hold is repaired in both modes at FF on the extracted wires after the ECO route.
-     - sign-off slack, shift mode at FF
+     - eco-1 (three hold buffers); slack in signoff-eco-2, +7.8 ps in shift at FF
    * - E6
      - The start database was not named, and filler covers every free site, so a new cell can only go where filler was removed, which fails the frozen placement.
      - moderate
      - The start is release 1.0's final database; filler is removed and put back, and listed as an exception with its reason.
-     - sign-off frozen on the ECO configuration
+     - frozen in signoff-eco-2
    * - E7
      - Nothing proved the ECO netlist against the patched RTL, the ECO had no targets, the unread-input list still named the response codes, and the bench memory only returned OKAY.
      - moderate
      - Equivalence and RTL checks on the ECO configuration, targets stated in the specification, the unread list narrowed to bit 0, error injection in the bench.
-     - sign-off on the ECO configuration; bench runs
+     - signoff-eco-2 (equiv, rtl, structure); test=errors, core_reset, register_reset, reset_edges
    * - E8
      - The interface described release 1.1 only, while ``rtl/`` still builds release 1.0, so a bench written from it fails there.
      - moderate
      - The interface and specification say what release 1.0 does at STATUS bit 7.
-     - the release's bench and sign-off, unchanged
+     - release 1.0's bench and sign-off configuration, unchanged
    * - E9
      - At a normal end up to two reads queued in the manager are still issued after the cache stops, which the text on scan end denied.
      - minor
      - The text says so, and an error on such a read counts.
-     - interface table row
+     - text only: no bench run puts an error on such a read, since the bench's scans leave none queued
    * - E10
      - ``m_axi_aresetn`` had no row; a late response from a subordinate that was not reset would wrap the outstanding count.
      - minor
@@ -184,4 +184,4 @@ first written.
      - ABORT written with a start bit while busy sets ERROR at the write, and the end sets it again, so "one interrupt" was wrong.
      - minor
      - The table says ERROR can be set twice.
-     - interface table row
+     - test=errors (ABORT with a start bit while busy, ERROR cleared in the drain and set again at the end)

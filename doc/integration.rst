@@ -10,14 +10,19 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-This page describes release 1.0 (commit b376c23, layout route-8). Its
-figures come from the release's two runs from a clean checkout unless a row
-names another run: signoff-5, ``make signoff`` with the project's own checks
-on the routed design, and release-1, ``signoff run signoff/jdec.toml
---release``. Both gave SIGNOFF PASS. The run records (*Release 1.0*) give
-their report lines. Figures marked *estimate* rest on the SRAMs'
-typical-only timing views or on assumed SRAM power (see `What the views
-leave out`_).
+This page describes release 1.1 (commit 45037ea), the bus-error ECO on
+release 1.0's layout route-8 (see `Changes from release 1.0`_). The ECO
+moved no cell of route-8 and changed no port, pin, strap or clock tree
+branch but the leaf nets of its four new flops, so the figures of the
+pins, the grid and the clocks still come from release 1.0's runs from a
+clean checkout: signoff-5, ``make signoff`` with the project's own checks on
+the routed design, and release-1, ``signoff run signoff/jdec.toml
+--release``. Figures of release 1.1 name its runs: signoff-eco-2, the ECO
+configuration's recorded sign-off, and signoff-6 and release-2, the runs of
+release 1.1 from a clean checkout. The run records (*Release 1.0*, *Release
+1.1 ECO*) give their report lines. Figures marked *estimate* rest on the
+SRAMs' typical-only timing views or on assumed SRAM power (see `What the
+views leave out`_).
 
 Outline and pins
 ----------------
@@ -344,17 +349,17 @@ view                                   content
                                        netlist's own timing, with and without OCV
 ====================================== ==================================================
 
-The hand-off check of ``make handoff`` in signoff-5 (route-8)
-held the netlist, the abstract, the pin order, the three timing models and the
+The hand-off check of ``make handoff`` on the ECO's layout (eco-1) held the
+netlist, the abstract, the pin order, the three timing models and the
 parasitics to the netlist's 790 ports, and found the 15 SRAMs in ``jdec.gds``
 as empty cells.
 
 Sign-off extracts the routed layout once, with the kit's one set of RC rules,
 and times every corner on that extraction, so one file is handed off for all
-three. It is the flow's own extraction, with 150.1 pF of total net
-capacitance (``make handoff`` on route-8). Sign-off's own re-extraction of the
-same layout gave 138.2 pF (release-1), so the delivered parasitics are the more
-pessimistic of the two.
+three. It is the flow's own extraction, with 150.5 pF of total net
+capacitance (``make handoff`` on eco-1). Sign-off's own re-extraction of the
+same layout gave 138.6 pF (signoff-eco-2), so the delivered parasitics are the
+more pessimistic of the two.
 
 The abstract's obstructions keep the chip's router out of the block but let it
 reach every pin from the edge:
@@ -400,7 +405,7 @@ as the constraints set them.
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table comes from ``make handoff`` in signoff-5 (route-8).
+The table comes from ``make handoff`` on the ECO's layout (eco-1, signoff-6).
 For each interface it gives the port with the worst setup slack among its
 data inputs and the one with the worst slack among its outputs, at each
 corner. The routed netlist is timed with the models' constraints and the
@@ -418,27 +423,27 @@ corner port             kind            clock   routed   routed  model model min
 SS     m_axi_arready    setup           clk     73.0     42.8    73.0  +30.2       0.0
 SS     m_axi_wdata[4]   clock-to-output clk     682.1    649.6   649.9 +0.3        -32.2
 SS     bs_tvalid        setup           clk     93.2     61.7    93.2  +31.5       0.0
-SS     bs_tready        clock-to-output clk     499.5    475.7   476.2 +0.5        -23.3
-SS     pix_tready       setup           clk     148.5    114.5   148.5 +34.0       0.0
-SS     pix_tvalid       clock-to-output clk     498.6    474.8   475.1 +0.3        -23.5
-SS     reg_rst_n        setup           reg_clk 229.8    208.6   229.8 +21.2       0.0
-SS     reg_rdata[4]     clock-to-output reg_clk 401.8    382.6   382.8 +0.2        -18.9
+SS     bs_tready        clock-to-output clk     499.7    475.9   476.4 +0.5        -23.3
+SS     pix_tready       setup           clk     148.6    114.6   148.6 +34.0       0.0
+SS     pix_tvalid       clock-to-output clk     498.5    474.8   475.1 +0.3        -23.5
+SS     reg_rst_n        setup           reg_clk 229.7    208.5   229.7 +21.2       0.0
+SS     reg_rdata[4]     clock-to-output reg_clk 401.8    382.7   382.9 +0.2        -18.9
 TT     m_axi_arready    setup           clk     39.2     16.9    39.2  +22.3       0.0
-TT     m_axi_wdata[103] clock-to-output clk     505.9    481.8   482.0 +0.2        -23.9
+TT     m_axi_wdata[103] clock-to-output clk     506.0    481.9   482.1 +0.2        -23.9
 TT     bs_tvalid        setup           clk     50.6     27.7    50.6  +22.9       0.0
-TT     bs_tready        clock-to-output clk     364.7    347.3   347.6 +0.3        -17.1
-TT     pix_tready       setup           clk     92.8     67.8    92.8  +25.1       0.0
-TT     pix_tvalid       clock-to-output clk     361.3    344.1   344.5 +0.4        -16.8
-TT     reg_rst_n        setup           reg_clk 167.0    151.2   167.0 +15.9       0.0
-TT     reg_rdata[4]     clock-to-output reg_clk 283.2    269.7   269.9 +0.1        -13.4
+TT     bs_tready        clock-to-output clk     364.8    347.4   347.7 +0.3        -17.1
+TT     pix_tready       setup           clk     92.9     67.8    92.9  +25.1       0.0
+TT     pix_tvalid       clock-to-output clk     361.3    344.1   344.4 +0.4        -16.8
+TT     reg_rst_n        setup           reg_clk 167.0    151.1   166.9 +15.9       0.0
+TT     reg_rdata[4]     clock-to-output reg_clk 283.3    269.8   269.9 +0.1        -13.4
 FF     m_axi_arready    setup           clk     25.7     7.7     25.7  +18.0       0.0
-FF     m_axi_wdata[103] clock-to-output clk     417.7    397.8   398.1 +0.3        -19.6
-FF     bs_tvalid        setup           clk     29.8     11.6    29.9  +18.2       0.0
-FF     bs_tready        clock-to-output clk     287.7    274.0   274.3 +0.2        -13.5
+FF     m_axi_wdata[103] clock-to-output clk     417.8    397.9   398.2 +0.3        -19.6
+FF     bs_tvalid        setup           clk     29.9     11.6    29.9  +18.3       0.0
+FF     bs_tready        clock-to-output clk     287.8    274.1   274.3 +0.2        -13.5
 FF     pix_tready       setup           clk     64.1     44.0    64.1  +20.1       0.0
 FF     pix_tvalid       clock-to-output clk     283.3    269.8   270.1 +0.3        -13.2
 FF     reg_rst_n        setup           reg_clk 133.7    120.8   133.7 +12.9       0.0
-FF     reg_rdata[4]     clock-to-output reg_clk 214.8    204.5   204.6 +0.1        -10.1
+FF     reg_rdata[4]     clock-to-output reg_clk 214.8    204.6   204.6 +0.1        -10.1
 ====== ================ =============== ======= ======== ======= ===== =========== ===========
 
 Clock-to-output in the models is within 0.5 ps of the routed netlist's

@@ -37,6 +37,10 @@ signoff-4                 bda597b sign-off       met      0        +10.9   0    
 signoff-5                 b376c23 sign-off       met      0        +10.9   0        0         15,564
 release-1                 b376c23 release        met      0        +10.9   0        0         15,564
 ir-single-8               b376c23 power, IR      n/a      n/a      n/a     n/a      n/a       15,564
+eco-0                     draft   ECO, finish    +50.5    0        +11.0   0        0         n/a
+eco-1                     6222442 ECO, finish    +50.5    0        +11.0   0        0         15,569
+signoff-eco-1             6222442 sign-off       met      0        +7.8    0        not done  15,569
+signoff-eco-2             6222442 sign-off       met      0        +7.8    0        0         15,569
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -61,3 +65,5 @@ Records:
   measured at the ports, and the worst paths on record.
 * ``release.rst``: release 1.0, the whole sign-off and the release run from
   a clean checkout of the release commit.
+* ``eco.rst``: the bus-error ECO of release 1.1 on route-8 (eco-0, eco-1),
+  and the sign-offs of the ECO configuration.
