@@ -41,6 +41,8 @@ eco-0                     draft   ECO, finish    +50.5    0        +11.0   0    
 eco-1                     6222442 ECO, finish    +50.5    0        +11.0   0        0         15,569
 signoff-eco-1             6222442 sign-off       met      0        +7.8    0        not done  15,569
 signoff-eco-2             6222442 sign-off       met      0        +7.8    0        0         15,569
+signoff-7                 35e08fa sign-off       met      0        +7.8    0        0         15,569
+release-3                 35e08fa release        met      0        +7.8    0        0         15,569
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -63,7 +65,8 @@ Records:
   scans, and the stalled copy that the method must see.
 * ``signoff_closure.rst``: signoff-4, the closure run with the rates
   measured at the ports, and the worst paths on record.
-* ``release.rst``: release 1.0, the whole sign-off and the release run from
-  a clean checkout of the release commit.
+* ``release.rst``: releases 1.1 (signoff-7, release-3) and 1.0 (signoff-5,
+  release-1), the whole sign-offs and the release runs from clean checkouts
+  of the release commits.
 * ``eco.rst``: the bus-error ECO of release 1.1 on route-8 (eco-0, eco-1),
   and the sign-offs of the ECO configuration.

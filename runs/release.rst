@@ -1,3 +1,172 @@
+Release 1.1
+===========
+
+Both runs of release 1.1 started from a fresh clone of commit 35e08fa, with
+an empty build folder and an empty HOME, one after the other in the same
+clone, on a machine of 15 cores and 47 GB. signoff-6 and release-2, the
+same runs on 45037ea (the same design, bench, patches and scripts), did not
+finish: the machine they ran on was replaced while the project's checks of
+signoff-6 were running, after both sign-off runs had given SIGNOFF PASS, and
+nothing of theirs is used here.
+
+signoff-7: make signoff
+-----------------------
+
+``make signoff`` rebuilt release 1.0's layout (route-8) to GDS, the ECO on
+its final database (``make eco-gds``: 4 registers added, 6 endpoints
+changed, 65 cells copied), both layout pictures and the hand-off views from
+the ECO's layout, ran the whole sign-off of both configurations one after
+the other, and then the project's checks on both routed layouts. It ended
+``signoff: 25 passed, 0 failed`` after 1 h 58 min, with at most 20.6 GB
+resident. The ECO's layout picture is byte for byte the one committed as
+doc/images/layout.png.
+
+Release 1.0's configuration::
+
+    PASS  slack        36 of 36 items passed, 725 s
+    PASS  mutants      2 of 2 items passed, 1835 s
+    PASS  rtl          7 of 7 items passed, 2245 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jdec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ECO's configuration::
+
+    PASS  bench        16 of 16 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 283 s
+    PASS  frozen       6 of 6 items passed, 392 s
+    PASS  slack        36 of 36 items passed, 589 s
+    PASS  mutants      2 of 2 items passed, 2094 s
+    PASS  rtl          7 of 7 items passed, 2627 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every other check of both runs passed too. The lock check had nothing to
+compare in this clone, which has no locked copy of the limits beside it.
+The record check held each run's figures to runs/signoff.csv (signoff-4 for
+release 1.0, signoff-eco-2 for the ECO), and all 21 agreed in both.
+
+The project's checks on the routed designs (12 on route-8 and 11 on the ECO's
+layout, which with the two sign-off runs make the 25):
+
+=================== ======================================= =======================================
+check               route-8 (release 1.0)                   ECO layout (release 1.1)
+=================== ======================================= =======================================
+check-floorplan     utilization 54.6% placed, 12 chains     utilization 56.4% after clock tree and
+                    of 1,569 flops                          hold buffers; chains of 1,569 and one
+                                                            of 1,573 (from ``scan_in[7]``)
+check-capture       hold +33.1 ps at SS, +11.0 ps at FF     hold +31.5 ps at SS, +9.7 ps at FF, at
+                                                            ``u_axi_mgr.response_error``
+check-reset         16 of 16 random starts passed           (release 1.0 RTL only)
+check-reset-netlist 8 of 8 random starts passed             8 of 8 random starts passed
+check-vt            SLVT 9.5% (9,883 of 104,011)            SLVT 9.5% (9,892 of 104,067)
+check-cache-latency 4 cycles                                4 cycles, on the patched RTL
+check-scan          12 chains shifted, 0 wrong bits         12 chains shifted, 0 wrong bits
+check-clock-tree    clk 35.1 ps, SRAM pins 32.4 ps,         the same
+                    reg_clk 10.7 ps skew
+check-handoff       (views from the ECO only)               790 ports in every view, from the ECO
+check-memory-map    15 macros, table unchanged              15 macros, table unchanged
+check-rate-stall    1.0156 cycles a correction bit          (release 1.0 bench only)
+prove-start-kind    proof passed                            (release 1.0 RTL only)
+eco-mutants         n/a                                     13 of 13 caught
+report-paths        setup +55.9 ps, hold +10.9 ps           setup +55.9 ps, hold +7.8 ps at
+                                                            ``m_axi_bresp[1]``
+=================== ======================================= =======================================
+
+The utilization figures differ in what they read: release 1.0's check
+reads the detail-placed database and the ECO's its database after hold
+repair, which holds the clock tree and every hold buffer of route-8.
+
+Mutants: release 1.0's configuration caught 29 of 30 mutants and 20 of 20
+control mutants (the proof of control mutant 97 ended in time and replaced
+it); the ECO's caught 29 of 30 and 19 of 20, with control mutant 97's proof
+cut off, as in signoff-eco-2. Mutant 17 survives in both (specification,
+*Scan types*); control mutant 97 changes no output (specification, *Unit
+boundaries*), which ``make prove-start-kind`` proves.
+
+release-3: the release bars
+---------------------------
+
+``signoff run signoff/jdec_eco.toml --release --out build/signoff/release -j
+8`` ran in the same clone after signoff-7, on its build, in 53 min with at
+most 20.5 GB resident, and gave SIGNOFF PASS with nothing open::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 37 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  bench        16 of 16 items passed, 102 s
+    PASS  grid         7 of 7 items passed, 181 s
+    PASS  crossings    6 of 6 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  placement    4 of 4 items passed, 319 s
+    PASS  design       14 of 14 items passed, 331 s
+    PASS  frozen       6 of 6 items passed, 412 s
+    PASS  coverage     3 of 3 items passed, 425 s
+    PASS  lvs          7 of 7 items passed, 625 s
+    PASS  electrical   13 of 13 items passed, 775 s
+    PASS  parasitics   3 of 3 items passed, 776 s
+    PASS  slack        36 of 36 items passed, 779 s
+    PASS  corners      11 of 11 items passed, 779 s
+    PASS  power        4 of 4 items passed, 900 s
+    PASS  macros       19 of 19 items passed, 1177 s
+    PASS  ir           2 of 2 items passed, 1407 s
+    PASS  gatesim      24 of 24 items passed, 1870 s
+    PASS  routing      6 of 6 items passed, 1910 s
+    PASS  drc          3 of 3 items passed, 1957 s
+    PASS  mutants      2 of 2 items passed, 2146 s
+    PASS  constrained  19 of 19 items passed, 2199 s
+    PASS  exceptions   3 of 3 items passed, 2199 s
+    PASS  clocks       13 of 13 items passed, 2199 s
+    PASS  sdc          23 of 23 items passed, 2200 s
+    PASS  rtl          7 of 7 items passed, 3147 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.055865 hold_slack_ns=0.007779 synth_cells=92785 power_mw=58.137 ...
+    SIGNOFF PASS jdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The figures line is cut short here; every figure equals the ECO
+configuration's in signoff-7 and signoff-eco-2. Frozen found 0 changes to
+ports, pins, pin order, outline and placement beyond the 18 listed
+removals, and its figures are those of the table below. Mutants were 29 of
+30 and control mutants 19 of 20: mutant 17 and control mutant 97 survived,
+mutant 97's proof cut off by the time limit as in the ECO's run of
+signoff-7.
+
+=============================== ================= ================= =================
+figure                          release 1.0       ECO target        release-3
+                                (release-1)
+=============================== ================= ================= =================
+start cells moved               n/a               0                 0
+cells added                     n/a               at most 138       74
+cells removed                   n/a               listed            18
+cells resized                   n/a               n/a               0
+nets rerouted                   n/a               n/a               284
+setup, function, SS             +55.9 ps          at least +45.9    +55.9 ps
+hold, worst (shift, FF)         +10.9 ps          at least +5.9     +7.8 ps
+hold, function, FF              +10.9 ps          n/a               +8.3 ps
+hold, function, SS              +32.8 ps          n/a               +29.6 ps
+IR drop, VDD / VSS              1.34% / 1.35%     at most 3%        1.34% / 1.35%
+power at TT, workload           58.1 mW           reported          58.1 mW
+cells after synthesis           92,165            n/a               92,785
+lines, branches                 98.4%, 98.5%      at least 90%      98.4%, 98.5%
+mutants, control mutants        29/30, 20/20      26/30, 14/20      29/30, 19/20
+DRC markers judged, router      0, 0              none              0, 0
+violations
+=============================== ================= ================= =================
+
+Unchecked or open after release 1.1's runs: the lock check had no locked
+copy to compare in a clean clone; antenna rules, a rebuilt view, hardened
+sub-blocks and project faults do not exist, so those checks had nothing to
+judge; DRC ran on 95 of the die's 473 windows; LVS traced metal to pins
+without device extraction; the rtl check rests part of its compare points on
+random simulation; SRAM figures are estimates. The README lists every open
+item with its cause.
+
 Release 1.0
 ===========
 
