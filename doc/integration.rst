@@ -10,7 +10,7 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-This page describes release 1.1 (commit 45037ea), the bus-error ECO on
+This page describes release 1.1 (commit 35e08fa), the bus-error ECO on
 release 1.0's layout route-8 (see `Changes from release 1.0`_). The ECO
 moved no cell of route-8 and changed no port, pin, strap or clock tree
 branch but the leaf nets of its four new flops, so the figures of the
@@ -18,9 +18,9 @@ pins, the grid and the clocks still come from release 1.0's runs from a
 clean checkout: signoff-5, ``make signoff`` with the project's own checks on
 the routed design, and release-1, ``signoff run signoff/jdec.toml
 --release``. Figures of release 1.1 name its runs: signoff-eco-2, the ECO
-configuration's recorded sign-off, and signoff-6 and release-2, the runs of
+configuration's recorded sign-off, and signoff-7 and release-3, the runs of
 release 1.1 from a clean checkout. The run records (*Release 1.0*, *Release
-1.1 ECO*) give their report lines. Figures marked *estimate* rest on the
+1.1* and *Release 1.1 ECO*) give their report lines. Figures marked *estimate* rest on the
 SRAMs' typical-only timing views or on assumed SRAM power (see `What the
 views leave out`_).
 
@@ -405,7 +405,8 @@ as the constraints set them.
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table comes from ``make handoff`` on the ECO's layout (eco-1, signoff-6).
+The table comes from ``make handoff`` on the ECO's layout (eco-1), and
+signoff-7 gave the same table again.
 For each interface it gives the port with the worst setup slack among its
 data inputs and the one with the worst slack among its outputs, at each
 corner. The routed netlist is timed with the models' constraints and the

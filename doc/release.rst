@@ -1,5 +1,77 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``jdec`` is commit 35e08fa. It adds STATUS.BUS_ERROR, which
+reports SLVERR and DECERR responses on the AXI4 manager (interface
+description, Registers; specification, Bus errors), as a functional ECO on
+release 1.0's routed layout. The RTL, bench and layout scripts of release
+1.0 are unchanged and still rebuild route-8; the RTL and bench changes are
+the patches in ``eco/``, and ``make eco`` carries the changed logic into
+route-8's final database. The hand-off views come from the ECO's layout.
+
+Sign-off
+~~~~~~~~
+
+Both runs started from a clean checkout of the release commit, with an
+empty build folder and an empty HOME, one after the other in the same clone
+(run records, *Release 1.1*).
+
+============ ================================================ ===============
+run          command                                          verdict
+============ ================================================ ===============
+signoff-7    ``make signoff`` (both configurations)           SIGNOFF PASS for
+                                                              both, every
+                                                              project check
+                                                              passed
+release-3    ``signoff run signoff/jdec_eco.toml --release``  SIGNOFF PASS
+============ ================================================ ===============
+
+The same two runs on 45037ea (signoff-6, release-2) did not finish, since
+the machine they ran on was replaced; nothing of theirs is used.
+
+==================================== ============================ ==========================
+figure                               limit or target              release 1.1
+==================================== ============================ ==========================
+start cells moved                    0                            0
+cells added, removed, resized        at most 138 added            74, 18, 0
+setup, function, SS                  met, at least +45.9 ps       +55.9 ps
+hold, SS and FF, both modes          met, at least +5.9 ps        +29.6 ps, +7.8 ps
+Huffman symbols                      at most 2.0 cycles each      2.0000
+correction bits                      at most 1.0 cycle each       1.0000
+output pass                          at most 16 cycles a block    15.745
+IR drop, VDD and VSS                 at most 3%                   1.34%, 1.35% (estimate)
+power at TT, workload                reported                     58.1 mW (estimate)
+cells after synthesis                about 50,000                 92,785
+lines, branches covered              at least 90%                 98.4%, 98.5%
+mutants, control mutants             26 of 30, 14 of 20           29 of 30, 19 of 20 [#]_
+bus-error hand mutants               all                          13 of 13
+DRC markers, router violations       none                         0, 0
+==================================== ============================ ==========================
+
+.. [#] 20 of 20 where the equivalence proof of control mutant 97 ends within
+   the mutant check's time limit; in signoff-7 it did in the run of release
+   1.0's configuration and not in the ECO's. The mutant changes no output
+   (specification, Unit boundaries).
+
+The figures are those of release-3 and signoff-7, which agree.
+
+What changed from 1.0: STATUS bit 7 and the ERROR interrupt for bus errors;
+``m_axi_rresp[1]`` and ``m_axi_bresp[1]`` are read, with timing arcs in the
+models; four scan flops joined the chain from ``scan_in[7]``. Ports, pins,
+pin order and outline are those of 1.0 (integration notes, Changes from
+release 1.0).
+
+Known limitations are those of 1.0, with these additions: hold is 3.1 ps
+below 1.0's; sign-off's mutant draw has no mutant in the new logic, for
+which the project's hand mutants stand in; the ECO's choice of changed logic
+rests on random simulation, and the equivalence and RTL checks prove the
+result. The README lists every open item.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``jdec``, the progressive JPEG decoder block, is commit
 b376c23. It holds the frozen RTL (IDCT_COLUMNS = 4), its testbench and
@@ -9,7 +81,7 @@ sources, the sign-off configuration with the specification's limits, and
 the scripts that build the hand-off views.
 
 Sign-off
---------
+~~~~~~~~
 
 Both runs started from a clean checkout of the release commit, with an
 empty build folder and an empty HOME.
@@ -52,7 +124,7 @@ timing, the clock tree, the floorplan, the memory map and the hand-off
 views.
 
 Views delivered
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` builds them into ``build/handoff``: the routed GDS (the
 SRAMs as empty cells), the gate netlist, one SPEF for the SS, TT and FF
@@ -62,7 +134,7 @@ comparison of the models with the routed netlist. The integration notes
 describe each of them and what the chip must supply.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * Figures that rest on the SRAMs' typical-only views or assumed power are
   estimates, and the SRAMs' layouts are empty in the kit.
