@@ -158,8 +158,10 @@ synthesis through global placement with its checks, equivalence of that
 netlist with the RTL, the early sign-off on the placed design, the
 project's own checks with their fault tests, and the ECO configuration's
 lock, design and bench checks on the patched copy, and ends with a pass and
-fail count; it took 19 minutes in a clean clone at commit 35e08fa ("ci: 22
-passed, 0 failed").
+fail count. In a clean clone of commit 4cb3e5e with an empty HOME it took
+23 minutes and gave "ci: 22 passed, 0 failed", twice side by side: once with
+the system's own python3, for which `.ci/run` installs pytest and Pillow
+from the distribution, and once with a python3 where pip installs them.
 
 `make signoff` builds every stage of release 1.0 to GDS, then the ECO
 (`make eco`), the layout pictures and the hand-off views, runs the whole
