@@ -92,7 +92,6 @@ release-3: the release bars
 8`` ran in the same clone after signoff-7, on its build, in 53 min with at
 most 20.5 GB resident, and gave SIGNOFF PASS with nothing open::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 37 s
     N/A   antenna      the kit has no antenna rules
@@ -129,7 +128,8 @@ most 20.5 GB resident, and gave SIGNOFF PASS with nothing open::
     figures: ... setup_slack_ns=0.055865 hold_slack_ns=0.007779 synth_cells=92785 power_mw=58.137 ...
     SIGNOFF PASS jdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The figures line is cut short here; every figure equals the ECO
+The lock check's line, N/A because this clone has no locked copy of the
+limits beside it, and the figures line's middle are left out here; every figure equals the ECO
 configuration's in signoff-7 and signoff-eco-2. Frozen found 0 changes to
 ports, pins, pin order, outline and placement beyond the 18 listed
 removals, and its figures are those of the table below. Mutants were 29 of
