@@ -8,7 +8,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 RTL_FILES ?= rtl/jdec_pkg.sv $(filter-out rtl/jdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*)
-FLOW_SETUP_FILES := flow/setup.tcl
+FLOW_SETUP_FILES := flow/setup.tcl flow/grade.tcl
 
 # Content stamps. A stage depends on a stamp of its source files, and the
 # stamp is rewritten only when their content differs from the last build's,
@@ -39,7 +39,7 @@ $(FLOW_DIR)/macros.lef.list $(FLOW_DIR)/macros.lib.list &: $(call stamp,macros)
 	flow/macro_list.sh $(PLATFORM_DIR) $(FLOW_DIR)
 
 synth: $(SYNTH_DIR)/jdec.v
-$(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/check_withdrawn.sh))
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/grade.tcl flow/check_withdrawn.sh))
 $(SYNTH_DIR)/jdec.v: $(call stamp,synth) $(FLOW_DIR)/macros.lib.list
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_DIR) jdec constraints/jdec_func.sdc $(FLOW_DIR)/macros.lib.list $(RTL_FILES) \
@@ -76,7 +76,8 @@ flow-ci: $(FLOW_DIR)/4_global_place.odb
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(FLOW_DIR)/check_design.log
 	flow/check_withdrawn.sh $(FLOW_DIR)/4_global_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv
-	signoff run signoff/jdec.toml --early $(FLOW_DIR)/4_global_place.def
+	signoff run signoff/jdec.toml --early $(FLOW_DIR)/4_global_place.def --out build/signoff/early
+	signoff run signoff/jdec_1ghz.toml --early $(FLOW_DIR)/4_global_place.def --out build/signoff/early_1ghz
 
 # The CI check on a damaged copy: a constraint that names nothing, an output
 # without its delay, a macro turned to S and a flop without VDD must each be
@@ -118,7 +119,7 @@ check-withdrawn-fault: $(SYNTH_DIR)/jdec.v
 
 # Clock tree, routing and finish. Each stage starts from the last one's
 # database, at both corners.
-LATE_SETUP_FILES := flow/corners.tcl
+LATE_SETUP_FILES := flow/corners.tcl flow/grade.tcl
 
 .PHONY: cts route global-route finish gds
 

@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set build_dir build/flow
 set func_sdc constraints/jdec_func.sdc
+source flow/grade.tcl
 
 set_thread_count 4
 
