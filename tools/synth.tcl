@@ -38,6 +38,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy {jdec_regport jdec_csr jdec_bsfe jdec_entropy jdec_ccache jdec_axi_mgr jdec_dequant jdec_idct jdec_mcubuf jdec_upsample}
 
 read_rtl -top $top {*}$rtl_files
+source flow/grade.tcl
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis aims 5% past the layout's late derate: its estimate of the
