@@ -11,7 +11,7 @@ help:
 	@echo "make place       synthesis through detailed placement"
 	@echo "make checks      the project's own checks"
 	@echo "make eco         the ECO stage: eco/*.patch on the routed database"
-	@echo "make signoff     the layout from a clean build, then the full sign-off"
+	@echo "make signoff     the layout from a clean build, then the full sign-off at both speed grades"
 
 include flow/flow.mk
 include checks/checks.mk
@@ -26,11 +26,16 @@ include checks/power.mk
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# The function checks run on the sources alone.
+# The function checks run on the sources alone. The 1 GHz grade shares the
+# RTL, so its bench run at 1.0 ns is enough there.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_1GHZ ?= lock,design,bench
 
 function:
-	signoff run signoff/jdec.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
+	status=0; \
+	signoff run signoff/jdec.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8 || status=1; \
+	signoff run signoff/jdec_1ghz.toml --only $(FUNCTION_CHECKS_1GHZ) --out build/signoff/function_1ghz -j 8 || status=1; \
+	exit $$status
 
 # Each step runs even when an earlier one failed, so one landing shows every
 # miss; the last line counts them.
@@ -38,7 +43,7 @@ CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorpl
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
   check-memory-map check-memory-map-fault check-rate-stall bus-error-mutants-fault eco-fault \
-  check-gate-enables check-gate-enables-fault check-power-saving-fault
+  check-gate-enables check-gate-enables-fault check-power-saving-fault check-grade-design check-grade-design-fault check-pins check-pins-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -107,12 +112,15 @@ unit-idct:
 # run counts as passed only on SIGNOFF PASS.
 SIGNOFF_CHECKS := check-floorplan check-capture check-reset check-reset-netlist check-vt check-cache-latency \
   check-scan check-clock-tree check-handoff check-memory-map check-rate-stall prove-start-kind bus-error-mutants \
-  check-gate-enables power-breakdown power-breakdown-fault check-power-saving report-paths
+  check-gate-enables power-breakdown power-breakdown-1ghz power-breakdown-fault check-power-saving report-paths
 SIGNOFF_ON_LAYOUT := RESET_NETLIST=build/flow/final.v VT_INPUT=build/flow/final.def SCAN_DEF=build/flow/final.def \
   CLOCK_DEF=build/flow/final.def MAP_DEF=build/flow/final.def CLOCK_SPEF=build/flow/final.spef
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# One configuration a speed grade, run one after the other, since each run
+# takes most of the machine's memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADES := jdec jdec_1ghz
 
 signoff:
 	@passed=0; failed=0; missed=""; \
@@ -121,11 +129,13 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; exit 1; }; \
 	done; \
 	mkdir -p build/signoff; \
-	echo "== signoff run jdec"; \
-	signoff run signoff/jdec.toml --out build/signoff/jdec -j 8 $(SIGNOFF_FLAGS) > build/signoff/jdec.log 2>&1; \
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' build/signoff/jdec.log; \
-	if grep -q '^SIGNOFF PASS' build/signoff/jdec.log; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); missed="$$missed signoff-run-jdec($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/jdec.log | tail -1))"; fi; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== signoff run $$grade"; \
+	  signoff run signoff/$$grade.toml --out build/signoff/$$grade -j 8 $(SIGNOFF_FLAGS) > build/signoff/$$grade.log 2>&1; \
+	  grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' build/signoff/$$grade.log; \
+	  if grep -q '^SIGNOFF PASS' build/signoff/$$grade.log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed signoff-run-$$grade($$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$grade.log | tail -1))"; fi; \
+	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_ON_LAYOUT); then passed=$$((passed + 1)); \

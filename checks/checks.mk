@@ -169,7 +169,7 @@ CLOCK_DIR ?= $(CHECKS_DIR)/clock
 
 check-clock-tree:
 	mkdir -p $(CLOCK_DIR)
-	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	CORE_PERIOD_PS=1000 CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
 	  $(ROUTER_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/clock.log 2>&1 || status=1; \
 	grep -e '^FIGURE' -e '^clock_report' -e 'rror' $(CLOCK_DIR)/clock.log; \
 	exit $${status:-0}
@@ -185,13 +185,13 @@ check-clock-tree-fault:
 # IR feed points: the sign-off configuration's block against the bump map.
 .PHONY: check-bump-sources check-bump-sources-fault
 check-bump-sources:
-	python3 scripts/bump_sources.py signoff/jdec.toml
+	python3 scripts/bump_sources.py signoff/parts/jdec_block.toml
 
 # A copy with one feed point moved by 0.1 um: the check must fail.
 check-bump-sources-fault:
 	mkdir -p $(CHECKS_DIR)
-	sed 's/\["M9", 75.036, 26.5\]/["M9", 75.036, 26.6]/' signoff/jdec.toml > $(CHECKS_DIR)/fault_sources.toml
-	! cmp -s signoff/jdec.toml $(CHECKS_DIR)/fault_sources.toml
+	sed 's/\["M9", 75.036, 26.5\]/["M9", 75.036, 26.6]/' signoff/parts/jdec_block.toml > $(CHECKS_DIR)/fault_sources.toml
+	! cmp -s signoff/parts/jdec_block.toml $(CHECKS_DIR)/fault_sources.toml
 	! python3 scripts/bump_sources.py $(CHECKS_DIR)/fault_sources.toml
 
 # Memory map: the macro table of the document against the macros of a
@@ -254,13 +254,45 @@ bus-error-mutants-fault:
 
 # IR drop with one feed point a bump (the middle one of each pad's five), the
 # bound that the integration notes give a chip that cannot meet the 16 um pad:
-# a copy of the sign-off configuration with the other feed points taken out.
+# a copy of a grade's configuration (IR_GRADE) whose shared settings have
+# the other feed points taken out.
+IR_GRADE ?= jdec
 .PHONY: ir-single
 ir-single:
 	mkdir -p build/signoff
-	sed -E '/^  \["M9", [0-9.]+, (23\.0|26\.5|33\.5|37\.0|73\.0|76\.5|83\.5|87\.0)\],?$$/d' signoff/jdec.toml \
-	  > build/signoff/ir_single.toml
-	[ $$(grep -c '^  \["M9", ' build/signoff/ir_single.toml) -eq 32 ]
+	sed -E '/^  \["M9", [0-9.]+, (23\.0|26\.5|33\.5|37\.0|73\.0|76\.5|83\.5|87\.0)\],?$$/d' signoff/parts/jdec_block.toml \
+	  > build/signoff/ir_single_block.toml
+	[ $$(grep -c '^  \["M9", ' build/signoff/ir_single_block.toml) -eq 32 ]
+	sed 's|signoff/parts/jdec_block.toml|build/signoff/ir_single_block.toml|' signoff/$(IR_GRADE).toml > build/signoff/ir_single.toml
+	grep -q 'build/signoff/ir_single_block.toml' build/signoff/ir_single.toml
 	signoff run build/signoff/ir_single.toml --only power,ir --out build/signoff/ir_single -j 2 \
 	  > build/signoff/ir_single.log 2>&1; grep -E '^(PASS|FAIL|SIGNOFF) |drop/' build/signoff/ir_single.log; \
 	  grep -q '^PASS  ir ' build/signoff/ir_single.log
+
+# The 1 GHz grade's design description: design.json with the core clock at
+# 1.0 ns and nothing else changed.
+.PHONY: check-grade-design check-grade-design-fault
+check-grade-design:
+	python3 scripts/grade_design.py --check design_1ghz.json
+
+# A copy whose bench list lost a run: the check must fail.
+check-grade-design-fault:
+	mkdir -p $(CHECKS_DIR)
+	grep -v '"+test=padding",' design_1ghz.json > $(CHECKS_DIR)/fault_grade_design.json
+	! cmp -s design_1ghz.json $(CHECKS_DIR)/fault_grade_design.json
+	! python3 scripts/grade_design.py --check $(CHECKS_DIR)/fault_grade_design.json
+
+# Pins and pin order: every signal pin of a placed DEF at release 2.0's
+# position, layer and shape. Pins are placed in the floorplan, so CI's
+# global placement serves.
+.PHONY: check-pins check-pins-fault
+PINS_DEF ?= build/flow/4_global_place.def
+check-pins: $(PINS_DEF)
+	python3 scripts/pin_list.py $(PINS_DEF) checks/pins/release-2.0.txt
+
+# A reference with clk moved 100 um north: the check must fail.
+check-pins-fault: $(PINS_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^(clk INPUT M4 [0-9x]+ [0-9]+) ([0-9]+)/\1 1\2/' checks/pins/release-2.0.txt > $(CHECKS_DIR)/fault_pins.txt
+	! cmp -s checks/pins/release-2.0.txt $(CHECKS_DIR)/fault_pins.txt
+	! python3 scripts/pin_list.py $(PINS_DEF) $(CHECKS_DIR)/fault_pins.txt

@@ -16,14 +16,18 @@ POWER_PROBES := checks/power/probes.sv checks/power/bind_design.sv checks/power/
 POWER_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # bench top, files and the workload run's plusargs, as sign-off runs them
-POWER_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-POWER_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-POWER_WORKLOAD := $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+# from a speed grade's design description (POWER_DESIGN), and that grade's
+# core period for the constraints
+POWER_DESIGN ?= design.json
+POWER_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["bench"]["top"])')
+POWER_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))')
+POWER_WORKLOAD = $(shell python3 -c 'import json; design = json.load(open("$(POWER_DESIGN)")); \
   print([run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()][0], \
   "+period_ns=%g" % design["clocks"][0]["period_ns"])')
-POWER_CLOCK_PORTS := $(shell python3 -c 'import json; print(",".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
+POWER_CLOCK_PORTS = $(shell python3 -c 'import json; print(",".join(clock["port"] for clock in json.load(open("$(POWER_DESIGN)"))["clocks"]))')
+POWER_PERIOD_PS = $(shell python3 -c 'import json; print(round(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"] * 1000))')
 
-.PHONY: power-breakdown power-breakdown-fault
+.PHONY: power-breakdown power-breakdown-fault power-breakdown-1ghz
 
 # The kit's cell models, renamed for the netlist's LVT and SLVT cells, with
 # tracing off below their port declarations: the activity file then holds
@@ -62,7 +66,7 @@ power-breakdown: $(POWER_CELLS)/cells_L.v
 	python3 scripts/power_breakdown.py scope $(OUT)/all_scopes.saif $(OUT)/activity.saif $(POWER_BENCH_TOP)/dut
 	rm $(OUT)/all_scopes.saif
 	@echo "== power"; start=$$(date +%s); \
-	POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(LAYOUT)/final.spef POWER_SAIF=$(OUT)/activity.saif \
+	CORE_PERIOD_PS=$(POWER_PERIOD_PS) POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(LAYOUT)/final.spef POWER_SAIF=$(OUT)/activity.saif \
 	  POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_SDC=$(POWER_SDC) POWER_MACROS=$(OUT)/macros POWER_OUT=$(OUT)/instances.tsv \
 	  POWER_MIN_SHARE=$(POWER_MIN_SHARE) POWER_THREADS=$(POWER_THREADS) \
 	  $(CHECK) scripts/power_breakdown.tcl > $(OUT)/power.log 2>&1; status=$$?; \
@@ -78,6 +82,11 @@ power-breakdown: $(POWER_CELLS)/cells_L.v
 # file that annotates almost nothing (here only two ports of the design),
 # each with its own message.
 POWER_FAULT_DIR := build/power/fault
+
+# The same at 1 GHz: the workload run at 1.0 ns and the 1 GHz constraints.
+power-breakdown-1ghz:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-breakdown POWER_DESIGN=design_1ghz.json \
+	  OUT=$(OUT)_1ghz
 
 power-breakdown-fault:
 	rm -rf $(POWER_FAULT_DIR) && mkdir -p $(POWER_FAULT_DIR)

@@ -1,6 +1,18 @@
 # Functional mode
 
-set clk_period 1111
+# The core clock's period in ps by speed grade, 1111 (900 MHz) or 1000
+# (1 GHz), from CORE_PERIOD_PS, which every run that reads these constraints
+# sets. The crossings' bound follows it.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set clk_period $::env(CORE_PERIOD_PS)
+} elseif {[info exists CORE_PERIOD_PS]} {
+  set clk_period $CORE_PERIOD_PS
+} else {
+  error "CORE_PERIOD_PS is not set; the speed grades are 1111 and 1000 ps"
+}
+if {$clk_period ni {1111 1000}} {
+  error "CORE_PERIOD_PS is $clk_period ps; the speed grades are 1111 and 1000"
+}
 source constraints/clocks.tcl
 
 # Function runs with the register port on reg_clk.

@@ -9,7 +9,7 @@ HANDOFF_CORNERS := SS TT FF
 # TT and FF on that one file; so does the flow, and so one file is handed off.
 HANDOFF_SPEF := $(HANDOFF_DIR)/jdec_SS_TT_FF.spef
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,jdec.gds jdec.lef jdec.pins jdec.v jdec_func.sdc jdec_shift.sdc \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,jdec.gds jdec.lef jdec.pins jdec.v jdec_func.sdc jdec_func_1ghz.sdc jdec_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),jdec_$(corner).lib)) $(HANDOFF_SPEF)
 HANDOFF_SETUP := $(FLOW_DIR)/macros.lib.list
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -45,7 +45,7 @@ $(HANDOFF_DIR)/jdec.lef $(HANDOFF_DIR)/jdec.pins &: $(HANDOFF_LAYOUT)/final.odb 
 	$(call run_handoff,,flow/handoff_abstract.tcl,abstract)
 
 $(eval $(call stamp_rule,handoff_sdc,flow/handoff_sdc.tcl flow/handoff_setup.tcl $(CONSTRAINTS)))
-$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) \
+$(HANDOFF_DIR)/jdec_func.sdc $(HANDOFF_DIR)/jdec_func_1ghz.sdc $(HANDOFF_DIR)/jdec_shift.sdc &: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) \
   $(call stamp,handoff_sdc) $(HANDOFF_SETUP) | $(HANDOFF_DIR)/.folder
 	$(call run_handoff,,flow/handoff_sdc.tcl,sdc)
 
@@ -55,11 +55,14 @@ $(HANDOFF_DIR)/model_func.sdc: $(call stamp,handoff_constraints) | $(HANDOFF_DIR
 	sed '/^set_driving_cell/d' constraints/jdec_func.sdc > $@
 	! grep -n set_driving_cell $@ $(filter %.tcl,$(CONSTRAINTS))
 
-# Each corner in a session of its own, with only its libraries loaded.
+# Each corner in a session of its own, with only its libraries loaded. The
+# views hold arcs, which no period changes; they are written, and compared
+# with the routed block, at the 1 GHz grade's period.
+HANDOFF_PERIOD := CORE_PERIOD_PS=1000
 $(eval $(call stamp_rule,handoff_model,flow/handoff_model.tcl flow/handoff_setup.tcl))
 $(HANDOFF_DIR)/jdec_%.lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
   $(call stamp,handoff_model) $(HANDOFF_SETUP)
-	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_model.tcl,model_$*)
+	$(call run_handoff,$(HANDOFF_PERIOD) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_model.tcl,model_$*)
 
 # The models' setup and clock-to-output at the worst port of each interface
 # against the routed netlist's timing at the same corner, with the
@@ -70,7 +73,7 @@ handoff-compare: $(HANDOFF_DIR)/model_compare.rst
 $(eval $(call stamp_rule,handoff_compare,flow/handoff_compare.tcl flow/handoff_setup.tcl))
 $(HANDOFF_DIR)/compare_%.rpt: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_SPEF) $(HANDOFF_DIR)/model_func.sdc \
   $(call stamp,handoff_compare) $(HANDOFF_SETUP)
-	$(call run_handoff,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_compare.tcl,compare_$*)
+	$(call run_handoff,$(HANDOFF_PERIOD) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model_func.sdc,flow/handoff_compare.tcl,compare_$*)
 
 $(HANDOFF_DIR)/model_compare.rst: scripts/compare_models.py $(HANDOFF_DIR)/model_func.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jdec_$(corner).lib $(HANDOFF_DIR)/compare_$(corner).rpt)

@@ -95,11 +95,20 @@ proc group_port_delays {file mode source} {
   puts "handoff: $file, $count port delays in [dict size $groups] interfaces"
 }
 
+# function at each speed grade: 900 MHz, then 1 GHz
+set ::env(CORE_PERIOD_PS) 1111
 set_mode func
 define_scene func_ss -mode func -liberty [corner_libraries SS]
 read_sdc constraints/jdec_func.sdc
 write_sdc -mode func -map_hpins $handoff_dir/jdec_func.sdc
-group_port_delays $handoff_dir/jdec_func.sdc func constraints/jdec_func.sdc
+group_port_delays $handoff_dir/jdec_func.sdc "func (900 MHz)" "constraints/jdec_func.sdc at CORE_PERIOD_PS 1111"
+
+set ::env(CORE_PERIOD_PS) 1000
+set_mode func_1ghz
+define_scene func_1ghz_ss -mode func_1ghz -liberty [corner_libraries SS]
+read_sdc constraints/jdec_func.sdc
+write_sdc -mode func_1ghz -map_hpins $handoff_dir/jdec_func_1ghz.sdc
+group_port_delays $handoff_dir/jdec_func_1ghz.sdc "func (1 GHz)" "constraints/jdec_func.sdc at CORE_PERIOD_PS 1000"
 
 set_mode shift
 define_scene shift_ss -mode shift -liberty [corner_libraries SS]
@@ -108,7 +117,7 @@ write_sdc -mode shift -map_hpins $handoff_dir/jdec_shift.sdc
 group_port_delays $handoff_dir/jdec_shift.sdc shift constraints/jdec_shift.sdc
 
 # Both files read back as the chip would read them, each in a mode of its own
-foreach mode {func shift} {
+foreach mode {func func_1ghz shift} {
   set_mode ${mode}_check
   define_scene ${mode}_check_ss -mode ${mode}_check -liberty [corner_libraries SS]
   read_sdc $handoff_dir/jdec_$mode.sdc

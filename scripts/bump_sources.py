@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the [power] feed points of signoff/jdec.toml from the bump map.
+"""Writes the [power] feed points of signoff/parts/jdec_block.toml, which both
+speed grades' configurations include, from the bump map.
 
 Each rail's bumps stand on a 50 um grid over the block (specification, Power
 grid): rows at y = 30 and 80 um, VDD at x = 25 + 50i and VSS at x = 50 + 50i
