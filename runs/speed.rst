@@ -1,0 +1,120 @@
+Speed grade: 1 GHz
+==================
+
+Release 3.0 adds a 1 GHz grade to the 900 MHz one, on one layout
+(specification, Speed grades). This record holds the measurement that the
+plan starts from, the layout runs that decided it, and the figures before
+and after.
+
+Release 2.0 at 1.0 ns (speed-1)
+-------------------------------
+
+Release 2.0's design (commit 418ee73) was laid out again with the flow of
+that commit, which gives route-11's database (92,939 cells after synthesis;
+sign-off's slack check of the 900 MHz configuration on it read setup
++51.3 ps and hold +12.0 ps, as in signoff-9), and timed at 1.0 ns. Sign-off's
+slack check of the 1 GHz configuration on it (``signoff run
+signoff/jdec_1ghz.toml --only slack``)::
+
+    FAIL  slack        35 of 36 items passed, 1254 s
+            fail setup/func/SS: -0.059688 ns (at least 0), u_dequant.s2_quant[26]$_DFFE_PP_/QN to
+            u_dequant.dq_coef[48]$_DFFE_PP_/D; 348 of 38706 endpoints miss, by 8.762 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.059688 hold_slack_ns=0.01197
+
+The tables below come from ``make speed-report`` (``scripts/speed_report.tcl``
+and ``scripts/speed_table.py``) on the same layout with that run's SS and FF
+parasitics. It loads both corners in one session, and reads the worst setup
+1.9 ps lower than sign-off, with 356 endpoints against 348. By the unit of
+the endpoint::
+
+    =========  =========  ========  ========
+    unit       endpoints  worst ps  total ps
+    =========  =========  ========  ========
+    u_idct     133        -61.6     -3704.1
+    u_bsfe     113        -46.6     -2664.5
+    u_dequant  60         -60.0     -2221.5
+    u_entropy  32         -30.9     -338.8
+    u_axi_mgr  16         -38.4     -317.4
+    u_ccache   2          -14.9     -18.7
+    =========  =========  ========  ========
+
+By kind of path. Cells and cell delay count from the launching register's
+clock pin (a macro's read time is in its cell delay). Clock is the capture
+clock's arrival less the launch clock's, with the common path's pessimism
+given back::
+
+    ==================  ==================  =========  ========  =====  =======  =======  ========
+    from                to                  endpoints  worst ps  cells  cell ps  wire ps  clock ps
+    ==================  ==================  =========  ========  =====  =======  =======  ========
+    register u_idct     register u_idct     133        -61.6     29.3   958      6        -11
+    macro u_entropy     register u_bsfe     110        -46.6     21.6   904      22       -46
+    register u_dequant  register u_dequant  60         -60.0     27.8   970      5        -9
+    register u_entropy  register u_entropy  21         -30.9     28.5   928      15       -14
+    port -              register u_axi_mgr  16         -38.4     10.7   306      12       -
+    register u_bsfe     macro u_entropy     5          -29.7     20.6   898      21       -18
+    macro u_entropy     register u_entropy  3          -28.1     24.3   919      10       -38
+    register u_entropy  macro u_entropy     3          -18.7     23.0   909      19       0
+    register u_entropy  register u_bsfe     3          -40.3     26.3   917      29       -30
+    register u_ccache   macro u_ccache      2          -14.9     27.5   885      39       -5
+    ==================  ==================  =========  ========  =====  =======  =======  ========
+
+The worst ten, with the cells that occur most on each::
+
+    ====  ========  ================================================  ===============================================  =====  =======  =======  ========  ===============================================
+    rank  slack ps  start                                             end                                              cells  cell ps  wire ps  clock ps  most used cells
+    ====  ========  ================================================  ===============================================  =====  =======  =======  ========  ===============================================
+    1     -61.6     u_idct.u_row_pass.input_data[51]$_DFFE_PP_/QN     u_idct.u_row_pass.sum_odd[3][29]$_DFFE_PP_/D     33     991      7        -16       MAJx2_L 5, AOI21x1_SL 5, FAx1_L 4, INVx1_SL 2
+    2     -60.0     u_idct.u_row_pass.input_data[51]$_DFFE_PP_/QN     u_idct.u_row_pass.sum_odd[3][28]$_DFFE_PP_/D     32     989      7        -16       MAJx2_L 5, FAx1_L 4, AOI21x1_SL 3, XOR2x2_L 2
+    3     -60.0     u_dequant.s2_quant[26]$_DFFE_PP_/QN               u_dequant.dq_coef[48]$_DFFE_PP_/D                27     995      5        -6        FAx1_L 10, MAJx2_SL 3, AOI21x1_SL 3, SDFHx1_L 1
+    4     -59.7     u_idct.u_column_pass.input_data[20]$_DFFE_PP_/QN  u_idct.u_column_pass.sum_odd[1][23]$_DFFE_PP_/D  31     998      4        -10       FAx1_L 6, MAJx2_SL 6, INVx1_SL 3, AND2x2_L 2
+    5     -58.5     u_idct.u_column_pass.input_data[20]$_DFFE_PP_/QN  u_idct.u_column_pass.sum_odd[1][28]$_DFFE_PP_/D  32     994      6        -10       MAJx2_SL 10, FAx1_L 3, AOI21x1_SL 3, INVx2_SL 2
+    6     -58.3     u_dequant.s2_quant[26]$_DFFE_PP_/QN               u_dequant.dq_coef[49]$_DFFE_PP_/D                27     994      4        -6        FAx1_L 10, MAJx2_SL 3, AOI21x1_SL 3, SDFHx1_L 1
+    7     -55.9     u_idct.u_row_pass.input_data[51]$_DFFE_PP_/QN     u_idct.u_row_pass.sum_odd[3][27]$_DFFE_PP_/D     31     979      7        -16       MAJx2_L 5, FAx1_L 4, AOI21x1_SL 3, XOR2x2_L 2
+    8     -53.4     u_dequant.s2_quant[26]$_DFFE_PP_/QN               u_dequant.dq_coef[57]$_DFFE_PP_/D                27     989      5        -6        FAx1_L 10, MAJx2_SL 3, AOI21x1_SL 3, SDFHx1_L 1
+    9     -53.1     u_dequant.s2_quant[26]$_DFFE_PP_/QN               u_dequant.dq_coef[60]$_DFFE_PP_/D                27     989      5        -6        FAx1_L 10, MAJx2_SL 3, AOI21x1_SL 3, SDFHx1_L 1
+    10    -53.0     u_idct.u_column_pass.input_data[20]$_DFFE_PP_/QN  u_idct.u_column_pass.sum_odd[1][27]$_DFFE_PP_/D  31     983      6        -10       MAJx2_SL 10, FAx1_L 3, INVx2_SL 2, AND2x2_L 2
+    ====  ========  ================================================  ===============================================  =====  =======  =======  ========  ===============================================
+
+Wire delay is under 40 ps on every failing path, so placement is not the
+cause. The datapath groups (IDCT, dequantizer, entropy decoder) run 27 to 33
+cells deep and spend 900 to 1,000 ps in cells, of which 460 to 640 ps is in
+LVT cells. The AC value memory's paths into the front end's window add 46 ps
+of late clock, because the memory's gated clock (the x8 macro gate on a
+register leaf) arrives after the window flops' clock. The AXI4 inputs have
+370 ps inside the block and spend 306 ps in 11 cells, most of them the port
+buffer and the outstanding-write count.
+
+The hypothesis from release 1.0's layout (196 endpoints under 111 ps of
+slack at 900 MHz, 81 in the IDCT, 60 in the dequantizer and 45 in the front
+end) holds in kind. The same three groups lead, now with 133, 60 and 113
+endpoints, and the AXI4 inputs and the entropy decoder's own paths follow.
+
+Hold at FF in function mode is +12.0 ps, the same at both grades, since no
+hold check depends on the period. Endpoints under 30 ps::
+
+    ========  =========
+    slack ps  endpoints
+    ========  =========
+    under 0   0
+    0 to 5    0
+    5 to 10   0
+    10 to 15  1235
+    15 to 20  10035
+    20 to 30  9074
+    ========  =========
+
+    ===========  =====  ========  =====
+    endpoint     count  worst ps  cells
+    ===========  =====  ========  =====
+    scan input   17692  12.0      0.4
+    register D   2359   14.7      1.7
+    macro input  292    15.6      4.1
+    output port  3      27.9      1.0
+    ===========  =====  ========  =====
+
+The scan hops (Q to the next flop's SI) set hold, and most have no logic
+cell on them (0.4 cells on average, hold buffers included), so a faster mix
+on logic paths does not reach them. Register data pins under 30 ps have 1.7
+cells on average. Swapping all of those to SLVT would take about 15% of some
+25 ps of cell delay at FF, about 4 ps, against their worst of +14.7 ps.
+Shift mode gives the same picture (+12.0 ps, 17,774 scan hops under 30 ps).
