@@ -258,3 +258,69 @@ alone, ABORT, the register port's data and the predicted figures.
      - minor
      - Each gate's output counts as a root of its own, and the text of the ECO stage says so.
      - the next ECO's clock_tree check
+
+Release 3.0 speed grades
+------------------------
+
+The plan for the 1 GHz grade (specification, section Speed grades) was
+worked through with the requirements and the plan alone, before any layout
+change: each reserve pipeline stage against back-pressure, the cache's
+stalls, CTRL.ABORT and each reset alone with the stage full, the clock gates'
+enables, hold at FF in both modes with faster cells, the port paths against
+their 370, 470 and 520 ps, the crossings' bound at 1.0 ns, the power goals
+and IR drop, and every rule stated in time. No finding was serious. The
+cases that held include the credit scheme under ``pix_tready`` stalls (the
+block buffer refill takes 12 cycles against 16 a block), ``rst_n`` with the
+unit gates forced open, the register port's rules, which are in core
+cycles, the shorter-code settling (at least 40 cycles at 1 GHz against 15),
+and the scan shift mode, which does not read the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The AC value memory's paths into the window need 46.6 ps, and an SLVT swap on their 292 ps of LVT delay gives 44 to 55 ps; the AXI4 inputs need 38.4 ps where the swap gives 22. Neither group had a reserve, and the first lies inside the two-cycle Huffman loop.
+     - moderate
+     - Each group is judged at 0 ps after the global route; reserves added: the memory's gate taken from one level up the register tree (after checking the value index path's slack), and registered AXI4 handshakes ahead of the outstanding-write count.
+     - grade-3 (global route and routed slack at 1 GHz); sign-off slack of both configurations
+   * - S2
+     - The plan said no fix adds a flop, but the dequantizer's reserve registers about 170 flops, and a decoded IDCT select loaded every cycle from the next half value toggles while ``pix_tready`` holds the half counter, so the products take the wrong half's constants; an ABORT with the new stage full leaves a stale beat behind the closed unit gate for the next output pass.
+     - moderate
+     - The text counts the flops and gives each reserve stage its rule: load with the enable of the stage it extends, clear on an abort and a new OUTPUT, reset with ``rst_n``; tests with odd-length ``pix_tready`` stalls and with ABORT and ``rst_n`` while it is full. No reserve was needed (grade-3), so the RTL is release 2.0's.
+     - not used; the RTL and bench are unchanged
+   * - S3
+     - The constraints fell back to the 900 MHz period without ``CORE_PERIOD_PS``, so a 1 GHz run or an integrator's timing run that missed the variable would judge the block at 1.111 ns without a word.
+     - moderate
+     - The constraints stop with an error without it; each configuration, the flow and every project check set it; the hand-off has one function-mode SDC a grade, each with its period written in.
+     - signoff runs of both configurations; make handoff (jdec_func.sdc, jdec_func_1ghz.sdc)
+   * - S4
+     - The 33.0 mW goal's reason scaled all of 30.0 mW by the clock, including 15.0 mW fixed by the specification and 2.2 mW of leakage; scaled rightly it is 31.4 mW.
+     - minor
+     - The goal stays as set for the grade; its reason gives 31.4 mW plus 1.6 mW for the faster cells' leakage and sizing.
+     - sign-off power of jdec_1ghz against its goal
+   * - S5
+     - IR drop at the 1 GHz power could not be judged from the plan, whose only figure was an early single-feed drop of 2.99%.
+     - minor
+     - The plan gives release 2.0's 0.98% and 0.93% and the expected 1.05% at 1 GHz.
+     - sign-off ir of jdec_1ghz
+   * - S6
+     - The plan said the scan hops have no logic cells (they average 0.4 hold buffers), and a launch flop swapped to SLVT would shorten its clock-to-output on a hop.
+     - minor
+     - The text says that the flops stay LVT (the register library is loaded in LVT alone) and that the hops carry only hold buffers; hold repair at FF in both modes ends each repair stage.
+     - sign-off slack, hold at FF in both modes of both configurations
+   * - S7
+     - The interface description and the specification's opening and clock table gave 900 MHz only.
+     - minor
+     - All three name both grades.
+     - text only
+   * - S8
+     - The ECO stage asks for the same limits, but there are now two limits files, and an ECO on the shared layout must pass both.
+     - minor
+     - An ECO gets one configuration per grade, each including its grade's limits.
+     - the next ECO's sign-off

@@ -11,7 +11,7 @@ Ports
 =================== ===== ===== ====== =====================================================
 port                dir   bits  clock  function
 =================== ===== ===== ====== =====================================================
-clk                 in    1            core clock, 900 MHz
+clk                 in    1            core clock, 900 MHz or 1 GHz by speed grade
 rst_n               in    1     clk    core reset, active low, synchronous
 m_axi_aresetn       in    1     clk    reset of the AXI4 manager's transaction tracking
 m_axi_aw*           out         clk    write address: awid 4, awaddr 40, awlen 8, awsize 3,

@@ -8,8 +8,9 @@ coefficient store in DRAM, through a 128-block tile cache. After the last
 scan an output pass reads every block back, dequantizes it, runs an 8x8 IDCT,
 upsamples chroma and streams 4:4:4 YCbCr MCU tiles out of the east edge.
 
-The block is hardened flat as one level, ``jdec``, on ASAP7 at a 900 MHz core
-clock (1.111 ns at SS, 0.63 V, 100 C). Ports and registers are in the
+The block is hardened flat as one level, ``jdec``, on ASAP7, and one layout
+is sold at two core clock grades, 900 MHz (1.111 ns) and 1 GHz (1.0 ns), both
+at SS, 0.63 V, 100 C (section Speed grades). Ports and registers are in the
 interface description (*Aljanah-JDEC interface*), the memory macros in the
 memory map (*Aljanah-JDEC memory map*).
 
@@ -654,8 +655,9 @@ Clocks and modes
 ======== ========= ======================= ===================================
 clock    port      period                  domain
 ======== ========= ======================= ===================================
-core     clk       1.111 ns (func),        every unit but the register port's
-                   10 ns (shift)           reg_clk side
+core     clk       1.111 ns or 1.0 ns      every unit but the register port's
+                   (func, by speed         reg_clk side
+                   grade), 10 ns (shift)
 register reg_clk   10 ns                   about 100 flops, asynchronous to clk
 ======== ========= ======================= ===================================
 
@@ -678,6 +680,167 @@ RTL (``make equiv``, in CI) proves this: it holds ``scan_en`` at 0, and the
 RTL has no scan path, so a scan data input that reached a register would
 make the two differ. In shift every one of these paths is timed, setup and
 hold, on clk.
+
+Speed grades
+------------
+
+The block is sold at two core clock grades from one layout, netlist and RTL:
+900 MHz (release 2.0's grade) and 1 GHz. The grades differ only in the core
+clock's period in function mode and in the crossings' bound, which follows
+it. Each has its own limits and sign-off configuration. Scan shift runs at
+100 MHz and the register port at 100 MHz in both.
+
+========= ========= ============= ============================ ============================
+grade     period    crossings'    in-block share of a port      sign-off configuration
+                    bound         path after 30 ps uncertainty
+========= ========= ============= ============================ ============================
+900 MHz   1.111 ns  1.111 ns      AXI4 481 ps, bitstream 581,  ``signoff/jdec.toml``
+                                  pixel 631
+1 GHz     1.000 ns  1.000 ns      AXI4 370 ps, bitstream 470,  ``signoff/jdec_1ghz.toml``
+                                  pixel 520
+========= ========= ============= ============================ ============================
+
+The port budgets stay in ns at both grades, because they stand for the
+chip's delay outside the block, so the block's share of a port path shrinks
+by the full 111 ps. Hold checks do not depend on the period, so the two
+grades have the same hold figures on one layout. Every setup bound of the
+1 GHz grade is tighter than the 900 MHz one, so the layout is closed with the
+1 GHz constraints, and sign-off then judges it at both.
+
+The function mode's constraints take the period from ``CORE_PERIOD_PS``
+(1111 or 1000), which each configuration sets for its runs, and stop with an
+error without it, so that no run can judge the 1 GHz grade at 900 MHz by
+default. The flow sets 1000 for synthesis and every layout stage. The
+hand-off carries one function-mode SDC a grade, each with its period
+written into it.
+
+Measured at 1 GHz
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed layout, timed at 1.0 ns at SS in function mode with
+sign-off's parasitics (run speed-1 in the run records), misses setup by
+61.6 ps on 356 endpoints, 9.27 ns in total. Hold at FF is +12.0 ps, as at
+900 MHz. The misses fall into five groups:
+
+====================== ========= ======= ====== ========= ======== ==========================
+path                   endpoints worst   cells  cell      clock    cause
+                                 ps             delay ps  ps
+====================== ========= ======= ====== ========= ======== ==========================
+IDCT pass accumulators 133       -61.6   29     958       -11      constant-product select
+                                                                   and adder chains, 642 ps
+                                                                   of it in LVT cells
+AC value memory to the 110       -46.6   22     904       -46      memory read (240 ps, an
+front end's window                                                 estimate) and the decode
+                                                                   behind it; the memory's
+                                                                   gated clock arrives late
+dequantizer multiply   60        -60.0   28     970       -9       multiplier's adder
+                                                                   chains, 609 ps in LVT
+entropy decoder        32        -40.3   27     928       -14      length compare and
+                                                                   window shift
+AXI4 inputs to the     16        -38.4   11     306       port     handshake inputs into the
+manager                                                            outstanding-write count,
+                                                                   370 ps available
+====================== ========= ======= ====== ========= ======== ==========================
+
+Two cache paths miss by 14.9 ps. Wire delay is under 40 ps on every failing
+path, so placement is not the cause. Of the hold endpoints under 30 ps at
+FF, 17,692 are scan hops (0.4 cells between flops on average), 2,359 are
+register data pins (worst +14.7 ps, 1.7 cells) and 292 are SRAM inputs.
+
+Fixes
+~~~~~
+
+The misses are in cell delay on paths that synthesis and repair built for
+1.111 ns. SLVT cells are 15 to 19% faster than LVT at SS (full adder 47.4 ps
+against 38.3 ps, majority gate 40.8 against 33.9, at the middle of the kit's
+tables), and release 2.0 uses SLVT in 3.8% of its cells against the
+specification's limit of 32%. So each group is first fixed at the level of
+synthesis and repair, with no change of latency:
+
+* IDCT and dequantizer chains: synthesis at 1.0 ns, and repair at 1.0 ns,
+  which swaps Vt by slack and sizes. Swapping the LVT share of the worst
+  path gains about 110 ps against the 62 ps needed.
+* AC value memory to the window: the same swap gains about 50 ps on the
+  292 ps of LVT delay, against the 47 ps needed. The memory's late clock
+  (46 ps) is the macro gate's insertion and is left as it is, since the
+  tree builder does not take latency targets for single pins.
+* AXI4 inputs: the swap alone gives about 22 ps, so repair must also size
+  the port buffer and the counter's cells (the 306 ps of cell delay has 64 ps
+  to lose).
+* Entropy decoder and cache: the swap, with 60 to 80 ps to gain.
+
+Each group is judged after the global route, where it must reach 0 ps at
+1 GHz with the flow's estimates (the routed layout then gains 10 to 20 ps,
+as route-11 did over its global route). Where a group falls short, its
+reserve follows:
+
+* IDCT pass: decode the half select into each lane's product select in the
+  input stage, registered with the input stage's own enable, which takes the
+  22-load select (about 50 ps) off every accumulator path.
+* Dequantizer: register the partial products (about 170 flops), which adds
+  one cycle between the dequantizer and the IDCT and moves the first pixel
+  beat and DONE one cycle later, but keeps the output pass at one block per
+  16 cycles.
+* AC value memory to the window: take the memory's clock gate from one
+  level up the register tree, which moves its clock earlier by part of the
+  46 ps, once the value index path into the memory is seen to have that
+  slack.
+* AXI4 inputs: register the write address and response handshakes ahead
+  of the outstanding-write count, which must then count the pending
+  increment.
+
+A reserve stage loads on the same enable as the stage it extends, clears on
+an abort and on a new OUTPUT, and resets with ``rst_n``. It needs tests with
+``pix_tready`` low for odd numbers of cycles at each phase of a transform,
+and with CTRL.ABORT and ``rst_n`` while it is full, followed by a full
+output pass checked against the reference model. The two-cycle Huffman
+loop, one correction bit a cycle, the four-cycle cache read and the output
+pass rate cannot change, and no fix or reserve changes them.
+
+The first fixes add no flop, so the scan chains and the clock gates' enables
+stay as they are. A swap by setup slack touches long paths, whose hold slack
+is large. The flops stay LVT, because the register library is loaded in LVT
+alone, so no clock-to-output gets faster. The scan hops that limit hold
+carry only hold buffers (0.4 on average), and hold repair runs at FF in both
+modes after every setup repair, so a faster mix should cost at most some
+hold buffers.
+
+Power at both grades: the cells outside the SRAMs took 8.78 mW in release
+2.0 at 900 MHz, of which leakage is 0.21 mW. At 1 GHz the dynamic part
+scales with the clock (about 1.0 mW more in the cells and 0.3 mW in the SRAM
+views), and more SLVT cells add leakage, so about 30 mW is expected at 1 GHz
+and about 28.5 mW at 900 MHz on the new layout. Static IR drop was 0.98% on
+VDD and 0.93% on VSS in release 2.0 (release-4), so the 5 to 7% more current
+at 1 GHz leaves it near 1.05%, against the limit of 3%.
+
+Targets
+~~~~~~~
+
+Both configurations hold these as goals, beside their limits:
+
+============================== ============== ============== ================================
+figure                         900 MHz        1 GHz          reason
+============================== ============== ============== ================================
+power at TT on the workload    30.0 mW        33.0 mW        release 2.0's 28.1 mW plus about
+                                                             7%, so that the faster grade does
+                                                             not give back release 2.0's
+                                                             saving; at 1 GHz, the dynamic part
+                                                             of 30.0 mW scaled by the clock
+                                                             (31.4 mW) and 1.6 mW for the
+                                                             faster cells' leakage and sizing
+output pass                    15.745 cycles  15.745 cycles  release 2.0's cycle counts, so
+                               a block        a block        that no latency that users see
+DC refinement                  3.5 cycles     3.5 cycles     in cycles changes
+                               a block        a block
+IDCT columns                   4              4
+============================== ============== ============== ================================
+
+The limits already bound 2.0 cycles a symbol and 1.0 a correction bit. The
+project's own checks hold the rest at both grades: the cache read latency
+of 4 cycles, the outline (423.36 x 105.84 um), the pins and their order, the
+SLVT share (at most 32%), 12 scan chains within 10%, the power saving
+outside the SRAMs against release 1.1 (at 900 MHz) and static IR drop at
+each grade's power.
 
 Scan and clock gating
 ---------------------
@@ -1020,8 +1183,9 @@ the one that the release signed off) and runs in one session:
    release 1.0, followed by a detailed route of what it changed. Fill, GDS
    and the layout picture. A database is saved after each step.
 
-An ECO has its own sign-off configuration with the same limits and a
-``[frozen]`` table whose start is the release's final database. Ports, pins,
+An ECO has its own sign-off configuration for each speed grade, each with
+that grade's limits and a ``[frozen]`` table whose start is the release's
+final database. Ports, pins,
 pin order, outline and the placement of every start cell are kept; each
 exception is listed with its reason (the removed dead gates by name, and
 the filler around the new cells). Its equivalence check compares the ECO's
