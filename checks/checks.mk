@@ -282,17 +282,17 @@ check-grade-design-fault:
 	! cmp -s design_1ghz.json $(CHECKS_DIR)/fault_grade_design.json
 	! python3 scripts/grade_design.py --check $(CHECKS_DIR)/fault_grade_design.json
 
-# Pins and pin order: every signal pin of a placed DEF at release 2.0's
-# position, layer and shape. Pins are placed in the floorplan, so CI's
-# global placement serves.
+# Pins and pin order: every signal pin of a placed DEF at the place, layer
+# and shape of release 2.0's pin map, from which the floorplan places them.
+# Pins are placed in the floorplan, so CI's global placement serves.
 .PHONY: check-pins check-pins-fault
 PINS_DEF ?= build/flow/4_global_place.def
 check-pins: $(PINS_DEF)
-	python3 scripts/pin_list.py $(PINS_DEF) checks/pins/release-2.0.txt
+	python3 scripts/pin_list.py $(PINS_DEF) flow/pin_map.txt
 
-# A reference with clk moved 100 um north: the check must fail.
+# A map with clk moved 100 um north: the check must fail.
 check-pins-fault: $(PINS_DEF)
 	mkdir -p $(CHECKS_DIR)
-	sed -E 's/^(clk INPUT M4 [0-9x]+ [0-9]+) ([0-9]+)/\1 1\2/' checks/pins/release-2.0.txt > $(CHECKS_DIR)/fault_pins.txt
-	! cmp -s checks/pins/release-2.0.txt $(CHECKS_DIR)/fault_pins.txt
+	sed -E 's/^(clk INPUT M4 -42 -12 42 12 [0-9]+) ([0-9]+)/\1 1\2/' flow/pin_map.txt > $(CHECKS_DIR)/fault_pins.txt
+	! cmp -s flow/pin_map.txt $(CHECKS_DIR)/fault_pins.txt
 	! python3 scripts/pin_list.py $(PINS_DEF) $(CHECKS_DIR)/fault_pins.txt

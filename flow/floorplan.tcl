@@ -232,11 +232,39 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 
 # Other pins: ports on the west edge, pixels on the east, none on north or
-# south; M4 and M6.
-set east_pins [get_ports {pix_*}]
-set west_pins [get_ports {m_axi_* bs_* reg_* clk rst_n scan_en scan_mode}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -exclude top:* -exclude bottom:*
+# south, on M4 and M6, each where release 2.0 placed it. The pin placer
+# ordered them by the netlist, so the 1 GHz netlist moved 759 of them;
+# flow/pin_map.txt, written by scripts/pin_list.py from release 2.0's
+# layout, keeps the pins and their order for every later netlist.
+set tech [ord::get_db_tech]
+set channel [open flow/pin_map.txt]
+set mapped 0
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name direction layer_name x0 y0 x1 y1 x y orientation
+  if {[string match {scan_in\[*} $name] || [string match {scan_out\[*} $name]} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the pin map names $name, which the netlist lacks"
+  }
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer_name] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $pin setPlacementStatus PLACED
+  incr mapped
+}
+close $channel
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
+    error "floorplan: port [$bterm getName] has no place in the pin map"
+  }
+}
+puts "floorplan: $mapped pins placed from the pin map"
 
 save_stage 1_floorplan

@@ -48,7 +48,7 @@ $(SYNTH_DIR)/jdec.v: $(call stamp,synth) $(FLOW_DIR)/macros.lib.list
 	flow/check_withdrawn.sh $@
 
 floorplan: $(FLOW_DIR)/2_power.odb
-$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl $(FLOW_SETUP_FILES)))
+$(eval $(call stamp_rule,floorplan,flow/floorplan.tcl flow/pin_map.txt $(FLOW_SETUP_FILES)))
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/jdec.v $(call stamp,floorplan) $(FLOW_DIR)/macros.lef.list
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 $(eval $(call stamp_rule,power,flow/power.tcl flow/power_grid.tcl $(FLOW_SETUP_FILES)))

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Signal pins of a placed DEF, one a line: name, direction, layer, the
-shape's size and the placed position in database units, sorted by position
-along each edge.
+shape's corners relative to the pin's place, and that place, in database
+units, sorted by place.
 
 Usage:
     pin_list.py LAYOUT.def              print the list
@@ -30,9 +30,7 @@ def pins(path):
         name, direction, use, layer, x0, y0, x1, y1, x, y, orient = match.groups()
         if use != "SIGNAL":
             continue
-        width = int(x1) - int(x0)
-        height = int(y1) - int(y0)
-        lines.append((int(x), int(y), "%s %s %s %dx%d %s %s %s" % (name, direction, layer, width, height, x, y, orient)))
+        lines.append((int(x), int(y), "%s %s %s %s %s %s %s %s %s %s" % (name, direction, layer, x0, y0, x1, y1, x, y, orient)))
     signal_count = len(re.findall(r"\+ USE SIGNAL", section.group(2)))
     if signal_count != len(lines):
         raise SystemExit("pin_list: %s has %d signal pins, %d read" % (path, signal_count, len(lines)))
@@ -45,7 +43,7 @@ def main(argv):
         return 2
     found = pins(argv[1])
     if len(argv) == 2:
-        print("# Signal pins of the layout: name, direction, layer, shape, position (DEF units), orientation.")
+        print("# Signal pins of the layout: name, direction, layer, shape corners relative to the place, place (DEF units), orientation.")
         print("# Written by scripts/pin_list.py.")
         print("\n".join(found))
         return 0
