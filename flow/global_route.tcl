@@ -10,6 +10,20 @@ load_stage 6_cts
 # minute; 0.10 leaves no overflow.
 set_global_routing_layer_adjustment M2-M7 0.10
 
+# The AC value SRAM stands alone on the south edge, and nets between the
+# west logic and the cache pass round its north-east corner, whose gcells
+# the macro half covers. With the 1 GHz netlist one M2 edge there stayed a
+# track over capacity through every reroute (grade-1); held back by half in
+# the 3 x 2 um round the corner, M2 pushes those nets a gcell north at once.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set value_box [[$block findInst u_entropy.u_values.u_macro] getBBox]
+set corner_x [expr {[$value_box xMax] / double($dbu)}]
+set corner_y [expr {[$value_box yMax] / double($dbu)}]
+set_global_routing_region_adjustment \
+  [list [expr {$corner_x - 2.0}] [expr {$corner_y - 1.0}] [expr {$corner_x + 1.0}] [expr {$corner_y + 1.0}]] \
+  -layer M2 -adjustment 0.5
+
 global_route -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -24,6 +38,37 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+
+# Every switching input keeps a buffer of its own. With the 1 GHz
+# constraints, setup repair rebuilt the logic behind seven m_axi_rdata
+# inputs so that each port drove gates directly, which sign-off's electrical
+# check fails (grade-3); holding the port nets through placement and repair
+# instead cost 60 ps of setup on the AXI4 inputs (grade-4). So an input that
+# lost its buffer gets a new one here, after the last setup repair. Clocks
+# and the inputs that case analysis holds keep their trees, and the inputs
+# that nothing reads stay without a buffer.
+set restored_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in {clk reg_clk scan_en scan_mode}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_input_buffer \
+    -net_name port_input_net
+  lappend restored_ports [$bterm getName]
+}
+puts "global_route: [llength $restored_ports] inputs given their buffer back: $restored_ports"
+
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build_dir/7_1_congestion.rpt
 
