@@ -11,7 +11,9 @@ loaded, and hold is the worst over them; from route-2 on it covers the scan
 shift mode too. Routed runs are timed on extracted parasitics. DRC counts
 the router's own violations; from signoff-2 on, the sign-off's deck ran
 too, with no marker in the rules it judges. Cell area for route-7 on is
-sign-off's figure.
+sign-off's figure. From speed-1 on, timing is at the 1 GHz grade (1.0 ns)
+unless the stage says otherwise; a commit named draft is the last commit
+with the flow files of the run not yet committed.
 
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 run                       commit  stage reached  WNS (ps) TNS (ps) hold    overflow DRC       cell area
@@ -55,6 +57,16 @@ route-11                  8b3a929 finish         +41.3    0        +12.2   0    
 signoff-9                 8b3a929 sign-off       met      0        +12.0   0        0         16,161
 release-4                 6b20e82 release        met      0        +12.0   0        0         16,161
 ir-single-11              8b3a929 power, IR      n/a      n/a      n/a     n/a      n/a       16,161
+speed-1                   418ee73 slack, 1 GHz   -59.7    -8,762   +12.0   n/a      n/a       16,161
+speed-1-power             418ee73 power, IR      n/a      n/a      n/a     n/a      n/a       16,161
+grade-1                   draft   global route   +32.0    0        +10.1   1        not run   n/a
+grade-1-region            draft   global route   +28.0    0        +10.0   0        not run   n/a
+grade-2                   draft   detailed place failed   n/a      n/a     n/a      not run   n/a
+grade-3                   draft   finish         +34.0    0        +12.3   0        0         n/a
+grade3-1ghz               draft   slack, elec.   +40.3    0        +12.0   0        not run   n/a
+grade-4                   draft   global route   -18.2    n/a      +2.3    0        not run   n/a
+ci-1                      20a34fb CI             n/a      n/a      n/a     n/a      n/a       n/a
+grade-6                   3c5e1e8 finish         +42.2    0        +12.1   0        0         n/a
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -82,6 +94,9 @@ Records:
   of the release commits.
 * ``eco.rst``: the bus-error ECO of release 1.1 on route-8 (eco-0, eco-1),
   and the sign-offs of the ECO configuration.
+* ``speed.rst``: the 1 GHz grade: release 2.0's layout at 1.0 ns
+  (speed-1), the layout runs at 1 GHz (grade-1 to grade-6), and the figures
+  before and after.
 * ``power.rst``: release 2.0's power recovery by clock gating, release
   1.1's power by part (power-1), the layouts with the gates (fold-1 to
   route-11), the flow's power settings, and the figures before and after.

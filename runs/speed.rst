@@ -118,3 +118,103 @@ on logic paths does not reach them. Register data pins under 30 ps have 1.7
 cells on average. Swapping all of those to SLVT would take about 15% of some
 25 ps of cell delay at FF, about 4 ps, against their worst of +14.7 ps.
 Shift mode gives the same picture (+12.0 ps, 17,774 scan hops under 30 ps).
+
+Layout at 1 GHz
+---------------
+
+The fixes of the plan are all at the level of synthesis and repair, so the
+first run changed nothing but the period: synthesis and every layout stage
+at 1.0 ns (``flow/grade.tcl``), with release 2.0's RTL, floorplan, clock
+tree and repair settings.
+
+grade-1. Synthesis at 1.0 ns gave 94,094 cells (92,939 at 1.111 ns). After
+the clock tree, repair took setup from -113.6 ps to +8.0 ps at SS and hold
+to +10.0 ps at FF; after the global route, +32.0 ps and +10.1 ps with the
+router's estimates, so every group of the plan closed without its reserve.
+The SLVT share rose from 3.8% to 10.5% (12,169 of 116,189 cells at the
+global route). One gcell edge stayed over the held-back capacity, and the
+stage failed on it::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    Total          6724362       1421857           21.14%             1 /  0 /  1
+    violation type: Horizontal congestion
+        comment: capacity:17 usage:17 congestion:1
+        bbox = (83.7900, 43.8900) - (84.3600, 44.4600) on Layer -
+
+The edge is on M2 at the north-east corner of the AC value SRAM (84.93,
+44.16 um), whose gcell the macro half covers, and its 17 nets run between
+the register file, the cache and the west pins round that corner. Three
+changes that left the placement as it was did not move it: the full 100
+rounds of the first route (it stopped at round 15 either way), routing
+those nets without timing weight in the incremental rounds, and ripping up
+and routing again the 17 nets that the report names (three rounds, the same
+edge each time). Padding the 13 cells round the edge by a site and placing
+them again moved the edge's usage by 5 tracks elsewhere and left the
+overflow.
+
+grade-2, a hard placement blockage of 2.16 um round the corner, stopped in
+detailed placement, because the blockage covered 13 of the row-end cells
+beside the macro (DPL-0033). It was taken back.
+
+In the global route's own settings, the corner's M2 capacity held back by
+half in a 3 x 2 um box round it (``set_global_routing_region_adjustment``)
+pushes those nets a gcell north from the first route on. Run from grade-1's
+clock tree database, the global route then ended with no overflow and
+setup +28.0 ps, hold +10.0 ps.
+
+grade-3 is the flow from a clean build with that setting: no overflow at
+any round of the global route, setup +28.0 ps and hold +10.0 ps after it,
+detailed routing clean (0 violations) and, with the flow's own extraction
+after routing, setup +34.0 ps at SS at 1 GHz and hold +12.3 ps at FF.
+11,414 hold buffers (release 2.0: 12,050), 111,747 standard cells in the
+layout (111,175), SLVT 10.5% (11,712 cells). Sign-off's slack, electrical
+and clock checks of both configurations on it (grade3-1ghz, grade3-900)
+passed setup and hold in every mode and corner, with the worst setup at
+1 GHz +40.3 ps on an IDCT column-pass accumulator, but the electrical check
+failed at both grades::
+
+    FAIL  electrical   12 of 13 items passed, 1098 s
+            fail port_buffers: 7 ports meet logic with no buffer or pad between: m_axi_rdata[23],
+            m_axi_rdata[32], m_axi_rdata[33], m_axi_rdata[36], m_axi_rdata[38] and 2 more
+
+The global route's setup repair had rebuilt the logic behind these inputs
+(``remap9618``, an AO22 on ``m_axi_rdata[23]`` where a buffer had stood at
+the clock tree), at 1 GHz only. In grade-3 those paths had 174 to 198 ps of
+setup slack.
+
+grade-4 held every net between a port and its buffer (``setDoNotTouch``)
+from the global placement on. Repair then reached only -29.3 ps after the
+clock tree (grade-3: +8.0 ps) and -18.2 ps after the global route, on the
+AXI4 write-address handshake into the outstanding-write count and on a
+scan input into a register port flop, because it could no longer rebuild or
+move logic across those 764 nets. It was stopped before the end and taken
+back.
+
+grade-5 left placement and repair as in grade-3 and, after the global
+route's last setup repair, gave each input that lost its buffer a new one
+(``insert_buffer``, BUFx4), so that only the seven paths with 174 ps or more
+of slack pay for it. Its first global route gave buffers to the ten inputs
+that nothing reads as well (``m_axi_bid``, ``m_axi_rid``, bit 0 of the
+responses), which would have driven nothing; the rule now passes inputs
+without loads.
+
+CI on the commit of grade-3's flow (ci-1, a clean clone with an empty HOME,
+"ci: 27 passed, 2 failed") then showed that the 1 GHz netlist had moved 759
+of the 790 signal pins (``make check-pins``) and the macros along the block
+(``make check-memory-map``): the pin placer orders the pins by the netlist,
+and the floorplan sizes each unit's stretch of the block from its cell
+area. The pins and their order must stay release 2.0's, so the floorplan
+now places every pin from ``flow/pin_map.txt``, release 2.0's pins written
+by ``scripts/pin_list.py``, which ``make check-pins`` also holds the layout
+to. The macros stay where the unit areas put them, and the memory map
+follows the new layout.
+
+grade-6 is release 3.0's layout: the flow from a clean build with the pins
+from the map, the corner's M2 setting and the restored input buffers.
+Synthesis gave 94,094 cells, as in grade-1. After the clock tree, repair
+took setup from -81.6 ps to +13.8 ps; after the global route, with no
+overflow in any round, setup +37.0 ps and hold +10.0 ps with the router's
+estimates. One input (``m_axi_rdata[7]``) got its buffer back. Detailed
+routing ended with 0 violations, and the flow's own extraction after
+routing reads setup +42.2 ps at SS at 1 GHz and hold +12.1 ps at FF, with
+SLVT at 10.5% of the cells.
