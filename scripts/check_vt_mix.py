@@ -21,6 +21,14 @@ def masters_in_def(text):
     return re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1), re.MULTILINE)
 
 
+def units_in_def(text):
+    """(unit, master) of each component: the first level of its name, or
+    'top' for cells that the layout added outside the units."""
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    pairs = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.MULTILINE)
+    return [(name.split(".", 1)[0] if "." in name else "top", master) for name, master in pairs]
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: check_vt_mix.py NETLIST.v|LAYOUT.def")
@@ -43,6 +51,16 @@ def main():
     for flavour, name in (("SL", "slvt"), ("L", "lvt"), ("R", "rvt")):
         print(f"FIGURE {name}_cells {flavours[flavour]}")
     print(f"FIGURE slvt_percent {slvt_percent:.1f}")
+    if path.endswith(".def"):
+        by_unit = {}
+        for unit, master in units_in_def(text):
+            match = CELL.match(master)
+            if match and not match.group(1).startswith(PHYSICAL_ONLY):
+                total, slvt = by_unit.get(unit, (0, 0))
+                by_unit[unit] = (total + 1, slvt + (match.group(2) == "SL"))
+        for unit, (total, slvt) in sorted(by_unit.items(), key=lambda item: -item[1][0]):
+            if total >= 100:
+                print(f"SLVT by unit: {unit} {slvt} of {total} cells, {100.0 * slvt / total:.1f}%")
     if slvt_percent > SLVT_LIMIT_PERCENT:
         print(f"check_vt_mix: FAIL, SLVT {slvt_percent:.1f}% of cells, above {SLVT_LIMIT_PERCENT:.0f}%")
         sys.exit(1)
