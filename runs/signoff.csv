@@ -4,17 +4,17 @@ jdec,bench_dc_refinement_block_cycles,3.5
 jdec,bench_idct_columns,4
 jdec,bench_output_block_cycles,15.745
 jdec,bench_symbol_cycles,2
-jdec,cell_area_um2,16160.8
+jdec,cell_area_um2,16128.5
 jdec,core_area_um2,42540.9
 jdec,die_area_um2,44808.4
-jdec,excepted_endpoints,492
+jdec,excepted_endpoints,490
 jdec,exceptions,19
-jdec,hold_slack_ns,0.01197
+jdec,hold_slack_ns,0.011978
 jdec,max_delays_ns,1.111
 jdec,output_block_rate,62.98
 jdec,period_ns,1.111
-jdec,power_mw,28.0949
-jdec,setup_slack_ns,0.051312
-jdec,synth_cells,92939
-jdec,timed_endpoints,78387
-jdec,wire_length_um,811610
+jdec,power_mw,27.867
+jdec,setup_slack_ns,0.158427
+jdec,synth_cells,94079
+jdec,timed_endpoints,78391
+jdec,wire_length_um,817932
