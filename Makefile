@@ -13,6 +13,16 @@ help:
 	@echo "make eco         the ECO stage: eco/*.patch on the routed database"
 	@echo "make signoff     the layout from a clean build, then the full sign-off at both speed grades"
 
+# Every layout and check target reads the ASAP7 platform from the flow
+# scripts' folder; without FLOW_HOME the paths would start at /platforms.
+FLOW_FREE_GOALS := help model-test function unit-tests unit-% clean check-docs check-docs-fault \
+  check-grade-design check-grade-design-fault check-flow-home-fault
+ifeq ($(strip $(FLOW_HOME)),)
+ifneq ($(filter-out $(FLOW_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
+$(error FLOW_HOME is not set: give it the flow scripts' folder that holds platforms/asap7, such as /opt/orfs/flow)
+endif
+endif
+
 include flow/flow.mk
 include checks/checks.mk
 include checks/paths.mk
@@ -21,6 +31,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include checks/gating.mk
 include checks/power.mk
+include checks/docs.mk
 
 # reference model and its generated cases
 model-test:
@@ -37,13 +48,21 @@ function:
 	signoff run signoff/jdec_1ghz.toml --only $(FUNCTION_CHECKS_1GHZ) --out build/signoff/function_1ghz -j 8 || status=1; \
 	exit $$status
 
+# Without FLOW_HOME a layout target must stop at once and name the variable.
+.PHONY: check-flow-home-fault
+check-flow-home-fault:
+	mkdir -p build/checks
+	! env -u FLOW_HOME $(MAKE) --no-print-directory -n gds > build/checks/flow_home_fault.log 2>&1
+	grep 'FLOW_HOME is not set' build/checks/flow_home_fault.log
+
 # Each step runs even when an earlier one failed, so one landing shows every
 # miss; the last line counts them.
 CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
   check-memory-map check-memory-map-fault check-rate-stall bus-error-mutants-fault eco-fault \
-  check-gate-enables check-gate-enables-fault check-power-saving-fault check-grade-design check-grade-design-fault check-pins check-pins-fault
+  check-gate-enables check-gate-enables-fault check-power-saving-fault check-grade-design check-grade-design-fault check-pins check-pins-fault \
+  check-flow-home-fault check-docs check-docs-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \

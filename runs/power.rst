@@ -199,31 +199,31 @@ chain's 960 on 1.94% (``make check-gate-enables``).
 Before and after
 ----------------
 
-================================= ============ ============ ======================
-figure                            release 1.1  release 2.0  runs
-================================= ============ ============ ======================
-power at TT, sign-off             58.1 mW      28.1 mW      signoff-7; signoff-9
-SRAMs, Liberty views              23.28 mW     4.38 mW      power-1; power-2
-SRAMs, fixed by the limits        15.0 mW      15.0 mW      limits
-clock network                     5.86 mW      2.86 mW      power-1; power-2
-registers                         11.99 mW     3.85 mW      power-1; power-2
-combinational                     1.89 mW      1.86 mW      power-1; power-2
-leakage, all                      2.19 mW      2.14 mW      power-1; power-2
-outside the SRAMs                 19.98 mW     8.78 mW      power-1; power-2
-                                               (-56.1%)
-flops behind a clock gate         10,396 of    16,798 of    clock report on
-                                  18,832 (55%) 18,836 (89%) release 1.1; route-11
-cache macros' clocked share       100%         6.2%         power-1; power-2
-SRAM chip-enable duty of their    6.2% (cache) 100% (99.7%  power-1; power-2
-clocked cycles                    to 95.8%     for the
-                                               quantization
-                                               pair)
-cells after synthesis             92,785       92,939     signoff-7; signoff-9
-clock gates                       5            30           RTL
-setup, function, SS               +55.9 ps     +51.3 ps     signoff-7; signoff-9
-hold, worst                       +7.8 ps      +12.0 ps      signoff-7; signoff-9
-IR drop, VDD / VSS, pads          1.34% /      0.98% /      signoff-7; signoff-9
-                                  1.35%        0.93%
-IR drop, one point a bump         2.97% /      1.53% /       ir-single-8;
-                                  2.08%        1.00%        ir-single-11
-================================= ============ ============ ======================
+============================================= ============ ============ ======================
+figure                                        release 1.1  release 2.0  runs
+============================================= ============ ============ ======================
+power at TT, sign-off                         58.1 mW      28.1 mW      signoff-7; signoff-9
+SRAMs, Liberty views                          23.28 mW     4.38 mW      power-1; power-2
+SRAMs, fixed by the limits                    15.0 mW      15.0 mW      limits
+clock network                                 5.86 mW      2.86 mW      power-1; power-2
+registers                                     11.99 mW     3.85 mW      power-1; power-2
+combinational                                 1.89 mW      1.86 mW      power-1; power-2
+leakage, all                                  2.19 mW      2.14 mW      power-1; power-2
+outside the SRAMs                             19.98 mW     8.78 mW      power-1; power-2
+                                                           (-56.1%)
+flops behind a clock gate                     10,396 of    16,798 of    clock report on
+                                              18,832 (55%) 18,836 (89%) release 1.1; route-11
+cache macros' clocked share                   100%         6.2%         power-1; power-2
+SRAM chip-enable duty of their clocked cycles 6.2% (cache) 100% (99.7%  power-1; power-2
+                                              to 95.8%     for the
+                                                           quantization
+                                                           pair)
+cells after synthesis                         92,785       92,939       signoff-7; signoff-9
+clock gates                                   5            30           RTL
+setup, function, SS                           +55.9 ps     +51.3 ps     signoff-7; signoff-9
+hold, worst                                   +7.8 ps      +12.0 ps     signoff-7; signoff-9
+IR drop, VDD / VSS, pads                      1.34% /      0.98% /      signoff-7; signoff-9
+                                              1.35%        0.93%
+IR drop, one point a bump                     2.97% /      1.53% /      ir-single-8;
+                                              2.08%        1.00%        ir-single-11
+============================================= ============ ============ ======================

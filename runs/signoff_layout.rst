@@ -54,15 +54,15 @@ read 3 ps less, so the flow's margin is no guide to within a few ps either
 way. Route-6, which adds hold repair after detailed routing (+12.2 ps at FF
 in the flow), has not been through sign-off yet.
 
-========================== ========== ========== ========== ==========
+========================== ========== ========== ===========
 figure, sign-off (flow)    SS         FF         TT
-========================== ========== ========== ==========
+========================== ========== ========== ===========
 setup, function            +47.0      +235.6     +174.4
                            (+40.2)    (+232.0)   (not timed)
 hold, function             +26.3      +8.0       +14.6
                            (+14.7)    (+2.2)     (not timed)
 hold, shift                +26.3      +8.0       +14.1
-========================== ========== ========== ==========
+========================== ========== ========== ===========
 
 Times are in ps.
 
