@@ -97,12 +97,12 @@ power-breakdown-fault:
 	  '    (clk (T0 555500) (T1 555500) (TZ 0) (TX 0) (TB 0) (TC 2000))' \
 	  '    (rst_n (T0 0) (T1 1111000) (TZ 0) (TX 0) (TB 0) (TC 0))' '   )' '  )' ' )' ')' > $(POWER_FAULT_DIR)/ports.saif
 	status=0; \
-	POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(POWER_FAULT_DIR)/empty.spef POWER_SAIF=$(POWER_FAULT_DIR)/ports.saif \
+	CORE_PERIOD_PS=$(POWER_PERIOD_PS) POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(POWER_FAULT_DIR)/empty.spef POWER_SAIF=$(POWER_FAULT_DIR)/ports.saif \
 	  POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_SDC=$(POWER_SDC) POWER_MACROS=$(POWER_FAULT_DIR)/macros POWER_OUT=$(POWER_FAULT_DIR)/spef.tsv \
 	  POWER_MIN_SHARE=$(POWER_MIN_SHARE) POWER_THREADS=$(POWER_THREADS) \
 	  $(CHECK) scripts/power_breakdown.tcl > $(POWER_FAULT_DIR)/spef.log 2>&1 && status=1; \
 	grep '^power_breakdown: FAIL: the parasitics file is empty' $(POWER_FAULT_DIR)/spef.log || status=1; \
-	POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(LAYOUT)/final.spef POWER_SAIF=$(POWER_FAULT_DIR)/ports.saif \
+	CORE_PERIOD_PS=$(POWER_PERIOD_PS) POWER_DEF=$(LAYOUT)/final.def POWER_SPEF=$(LAYOUT)/final.spef POWER_SAIF=$(POWER_FAULT_DIR)/ports.saif \
 	  POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_SDC=$(POWER_SDC) POWER_MACROS=$(POWER_FAULT_DIR)/macros POWER_OUT=$(POWER_FAULT_DIR)/saif.tsv \
 	  POWER_MIN_SHARE=$(POWER_MIN_SHARE) POWER_THREADS=$(POWER_THREADS) \
 	  $(CHECK) scripts/power_breakdown.tcl > $(POWER_FAULT_DIR)/saif.log 2>&1 && status=1; \
