@@ -16,7 +16,8 @@ help:
 # Every layout and check target reads the ASAP7 platform from the flow
 # scripts' folder; without FLOW_HOME the paths would start at /platforms.
 FLOW_FREE_GOALS := help model-test function unit-tests unit-% clean check-docs check-docs-fault \
-  check-grade-design check-grade-design-fault check-flow-home-fault
+  check-grade-design check-grade-design-fault check-flow-home-fault \
+  unit-mutants unit-mutants-fault regport-reference regport-mutant-%
 ifeq ($(strip $(FLOW_HOME)),)
 ifneq ($(filter-out $(FLOW_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
 $(error FLOW_HOME is not set: give it the flow scripts' folder that holds platforms/asap7, such as /opt/orfs/flow)
@@ -32,6 +33,7 @@ include flow/handoff.mk
 include checks/gating.mk
 include checks/power.mk
 include checks/docs.mk
+include checks/mutants.mk
 
 # reference model and its generated cases
 model-test:
@@ -62,7 +64,8 @@ CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorpl
   check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
   check-memory-map check-memory-map-fault check-rate-stall bus-error-mutants-fault eco-fault \
   check-gate-enables check-gate-enables-fault check-power-saving-fault check-grade-design check-grade-design-fault check-pins check-pins-fault \
-  check-flow-home-fault check-docs check-docs-fault
+  check-flow-home-fault check-docs check-docs-fault \
+  unit-mutants unit-mutants-fault
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -471,9 +471,26 @@ module regport_tb;
     check(op_starts == 0, "start from a register write");
   endtask
 
+  // Every entry written with one value, then read back after the last write.
+  // A random draw can leave a bit at one value in some entry, so the ones
+  // and zeros passes make sure each bit is seen both ways after the writes
+  // to all other entries.
+  task automatic huffman_fill(input logic [24:0] value);
+    for (int i = 0; i < 128; i++) begin
+      write_register(10'(10'h080 + i), {7'd0, value});
+    end
+    for (int i = 0; i < 128; i++) begin
+      expect_register(10'(10'h080 + i), {7'd0, value}, $sformatf("HUFF_CODE filled with %07x", value));
+      check(huff_codes.mincode[i / 16][i % 16] == value[15:0] && huff_codes.count[i / 16][i % 16] == value[24:16],
+            $sformatf("huff_codes entry %0d filled with %07x", i, value));
+    end
+  endtask
+
   task automatic test_huffman();
     int total;
     $display("test: Huffman codes");
+    huffman_fill(25'h1FF_FFFF);
+    huffman_fill(25'h000_0000);
     for (int i = 0; i < 128; i++) begin
       huff_shadow[i] = 25'($urandom());
       write_register(10'(10'h080 + i), {7'($urandom()), huff_shadow[i]});
