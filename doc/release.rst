@@ -27,26 +27,26 @@ signoff-9    ``make signoff``                                 SIGNOFF PASS; 17 o
 release-4    ``signoff run signoff/jdec.toml --release``      SIGNOFF PASS
 ============ ================================================ ===============
 
-==================================== ============================ ============== ============
-figure                               limit or target              release 2.0    release 1.1
-==================================== ============================ ============== ============
-power at TT, workload                at most 46.0 mW              28.1 mW     58.1 mW
-power outside the SRAMs (breakdown)  at least 15% below 1.1       8.78 mW   19.98 mW
-setup, function, SS                  met at 1.111 ns              +51.3 ps       +55.9 ps
-hold, SS and FF, both modes          met                          +32.5 ps, +12.0 ps        +29.6 ps, +7.8 ps
-Huffman symbols                      at most 2.0 cycles each      2.0000         2.0000
-correction bits                      at most 1.0 cycle each       1.0000         1.0000
-output pass                          at most 15.745 cycles        15.745         15.745
-DC refinement                        at most 3.5 cycles a block   3.5            3.5
-IR drop, VDD and VSS                 at most 3%                   0.98%, 0.93%          1.34%, 1.35%
-cells after synthesis                about 50,000                 92,939        92,785
-lines, branches covered              at least 90%                 98.4%, 98.0%          98.4%, 98.5%
-mutants, control mutants             26 of 30, 14 of 20           27 of 30, 20 of 20          29 of 30, 19 of 20
-bus-error hand mutants               all                          13 of 13         13 of 13
-DRC markers, router violations       none                         0, 0           0, 0
-==================================== ============================ ============== ============
+==================================== ============================ ================== ==================
+figure                               limit or target              release 2.0        release 1.1
+==================================== ============================ ================== ==================
+power at TT, workload                at most 46.0 mW              28.1 mW            58.1 mW
+power outside the SRAMs (breakdown)  at least 15% below 1.1       8.78 mW            19.98 mW
+setup, function, SS                  met at 1.111 ns              +51.3 ps           +55.9 ps
+hold, SS and FF, both modes          met                          +32.5 ps, +12.0 ps +29.6 ps, +7.8 ps
+Huffman symbols                      at most 2.0 cycles each      2.0000             2.0000
+correction bits                      at most 1.0 cycle each       1.0000             1.0000
+output pass                          at most 15.745 cycles        15.745             15.745
+DC refinement                        at most 3.5 cycles a block   3.5                3.5
+IR drop, VDD and VSS                 at most 3%                   0.98%, 0.93%       1.34%, 1.35%
+cells after synthesis                about 50,000                 92,939             92,785
+lines, branches covered              at least 90%                 98.4%, 98.0%       98.4%, 98.5%
+mutants, control mutants             26 of 30, 14 of 20           27 of 30, 20 of 20 29 of 30, 19 of 20
+bus-error hand mutants               all                          13 of 13           13 of 13
+DRC markers, router violations       none                         0, 0               0, 0
+==================================== ============================ ================== ==================
 
-What changed from 1.1: 25 clock gates; the macros' clock gates sit at their
+What changed from 1.1: 25 clock gates, 30 in all; the macros' clock gates sit at their
 clock pins and take the kit's x8 size in the layout; the floorplan's regions
 follow the units' new cell areas, so some macros moved by up to 1 um; the clock
 tree is about 30 ps deeper. Nothing changed at the ports or in the registers
