@@ -10,12 +10,15 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-This page describes release 2.0 (commit 6b20e82), release 1.1's function
-with clock gates for power (see `Changes from release 1.1`_), laid out again
-from its sources as route-11. Its figures come from signoff-9, ``make
-signoff`` with the project's own checks from a clean checkout, and
-release-4, ``signoff run signoff/jdec.toml --release``, unless a figure
-names another run. Pins, pin order, the outline and the power grid come from
+This page describes release 3.0, release 2.0's function laid out again so
+that one layout serves two speed grades, 900 MHz and 1 GHz (see `Changes
+from release 2.0`_), as grade-6. Its power, IR, model and port figures come
+from signoff-10, ``make signoff`` with both grades' sign-off and the
+project's own checks from a clean checkout, where they name it. Figures
+that name signoff-9 or route-11 were read on release 2.0's layout (release
+2.0, commit 6b20e82) and were not measured again: the pins, the outline and
+the grid are the same, but the clock arrivals, the scan chain lengths and
+the cell counts may differ by a few ps and flops. Pins, pin order, the outline and the power grid come from
 the same floorplan and grid scripts as in release 1.0 and 1.1, so the pin and
 strap figures below, read on route-8 (signoff-5), hold for route-11 too. The
 run records (*Power recovery by clock gating*, *Release 2.0*) give the report
@@ -131,7 +134,8 @@ Clocks and resets
 =========== ====================== ===================================================
 clock       frequency              use
 =========== ====================== ===================================================
-``clk``     900 MHz (1.111 ns)     every unit but the register port's ``reg_clk`` side
+``clk``     900 MHz (1.111 ns) or  every unit but the register port's ``reg_clk`` side
+            1 GHz (1.0 ns)         in function, by speed grade
 ``clk``     100 MHz (10 ns)        scan shift and capture, with ``scan_mode`` = 1
 ``reg_clk`` 100 MHz (10 ns)        register port, asynchronous to ``clk``
 =========== ====================== ===================================================
@@ -210,9 +214,9 @@ resets* sets out:
 Scan
 ----
 
-Every flop is a scan flop, in 12 chains, five of 1,569 flops and seven of
-1,570 (18,835 in all, from signoff-9's scan check, which shifted every chain
-on the routed netlist). Chain i runs from ``scan_in[i]`` on the west edge to
+Every flop is a scan flop, in 12 chains, four of 1,569 flops and eight of
+1,570 (18,836 in all, from signoff-11's floorplan and scan checks; the scan
+check shifted every chain on the routed netlist). Chain i runs from ``scan_in[i]`` on the west edge to
 ``scan_out[i]`` on the east edge.
 
 ========== ============== ============ ================================
@@ -295,6 +299,32 @@ expects no response to an earlier request after that reset. The port has no
 lock, cache, protection, QoS, region or user signals, and the
 interconnect supplies its own values for them.
 
+Changes from release 2.0
+------------------------
+
+Release 3.0 is release 2.0's RTL laid out again so that one layout is sold
+at two speed grades, 900 MHz and 1 GHz (specification, section Speed
+grades):
+
+* Ports, pins, pin order, pin sides and the outline are release 2.0's. The
+  floorplan now places every pin from release 2.0's pin map, since the pin
+  placer ordered pins by the netlist, and ``make check-pins`` holds each
+  layout to it.
+* No register, field, reset value or port budget changed, and no cycle
+  count. The RTL is release 2.0's, and the same locked testbench passes at
+  1.111 ns and at 1.0 ns.
+* The netlist is synthesized and repaired at 1.0 ns, so it has about 1,150
+  more cells and three times as many SLVT cells (10.5% of the cells), and the
+  floorplan's unit regions moved the macros of the entropy decoder, the
+  cache and the dequantizer 0.8 to 1.5 um west (memory map).
+* The hand-off has a function-mode SDC for each grade
+  (``jdec_func.sdc`` at 1.111 ns, ``jdec_func_1ghz.sdc`` at 1.0 ns). The
+  timing models hold the same arcs at both grades and were compared with the
+  routed block at 1.0 ns. The chip's timing run must read the SDC of the
+  grade that it signs off.
+* At 1 GHz the block draws about 5% more power than at 900 MHz on the same
+  workload, and the chip's grid sees that much more current.
+
 Changes from release 1.1
 ------------------------
 
@@ -364,13 +394,15 @@ view                                   content
 ``jdec_FF.lib``                        each, on the delivered parasitics and without
                                        the input drivers. The ``reg_`` ports are timed
                                        on ``reg_clk`` and every other port on ``clk``.
-``jdec_func.sdc``, ``jdec_shift.sdc``  both modes' constraints as the routed block
-                                       resolves them, grouped by interface with each
-                                       budget in a comment. Port delays are referenced
-                                       to the clock pin of an internal register at the
-                                       mean clock arrival at SS.
+``jdec_func.sdc``,                     both modes' constraints as the routed block
+``jdec_func_1ghz.sdc``,                resolves them, function at 900 MHz and at 1 GHz,
+``jdec_shift.sdc``                     grouped by interface with each budget in a
+                                       comment. Port delays are referenced to the clock
+                                       pin of an internal register at the mean clock
+                                       arrival at SS.
 ``model_compare.rst``                  the timing models compared with the routed
-                                       netlist's own timing, with and without OCV
+                                       netlist's own timing at 1.0 ns, with and without
+                                       OCV
 ====================================== ==================================================
 
 The hand-off check of ``make handoff`` on route-11 (signoff-9) held the
@@ -407,9 +439,10 @@ open. The chip must still route no signal over the block on those layers, as
 
 The timing models leave the block's OCV out of their clock-to-output arcs,
 which carry nominal delays. The chip must therefore derate the block's delay
-arcs as it derates its own cells (5%). The models' setup checks, on the other
-hand, already equal the routed netlist's setup with the 5% derates, so the
-chip must not derate the block's timing checks as well. Hold was not compared.
+arcs as it derates its own cells (5%). The models' setup and hold checks, on the
+other hand, already equal the routed netlist's with the 5% derates, so the
+chip must not derate the block's timing checks as well (`Timing models
+against the routed block`_).
 
 In the models 30 data ports have no setup or clock-to-output arc:
 
@@ -422,16 +455,16 @@ In the models 30 data ports have no setup or clock-to-output arc:
 
 The models also give seven of the twelve scan inputs (``scan_in[0]`` to
 ``scan_in[6]``) setup and hold checks against ``reg_clk`` in function mode.
-The constraints limit the paths from these pins to 1,111 ps and give them no
-hold check, so these seven pins must be timed by the hand-off constraints and
-not by the models. The other five scan inputs are checked against ``clk``,
+The constraints limit the paths from these pins to one core period (1,111
+or 1,000 ps by grade) and give them no hold check, so these seven pins must
+be timed by the hand-off constraints and not by the models. The other five scan inputs are checked against ``clk``,
 as the constraints set them.
 
 Timing models against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables come from ``make handoff`` on release 2.0's layout (route-11) in
-signoff-9. For each interface they give the port with the worst slack among
+The tables come from ``make handoff`` on release 3.0's layout (grade-6) in
+signoff-10, with the function constraints at 1.0 ns. For each interface they give the port with the worst slack among
 its data inputs and the one with the worst slack among its outputs, at each
 corner, first for setup and then for hold. The routed netlist is timed with
 the models' constraints and the delivered parasitics, once with the 5%
@@ -442,71 +475,73 @@ after it, and clock-to-output the time from that edge to the data at the
 pin (early clock-to-output: the earliest change), all in ps and without the
 constraints' clock uncertainty.
 
-====== =============== =============== ======= =============== ============== ===== ========================== ===========================
-corner port            kind            clock   routed with OCV routed nominal model model minus routed nominal model minus routed with OCV
-====== =============== =============== ======= =============== ============== ===== ========================== ===========================
-SS     m_axi_aresetn   setup           clk     53.0            21.3           53.0  +31.7                      0.0
-SS     m_axi_wdata[20] clock-to-output clk     660.6           629.1          628.7 -0.4                       -31.9
-SS     bs_tvalid       setup           clk     109.0           74.3           109.0 +34.7                      0.0
-SS     bs_tready       clock-to-output clk     523.7           498.8          499.4 +0.6                       -24.3
-SS     pix_tready      setup           clk     98.0            64.1           98.0  +33.9                      0.0
-SS     pix_tvalid      clock-to-output clk     530.4           505.1          505.5 +0.4                       -24.8
-SS     reg_rst_n       setup           reg_clk 162.1           145.4          162.1 +16.7                      0.0
-SS     reg_rdata[4]    clock-to-output reg_clk 358.3           341.2          341.1 -0.1                       -17.1
-TT     m_axi_arready   setup           clk     22.6            -1.7           22.6  +24.3                      0.0
-TT     m_axi_wdata[20] clock-to-output clk     494.5           471.0          470.4 -0.5                       -24.1
-TT     bs_tvalid       setup           clk     59.2            33.7           59.2  +25.5                      0.0
-TT     bs_tready       clock-to-output clk     384.3           366.0          366.4 +0.4                       -17.9
-TT     pix_tready      setup           clk     53.4            28.6           53.4  +24.8                      0.0
-TT     pix_tvalid      clock-to-output clk     391.1           372.5          372.6 +0.2                       -18.5
-TT     reg_rst_n       setup           reg_clk 112.9           100.5          112.9 +12.4                      0.0
-TT     reg_rdata[4]    clock-to-output reg_clk 250.3           238.4          238.3 -0.1                       -12.0
-FF     m_axi_awready   setup           clk     13.3            -6.2           13.3  +19.5                      0.0
-FF     m_axi_wdata[20] clock-to-output clk     399.8           380.8          380.4 -0.4                       -19.4
-FF     bs_tvalid       setup           clk     34.8            14.4           34.8  +20.4                      0.0
-FF     bs_tready       clock-to-output clk     304.9           290.3          290.7 +0.4                       -14.2
-FF     pix_tready      setup           clk     36.6            16.3           36.6  +20.2                      0.0
-FF     pix_tvalid      clock-to-output clk     311.9           297.1          297.2 +0.1                       -14.7
-FF     reg_rst_n       setup           reg_clk 88.2            78.3           88.2  +9.9                       0.0
-FF     reg_rdata[4]    clock-to-output reg_clk 189.3           180.3          180.3 0.0                        -9.0
-====== =============== =============== ======= =============== ============== ===== ========================== ===========================
+====== ================ =============== ======= =============== ============== ===== ========================== ===========================
+corner port             kind            clock   routed with OCV routed nominal model model minus routed nominal model minus routed with OCV
+====== ================ =============== ======= =============== ============== ===== ========================== ===========================
+SS     m_axi_wready     setup           clk     -11.3           -36.4          -11.3 +25.1                      0.0
+SS     m_axi_wdata[113] clock-to-output clk     561.0           534.3          534.5 +0.2                       -26.6
+SS     bs_tvalid        setup           clk     56.2            27.5           56.2  +28.7                      0.0
+SS     bs_tready        clock-to-output clk     486.5           463.3          463.8 +0.4                       -22.7
+SS     pix_tready       setup           clk     67.9            39.3           67.9  +28.6                      0.0
+SS     pix_tvalid       clock-to-output clk     505.5           481.4          481.9 +0.4                       -23.6
+SS     reg_rst_n        setup           reg_clk 216.5           196.0          216.5 +20.5                      0.0
+SS     reg_rdata[16]    clock-to-output reg_clk 403.4           384.2          384.1 -0.1                       -19.4
+TT     m_axi_wready     setup           clk     -15.4           -34.5          -15.4 +19.1                      0.0
+TT     m_axi_wdata[14]  clock-to-output clk     427.0           406.7          407.0 +0.3                       -20.0
+TT     bs_tvalid        setup           clk     23.9            2.8            23.9  +21.1                      0.0
+TT     bs_tready        clock-to-output clk     354.9           338.0          338.4 +0.4                       -16.5
+TT     pix_tready       setup           clk     39.0            17.7           39.0  +21.3                      0.0
+TT     pix_tvalid       clock-to-output clk     367.6           350.1          350.6 +0.5                       -17.1
+TT     reg_rst_n        setup           reg_clk 145.5           130.6          145.5 +15.0                      0.0
+TT     reg_rdata[16]    clock-to-output reg_clk 283.8           270.3          270.1 -0.2                       -13.7
+FF     m_axi_wready     setup           clk     -13.3           -29.1          -13.3 +15.8                      0.0
+FF     m_axi_wdata[14]  clock-to-output clk     349.6           332.9          333.2 +0.2                       -16.4
+FF     bs_tvalid        setup           clk     10.5            -6.4           10.5  +16.9                      0.0
+FF     bs_tready        clock-to-output clk     280.1           266.8          267.1 +0.3                       -13.0
+FF     pix_tready       setup           clk     27.1            9.7            27.1  +17.3                      0.0
+FF     pix_tvalid       clock-to-output clk     289.8           276.0          276.5 +0.4                       -13.4
+FF     reg_rst_n        setup           reg_clk 111.7           99.8           111.7 +11.9                      0.0
+FF     reg_rdata[16]    clock-to-output reg_clk 214.8           204.6          204.5 -0.1                       -10.3
+====== ================ =============== ======= =============== ============== ===== ========================== ===========================
 
-====== =============== ===================== ======= =============== ============== ===== ========================== =========================== ================
-corner port            kind                  clock   routed with OCV routed nominal model model minus routed nominal model minus routed with OCV model optimistic
-====== =============== ===================== ======= =============== ============== ===== ========================== =========================== ================
-SS     m_axi_rdata[51] hold                  clk     268.1           247.1          268.1 +20.9                      0.0                         no
-SS     m_axi_awlen[6]  early clock-to-output clk     418.9           440.9          440.9 -0.1                       +22.0                       with OCV
-SS     bs_tvalid       hold                  clk     240.5           217.5          240.5 +23.0                      0.0                         no
-SS     bs_tready       early clock-to-output clk     444.7           468.1          468.0 -0.1                       +23.4                       with OCV
-SS     pix_tready      hold                  clk     242.0           218.9          242.0 +23.1                      0.0                         no
-SS     pix_tdata[118]  early clock-to-output clk     407.7           429.1          429.0 -0.1                       +21.4                       with OCV
-SS     reg_rst_n       hold                  reg_clk 59.9            51.3           59.9  +8.7                       0.0                         no
-SS     reg_irq         early clock-to-output reg_clk 223.1           234.8          234.8 0.0                        +11.7                       with OCV
-TT     m_axi_rdata[51] hold                  clk     207.1           191.2          207.1 +15.9                      0.0                         no
-TT     m_axi_awlen[6]  early clock-to-output clk     313.8           330.4          330.3 0.0                        +16.5                       with OCV
-TT     bs_tdata[57]    hold                  clk     193.3           176.1          193.3 +17.2                      0.0                         no
-TT     bs_tready       early clock-to-output clk     330.2           347.6          347.6 0.0                        +17.3                       with OCV
-TT     pix_tready      hold                  clk     192.9           175.6          192.9 +17.3                      0.0                         no
-TT     pix_tdata[118]  early clock-to-output clk     306.7           322.8          322.8 -0.1                       +16.1                       with OCV
-TT     reg_rst_n       hold                  reg_clk 47.1            40.8           47.1  +6.3                       0.0                         no
-TT     reg_irq         early clock-to-output reg_clk 162.1           170.6          170.6 0.0                        +8.5                        with OCV
-FF     m_axi_rdata[51] hold                  clk     173.5           160.5          173.5 +13.1                      0.0                         no
-FF     m_axi_awlen[6]  early clock-to-output clk     253.7           267.1          266.9 -0.1                       +13.2                       with OCV
-FF     bs_tdata[57]    hold                  clk     165.1           151.3          165.1 +13.8                      0.0                         no
-FF     bs_tready       early clock-to-output clk     264.9           278.8          278.7 -0.2                       +13.8                       with OCV
-FF     pix_tready      hold                  clk     163.4           149.4          163.4 +14.0                      0.0                         no
-FF     pix_tdata[118]  early clock-to-output clk     248.2           261.2          261.2 0.0                        +13.0                       with OCV
-FF     reg_rst_n       hold                  reg_clk 40.1            35.1           40.1  +5.0                       0.0                         no
-FF     reg_irq         early clock-to-output reg_clk 127.0           133.7          133.7 0.0                        +6.7                        with OCV
-====== =============== ===================== ======= =============== ============== ===== ========================== =========================== ================
+====== ================ ===================== ======= =============== ============== ===== ========================== =========================== ================
+corner port             kind                  clock   routed with OCV routed nominal model model minus routed nominal model minus routed with OCV model optimistic
+====== ================ ===================== ======= =============== ============== ===== ========================== =========================== ================
+SS     m_axi_rdata[101] hold                  clk     245.0           226.3          245.0 +18.7                      0.0                         no
+SS     m_axi_awaddr[0]  early clock-to-output clk     382.4           402.6          402.5 -0.1                       +20.0                       with OCV
+SS     bs_tvalid        hold                  clk     213.4           192.9          213.3 +20.5                      0.0                         no
+SS     bs_tready        early clock-to-output clk     412.1           433.7          433.7 0.0                        +21.6                       with OCV
+SS     pix_tready       hold                  clk     211.4           191.2          211.4 +20.2                      0.0                         no
+SS     pix_tdata[68]    early clock-to-output clk     369.7           389.1          388.8 -0.3                       +19.2                       with OCV
+SS     reg_wdata[11]    hold                  reg_clk 68.1            57.8           68.1  +10.2                      0.0                         no
+SS     reg_ack          early clock-to-output reg_clk 250.3           263.5          263.5 0.0                        +13.2                       with OCV
+TT     m_axi_rdata[49]  hold                  clk     186.6           172.2          186.6 +14.4                      0.0                         no
+TT     m_axi_awaddr[0]  early clock-to-output clk     285.8           300.8          300.8 -0.1                       +15.0                       with OCV
+TT     bs_tkeep[0]      hold                  clk     169.9           154.6          169.9 +15.3                      0.0                         no
+TT     bs_tready        early clock-to-output clk     304.4           320.4          320.4 0.0                        +16.0                       with OCV
+TT     pix_tready       hold                  clk     160.5           145.8          160.5 +14.7                      0.0                         no
+TT     pix_tdata[68]    early clock-to-output clk     275.8           290.3          290.2 0.0                        +14.5                       with OCV
+TT     reg_wdata[11]    hold                  reg_clk 51.7            44.0           51.7  +7.7                       0.0                         no
+TT     reg_ack          early clock-to-output reg_clk 181.0           190.5          190.5 0.0                        +9.5                        with OCV
+FF     m_axi_rdata[49]  hold                  clk     155.4           143.5          155.4 +11.8                      0.0                         no
+FF     m_axi_awaddr[0]  early clock-to-output clk     230.6           242.7          242.6 0.0                        +12.1                       with OCV
+FF     bs_tkeep[0]      hold                  clk     145.0           132.8          145.0 +12.3                      0.0                         no
+FF     bs_tready        early clock-to-output clk     243.0           255.8          255.6 -0.2                       +12.6                       with OCV
+FF     pix_tready       hold                  clk     135.2           123.3          135.2 +11.8                      0.0                         no
+FF     pix_tdata[185]   early clock-to-output clk     221.6           233.2          233.2 -0.1                       +11.6                       with OCV
+FF     reg_wdata[11]    hold                  reg_clk 43.8            37.5           43.8  +6.3                       0.0                         no
+FF     reg_irq          early clock-to-output reg_clk 139.9           147.3          147.2 -0.1                       +7.3                        with OCV
+====== ================ ===================== ======= =============== ============== ===== ========================== =========================== ================
 
 Setup and hold in the models equal the routed netlist's with OCV to within
-0.1 ps, and lie above its nominal figures (setup by 9.9 to 34.7 ps, hold by
-5.0 to 23.1 ps). Clock-to-output and early clock-to-output in the models are
+0.1 ps, and lie above its nominal figures (setup by 11.9 to 28.7 ps, hold by
+6.3 to 20.5 ps). Clock-to-output and early clock-to-output in the models are
 within 0.6 ps of the nominal netlist, so the models' delay arcs are nominal:
 a chip that times the block's outputs without derating them reads clock to
-output up to 31.9 ps early for setup, and the earliest change up to 23.4 ps
-late for hold (``bs_tready`` at SS), which is optimistic. The chip must
+output up to 26.6 ps early for setup (``m_axi_wdata[113]`` at SS), and the
+earliest change up to 21.6 ps late for hold (``bs_tready`` at SS), which is
+optimistic. The arcs do not depend on the period, so the same models serve
+both grades. The chip must
 derate the block's delay arcs early and late as it derates its own cells,
 and must not derate the models' setup and hold checks, which carry the
 derates already. Hold was compared for the first time in release 2.0.

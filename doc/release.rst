@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of ``jdec`` is commit a4995fb. One layout is signed off at two
+core clock grades, 900 MHz (``signoff/jdec.toml``, the limits as they
+were) and 1 GHz (``signoff/jdec_1ghz.toml``, with its own locked limits),
+with release 2.0's RTL, function, outline, pins, pin order and cycle counts
+(specification, section Speed grades). Synthesis and every layout stage run
+at 1.0 ns, the floorplan places the pins from release 2.0's pin map, and the
+global route keeps the inputs' buffers and holds back M2 at the AC value
+SRAM's corner (run records, *Speed grade: 1 GHz*). The hand-off views come
+from that layout (grade-6), with a function-mode SDC for each grade.
+
+Sign-off
+~~~~~~~~
+
+signoff-10 and signoff-11 ran ``make signoff SIGNOFF_FLAGS=--record`` in
+clean clones of 3c5e1e8 and 747426a with an empty build folder and an empty
+HOME, and built the same layout. The release runs ran in a clean clone of
+7b0bb1f on signoff-11's build. Commits after 3c5e1e8 change no design,
+constraint or flow file.
+
+============ ========================================================== ===============
+run          command                                                    verdict
+============ ========================================================== ===============
+signoff-10   ``make signoff``                                           SIGNOFF PASS at
+                                                                        both grades,
+                                                                        machine replaced
+                                                                        in the checks
+signoff-11   ``make signoff``                                           SIGNOFF PASS at
+                                                                        both grades, 18
+                                                                        of 19 project
+                                                                        checks; the
+                                                                        power fault copy
+                                                                        after 4aa1daf
+release-5    ``signoff run signoff/jdec.toml --release``                SIGNOFF PASS, 28
+release-6    ``signoff run signoff/jdec_1ghz.toml --release``           SIGNOFF PASS, 28
+============ ========================================================== ===============
+
+==================================== ============================ ============== ============== ==============
+figure                               limit or target              3.0, 1 GHz     3.0, 900 MHz   2.0, 900 MHz
+==================================== ============================ ============== ============== ==============
+power at TT, workload                at most 33.0 / 30.0 mW       28.8 mW        27.9 mW        28.1 mW
+setup, function, SS                  met                          +47.4 ps       +158.4 ps      +51.3 ps
+hold, FF, both modes                 met                          +12.0 ps       +12.0 ps       +12.0 ps
+Huffman symbols                      at most 2.0 cycles each      2.0000         2.0000         2.0000
+correction bits                      at most 1.0 cycle each       1.0000         1.0000         1.0000
+output pass                          at most 15.745 cycles        15.745         15.745         15.745
+DC refinement                        at most 3.5 cycles a block   3.5            3.5            3.5
+IR drop, VDD and VSS                 at most 3%                   0.96%, 0.99%   0.95%, 0.98%   0.98%, 0.93%
+cells after synthesis                about 50,000                 94,079         94,079         92,939
+SLVT share                           at most 32%                  10.5%          10.5%          3.8%
+lines, branches covered              at least 90%                 98.4%, 97.9%   98.4%, 98.0%   98.4%, 98.0%
+mutants, control mutants             26 of 30, 14 of 20           27 of 30,      27 of 30,      27 of 30,
+                                                                  19 of 20       19 of 20       20 of 20
+==================================== ============================ ============== ============== ==============
+
+What changed from 2.0: the netlist is synthesized and repaired at 1.0 ns
+(about 1,150 more cells, three times the SLVT cells); the macros of the
+entropy decoder, the cache and the dequantizer moved 0.8 to 1.5 um west;
+the pins are placed from release 2.0's pin map and stand where they stood.
+Nothing changed at the ports or in the registers (integration notes,
+Changes from release 2.0). Release 2.0 is rebuilt with ``git checkout
+6b20e82 && make signoff``.
+
 Release 2.0
 -----------
 

@@ -59,6 +59,7 @@ release-4                 6b20e82 release        met      0        +12.0   0    
 ir-single-11              8b3a929 power, IR      n/a      n/a      n/a     n/a      n/a       16,161
 speed-1                   418ee73 slack, 1 GHz   -59.7    -8,762   +12.0   n/a      n/a       16,161
 speed-1-power             418ee73 power, IR      n/a      n/a      n/a     n/a      n/a       16,161
+power-3                   418ee73 power          n/a      n/a      n/a     n/a      n/a       16,161
 grade-1                   draft   global route   +32.0    0        +10.1   1        not run   n/a
 grade-1-region            draft   global route   +28.0    0        +10.0   0        not run   n/a
 grade-2                   draft   detailed place failed   n/a      n/a     n/a      not run   n/a
@@ -67,6 +68,16 @@ grade3-1ghz               draft   slack, elec.   +40.3    0        +12.0   0    
 grade-4                   draft   global route   -18.2    n/a      +2.3    0        not run   n/a
 ci-1                      20a34fb CI             n/a      n/a      n/a     n/a      n/a       n/a
 grade-6                   3c5e1e8 finish         +42.2    0        +12.1   0        0         n/a
+ci-2                      5b7598e CI             n/a      n/a      n/a     n/a      n/a       n/a
+signoff-10                3c5e1e8 sign-off       +47.4    0        +12.0   0        0         16,129
+signoff-11                747426a sign-off       +47.4    0        +12.0   0        0         16,129
+speed-2                   747426a slack report   +46.6    0        +12.0   n/a      n/a       16,129
+power-4                   747426a power          n/a      n/a      n/a     n/a      n/a       16,129
+power-5                   7b0bb1f power, 1 GHz   n/a      n/a      n/a     n/a      n/a       16,129
+release-5                 7b0bb1f release 900MHz +158.4   0        +12.0   0        0         16,129
+release-6                 7b0bb1f release        +47.4    0        +12.0   0        0         16,129
+ir-single-12              4aa1daf power, IR      n/a      n/a      n/a     n/a      n/a       16,129
+ci-3                      a4995fb CI             n/a      n/a      n/a     n/a      n/a       n/a
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -95,8 +106,12 @@ Records:
 * ``eco.rst``: the bus-error ECO of release 1.1 on route-8 (eco-0, eco-1),
   and the sign-offs of the ECO configuration.
 * ``speed.rst``: the 1 GHz grade: release 2.0's layout at 1.0 ns
-  (speed-1), the layout runs at 1 GHz (grade-1 to grade-6), and the figures
+  (speed-1), the layout runs at 1 GHz (grade-1 to grade-6), release 3.0 at
+  both grades (signoff-11, speed-2, power-4, power-5), and the figures
   before and after.
+* ``mutants.rst``: the survivors of sign-off's mutant draw in signoff-11
+  (mutants 12 and 31, control mutant 98), the inputs that would show them,
+  and the unit bench test that catches mutant 12.
 * ``power.rst``: release 2.0's power recovery by clock gating, release
   1.1's power by part (power-1), the layouts with the gates (fold-1 to
   route-11), the flow's power settings, and the figures before and after.

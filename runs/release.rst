@@ -1,3 +1,138 @@
+Release 3.0
+===========
+
+Release 3.0 was signed off at both speed grades from fresh clones with an
+empty build folder and an empty HOME, on machines of 15 cores and 47 GB.
+signoff-10 ran beside CI (ci-2) and other checks of the same layout, and
+its machine was replaced before the project's checks ended. signoff-11
+repeated it on a new machine, beside the release runs and the power
+breakdowns (power-4, power-5).
+
+signoff-10: make signoff
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 3c5e1e8:
+synthesis and every layout stage to GDS (grade-6, the same DEF as the
+draft run, byte for byte), the layout picture, the hand-off views, the
+sign-off of ``signoff/jdec.toml`` and then of ``signoff/jdec_1ghz.toml``,
+and the project's checks. Both sign-off runs gave SIGNOFF PASS. At 900 MHz::
+
+    PASS  slack        36 of 36 items passed, 1670 s
+    PASS  power        4 of 4 items passed, 2542 s
+    PASS  ir           2 of 2 items passed, 3646 s
+    PASS  mutants      2 of 2 items passed, 4291 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=94079 die_area_um2=44808 core_area_um2=42541 cell_area_um2=16129 ... power_mw=27.867 period_ns=1.111 setup_slack_ns=0.15843 hold_slack_ns=0.011978 ...
+    SIGNOFF PASS jdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+At 1 GHz::
+
+    PASS  bench        16 of 16 items passed, 138 s
+    PASS  electrical   13 of 13 items passed, 1762 s
+    PASS  slack        36 of 36 items passed, 1778 s
+    PASS  power        4 of 4 items passed, 2120 s
+    PASS  ir           2 of 2 items passed, 2723 s
+    PASS  drc          3 of 3 items passed, 4293 s
+    PASS  mutants      2 of 2 items passed, 4444 s
+    PASS  clocks       13 of 13 items passed, 4526 s
+    PASS  goals        11 of 11 items passed, 0 s
+    figures: ... synth_cells=94079 ... power_mw=28.763 period_ns=1 setup_slack_ns=0.047427 hold_slack_ns=0.011978 ... max_delays_ns=1 ...
+    SIGNOFF PASS jdec_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed in both runs (size, structure, design, placement,
+coverage, crossings, equiv, lvs, grid, parasitics, corners, rtl, gatesim,
+macros, routing, exceptions, constrained, sdc). The clone has no locked
+copy beside it, so the lock check had nothing to compare there; ``signoff
+lock`` in the project's own checkout passed. The runs wrote their figures
+to runs/signoff.csv, which commits f5abca8 and 747426a hold.
+
+======================================= ============================ =============== ===============
+figure                                  limit or target              1 GHz           900 MHz
+======================================= ============================ =============== ===============
+power at TT, workload                   at most 33.0 / 30.0 mW       28.8 mW         27.9 mW
+setup, function, SS / TT / FF           met                          +47.4 / +141.5  +158.4 / +252.5
+                                                                     / +185.6 ps     / +296.6 ps
+hold, function, SS / TT / FF            met                          +34.0 / +19.1 / +12.0 ps (both)
+hold, shift, FF                         met                          +12.0 ps        +12.0 ps
+IR drop, VDD / VSS                      at most 3%                   0.96% / 0.99%   0.95% / 0.98%
+cells after synthesis                   about 50,000                 94,079          94,079
+die                                     at most 44,808.5 um2         44,808 um2      44,808 um2
+lines, branches                         at least 90%                 98.4%, 97.9%    98.4%, 98.0%
+mutants, control mutants                85%, 70%                     27 of 30,       27 of 30,
+                                                                     19 of 20        19 of 20
+======================================= ============================ =============== ===============
+
+Mutants 12, 17 and 31 survived at both grades, as in signoff-9, and
+control mutant 98, which signoff-9 had set aside (runs/mutants.rst).
+
+Of the project's checks, signoff-10 passed the floorplan, capture, reset
+(RTL and netlist), Vt, cache latency, scan, clock tree, hand-off, memory
+map, rate stall and start-kind checks. The power breakdown at 900 MHz then
+stopped when the simulator's netlist bench crashed with a segmentation fault
+in the workload run, while two other sign-off runs shared the machine, and
+the machine was replaced before the rest had run.
+
+signoff-11: make signoff again
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 747426a
+(the commit that holds signoff-10's figures) with an empty build folder and
+an empty HOME. It rebuilt the same layout (DEF and netlist equal to
+signoff-10's and the draft run's, byte for byte) and gave SIGNOFF PASS for
+both configurations, with the same figures: ``--record`` left
+runs/signoff.csv unchanged::
+
+    SIGNOFF PASS jdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jdec_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks then ran on the routed layout, and the last line read
+"signoff: 20 passed, 1 failed" (the two sign-off runs and 18 of the 19
+checks), 4 h 11 min after the start on a machine shared with release-5,
+release-6, CI (ci-3) and the power trials. Among them: floorplan
+(utilization 55.3%, 12 chains of 1,569 and 1,570 flops, 18,836 flops),
+capture, reset on the RTL and the netlist, Vt (SLVT 10.5%; IDCT 23.1%,
+front end 36.1%), cache latency 4, scan shift through every chain, clock
+tree, hand-off (``compare_models: PASS``, the largest difference from the
+nominal netlist +28.7 ps), memory map, rate stall (1.0156 cycles a
+correction bit), the start-kind proof, 13 of 13 bus-error hand mutants, the
+gate enables, the power breakdown at 900 MHz and at 1 GHz (8.538 and
+9.268 mW outside the SRAMs), ``power_saving: PASS, outside the SRAMs
+8.538 mW against 19.984 mW, 57.3% lower``, and the worst-path report
+(setup +47.4 ps at SS at 1.0 ns, hold +12.0 ps at FF, as sign-off).
+
+The power breakdown's fault copy failed: its run with the ports' activity
+alone stopped on the function constraints' missing core period, not on the
+activity share it must show. Commit 4aa1daf passes the period, and ``make
+power-breakdown-fault`` then passed in the same clone on the same build,
+after a pull of a4995fb::
+
+    power_breakdown: FAIL: the parasitics file is empty (build/power/fault/empty.spef)
+    power_breakdown: FAIL: only 0.00% of the pins have activity from build/power/fault/ports.saif
+
+Both sign-off runs and every project check have therefore passed on
+release 3.0's layout, but not all in one run of ``make signoff``.
+
+release-5 and release-6: the release bars
+-----------------------------------------
+
+``signoff run signoff/jdec.toml --release --out build/signoff/release-5 -j 4``
+and then ``signoff run signoff/jdec_1ghz.toml --release --out
+build/signoff/release-6 -j 8`` ran in a fresh clone of 7b0bb1f with an empty
+HOME, on signoff-11's build (the same layout), partly beside signoff-11's
+1 GHz run and its project checks. release-5 took 2 h 7 min and release-6
+1 h 16 min, and both gave SIGNOFF PASS with nothing open::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jdec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS jdec_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check held each run's figures to those signoff-10 wrote. The
+mutant verdicts were those of signoff-11: survivors 12, 17, 31 and control
+98 (runs/mutants.rst).
+
+
 Release 2.0
 ===========
 

@@ -119,6 +119,15 @@ cells on average. Swapping all of those to SLVT would take about 15% of some
 25 ps of cell delay at FF, about 4 ps, against their worst of +14.7 ps.
 Shift mode gives the same picture (+12.0 ps, 17,774 scan hops under 30 ps).
 
+The same layout's power at 1 GHz, with the workload run at 1.0 ns: sign-off's
+power and IR checks of the 1 GHz configuration (speed-1-power) read
+29.02 mW and 0.99% on VDD, 0.94% on VSS, against 28.09 mW, 0.98% and 0.93%
+at 900 MHz (signoff-9). The breakdown at 1 GHz (power-3, ``make
+power-breakdown-1ghz``) gives 9.54 mW outside the SRAMs (8.78 mW at
+900 MHz, power-2) and 4.55 mW in the SRAMs' views (4.38 mW), so the clock's
+10% gives 5% more power here, since 15.0 mW of sign-off's figure and 2.1 mW
+of leakage do not follow the clock.
+
 Layout at 1 GHz
 ---------------
 
@@ -218,3 +227,97 @@ estimates. One input (``m_axi_rdata[7]``) got its buffer back. Detailed
 routing ended with 0 violations, and the flow's own extraction after
 routing reads setup +42.2 ps at SS at 1 GHz and hold +12.1 ps at FF, with
 SLVT at 10.5% of the cells.
+
+Release 3.0 at both grades
+--------------------------
+
+signoff-11, ``make signoff`` from a clean clone of 747426a with an empty
+build folder and an empty HOME, rebuilt grade-6's layout (the same DEF and
+netlist, byte for byte) and gave SIGNOFF PASS for both configurations, with
+the figures that signoff-10 had recorded (runs/signoff.csv unchanged). At
+1.0 ns the worst setup is +47.4 ps at SS, on the dequantizer's product
+register, and hold is +12.0 ps at FF on a scan hop, as at 900 MHz.
+
+speed-2 is ``make speed-report SPEED_SETUP_MARGIN_PS=100`` on the same
+layout with signoff-11's SS and FF parasitics (sign-off extracts once, so the
+900 MHz run's files serve). It reads the worst setup at 46.6 ps, 0.8 ps below
+sign-off, and lists the endpoints within 100 ps of the clock::
+
+    =========  =========  ========
+    unit       endpoints  worst ps
+    =========  =========  ========
+    u_axi_mgr  213        56.4
+    u_idct     129        50.6
+    u_bsfe     75         70.7
+    u_dequant  60         46.6
+    outputs    26         75.7
+    u_entropy  6          79.6
+    =========  =========  ========
+
+The AXI4 inputs into the manager now come first by count, with 190 ps in 8
+cells against their 370 ps, and the dequantizer's and IDCT's accumulators
+hold the least slack. The AC value memory's reads into the front end keep
+their 54 ps of late clock (the gated macro clock) and 70.7 ps of slack.
+Hold at FF is set by the scan hops as before (17,773 under 30 ps, worst
++12.0 ps).
+
+The power breakdown on release 3.0's layout (power-4 at 900 MHz and power-5
+at 1 GHz, ``make power-breakdown`` and ``make power-breakdown-1ghz``) gives
+8.54 mW and 9.27 mW outside the SRAMs, and 4.38 mW and 4.55 mW in the SRAMs'
+views. At 900 MHz that is 57.3% below release 1.1's 19.98 mW (``make
+check-power-saving``). Against release 2.0 at 900 MHz (power-2), the clock
+network draws 2.47 mW against 2.86 mW, registers and combinational cells
+3.84 and 1.94 mW against 3.85 and 1.86 mW, and the extra SLVT cells raise
+leakage from 2.14 to 2.23 mW, so release 3.0 draws 0.2 to 0.3 mW less at
+either grade. Where the clock network's 0.39 mW went was not traced. In signoff-10 the same
+breakdown stopped when the simulator's netlist bench crashed (a segmentation
+fault in the workload run), on a machine that ran two other sign-off runs; it
+was not repeated there, and power-4 ran through with 4.6 GB at most. The
+cause of that crash was not found.
+
+With one feed point a bump in place of the pads' points (ir-single-12,
+``make ir-single IR_GRADE=jdec_1ghz``), sign-off's IR check of the 1 GHz
+configuration reads 1.52% on VDD and 1.06% on VSS, both at the
+dequantizer's low quantization macro, against 1.53% and 1.00% for release
+2.0 at 900 MHz (ir-single-11).
+
+Before and after
+----------------
+
+Release 2.0's figures come from signoff-9 at 900 MHz and from speed-1 and
+speed-1-power at 1 GHz, all on route-11's layout. Release 3.0's come from
+signoff-11 on grade-6's layout, unless the row names another run. Power is
+sign-off's, at TT on the workload run of each grade.
+
+=================================== ====================== ====================== ==============================
+figure                              release 2.0            release 3.0            runs (2.0; 3.0)
+=================================== ====================== ====================== ==============================
+setup, function, SS, 1 GHz          -59.7 ps, 348          +47.4 ps, none         speed-1; signoff-11
+                                    endpoints miss
+setup, function, TT / FF, 1 GHz     met                    +141.5 / +185.6 ps     speed-1; signoff-11
+setup, function, SS / TT / FF,      +51.3 ps at SS         +158.4 / +252.5 /      signoff-9; signoff-11
+900 MHz                                                    +296.6 ps
+hold, function, SS / TT / FF,       +32.5 / +18.4 /        +34.0 / +19.1 /        signoff-9; signoff-11
+both grades                         +12.0 ps               +12.0 ps
+hold, shift, FF                     +12.0 ps               +12.0 ps               signoff-9; signoff-11
+endpoints under 0 ps at 1.0 ns, SS  IDCT 133, front end    none                   speed-1; signoff-11
+                                    113, dequantizer 60,
+                                    entropy decoder 32,
+                                    AXI4 manager 16,
+                                    cache 2
+endpoints under 100 ps at 1.0 ns    not measured           509                    speed-2
+SLVT share of the cells             3.8%                   10.5% (IDCT 23.1%,     signoff-9; grade-6
+                                                           front end 36.1%)
+cells after synthesis               92,939                 94,079                 signoff-9; signoff-11
+standard cells in the layout        111,175                110,051                route-11; grade-6
+flops                               18,836                 18,836                 route-11; signoff-11
+hold buffers                        12,050                 10,168                 route-11; grade-6
+power, 900 MHz                      28.09 mW               27.87 mW               signoff-9; signoff-11
+power, 1 GHz                        29.02 mW               28.76 mW               speed-1-power; signoff-11
+outside the SRAMs, 900 MHz          8.78 mW                8.54 mW                 power-2; power-4
+outside the SRAMs, 1 GHz            9.54 mW                9.27 mW                  power-3; power-5
+IR drop, VDD / VSS, 900 MHz         0.98% / 0.93%          0.95% / 0.98%          signoff-9; signoff-11
+IR drop, VDD / VSS, 1 GHz           0.99% / 0.94%          0.96% / 0.99%          speed-1-power; signoff-11
+IR drop, one feed point a bump      1.53% / 1.00%          1.52% / 1.06%          ir-single-11 (900 MHz);
+                                                                                  ir-single-12 (1 GHz)
+=================================== ====================== ====================== ==============================
