@@ -149,7 +149,7 @@ hand-off views, the whole sign-off and then the project's checks on the
 routed layout. The sign-off run gave SIGNOFF PASS::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     PASS  bench        16 of 16 items passed, 67 s
     PASS  slack        36 of 36 items passed, 876 s
     PASS  power        4 of 4 items passed, 1447 s
