@@ -203,8 +203,10 @@ resets* sets out:
        interconnect's side of the port must be reset with it.
    * - ``reg_rst_n``
      - allowed
-     - Resets the register port's ``reg_clk`` side only, and ``reg_ack`` is low
-       from the second ``reg_clk`` edge of the reset. The core decodes on. A
+     - Held low for at least one ``reg_clk`` edge. Resets the register port's
+       ``reg_clk`` side only. ``reg_ack`` and ``reg_irq`` are low from the
+       second ``reg_clk`` edge of the reset, and ``reg_irq`` follows
+       IRQ_STATUS again from the third ``reg_clk`` edge after the release. The core decodes on. A
        request in flight is abandoned, and its write has taken effect unless
        the request was up for fewer than about five core cycles. This relies
        on three ``clk`` periods being shorter than two ``reg_clk`` periods,

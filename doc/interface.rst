@@ -25,7 +25,7 @@ m_axi_r*            in          clk    read data: rid 4, rdata 128, rresp 2, rla
                                        rready out
 bs_tdata            in    64    clk    bitstream bytes, byte 0 (bits 7:0) first
 bs_tkeep            in    8     clk    byte valid; only the beat with bs_tlast may be partial,
-                                       and its valid bytes come first
+                                       and its valid bytes come first; it may keep no byte
 bs_tlast            in    1     clk    last beat of a scan's packet
 bs_tvalid/tready          1     clk    AXI4-Stream handshake
 reg_clk             in    1            register port clock, 100 MHz
@@ -110,7 +110,8 @@ Addresses are word addresses (``reg_addr``). Fields not listed read zero,
 and every register resets to zero but ID and CAPS. Every configuration and
 table register (0x008 to 0x1FF) ignores writes while STATUS.BUSY is set, and
 such a write sets STATUS.CMD_ERROR; CTRL, IRQ_STATUS and IRQ_ENABLE take
-writes at any time. Busy is judged two core cycles before the write would
+writes at any time. A write to an address that no register uses never sets
+CMD_ERROR. Busy is judged two core cycles before the write would
 take effect, so a write that meets the end of an operation may still be
 refused.
 
@@ -162,7 +163,9 @@ start or ``rst_n``.
 
 IRQ_STATUS.DONE is set when an operation ends; ERROR when it ends with
 SEG_ERROR, ABORTED or BUS_ERROR, or when CMD_ERROR is set. ``reg_irq`` is high while
-any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit.
+any bit of IRQ_STATUS is set together with its IRQ_ENABLE bit. An event
+that sets a bit in the same cycle as a write of 1 that clears it leaves the
+bit set.
 
 The AC value memory and the quantization memories are read and written only
 while idle; reads of them while BUSY return zero.

@@ -130,11 +130,17 @@ Decoding follows T.81 Annex G.1.2 bit for bit:
 * DC refinement: one bit per block, ``coefficient |= bit << Al``.
 * AC first: symbols RS give a zero run R and size S. S = 0 with R = 15 is a
   run of 16 zeros (ZRL). S = 0 with R < 15 is an end-of-band run (EOBRn) of
-  ``(1 << R) + (R extra bits)`` blocks, this one included. Otherwise the
-  coefficient R zeros further on becomes ``value << Al``.
-* AC refinement: as T.81 G.1.2.3. Each symbol (R, S) with S = 0 or 1 passes
-  R zero-history coefficients and places a new coefficient of magnitude
-  ``1 << Al`` with the sign bit that follows the symbol. Every coefficient
+  ``(1 << R) + (R extra bits)`` blocks, this one included. A run that
+  reaches past the scan's last block ends with the scan and raises no
+  error. Otherwise the coefficient R zeros further on becomes
+  ``value << Al``.
+* AC refinement: as T.81 G.1.2.3. A symbol with S = 1 passes R
+  zero-history coefficients and places a new coefficient of magnitude
+  ``1 << Al`` with the sign bit that follows the symbol. A ZRL (R = 15,
+  S = 0) passes 16 zero-history coefficients and places none, and EOBRn
+  runs as in AC first scans. A symbol runs past Se (cause 3 in *Segment end
+  and errors*) when fewer zero-history coefficients remain up to Se than it
+  passes and places: 16 for a ZRL, R + 1 for S = 1. Every coefficient
   that is already nonzero and is passed on the way, or lies in the band of a
   block inside an end-of-band run, takes one correction bit: a 1 adds
   ``1 << Al`` to its magnitude unless that bit of the magnitude is already
@@ -204,7 +210,8 @@ in it, so the next scan starts at its own first byte.
 The scan ends early, with STATUS.SEG_ERROR, when:
 
 * the data ends (``bs_tlast`` or a marker other than an expected restart)
-  before the last block is complete (cause 1);
+  before the last block is complete (cause 1). An RSTm that arrives before
+  its restart point ends the data like any other marker;
 * a restart point finds another marker than the expected RSTm, or the end of
   the packet (cause 2);
 * a code is invalid, an AC symbol runs past Se (a ZRL that passes Se
@@ -214,7 +221,10 @@ Bits beyond the end of the data read as ones. Within one symbol the checks
 come in this order: a code whose winning length needs bits beyond the data
 end is cause 1, even where the ones beyond would make it invalid; then an
 invalid code is cause 3; then a run past Se or S > 1 is cause 3; then extra
-bits beyond the data end are cause 1. A packet that ends in a lone 0xFF ends
+bits beyond the data end are cause 1. An AC refinement symbol's run is
+walked one coefficient at a time, each nonzero-history coefficient taking
+its correction bit on the way, so a correction bit beyond the data end gives
+cause 1 before the run is found to pass Se (cause 3). A packet that ends in a lone 0xFF ends
 its data before that byte. At a restart point every bit left before the
 marker is dropped, however many there are. The block in progress is not
 written, so it and every later block of the scan keep their earlier
@@ -285,7 +295,9 @@ burst whose address it has presented: a W beat already offered stays
 unchanged until taken, and every later beat carries zero strobes. It
 accepts all outstanding R and B responses. STATUS.ABORTED and DONE are then
 set, with SEG_ERROR and ERROR_CAUSE clear. Blocks that had been written to
-DRAM stay written. Software must stop and restart the bitstream source
+DRAM stay written. After ABORT, BLOCKS counts the blocks that the scan
+finished (handed to write-back) before the abort, whether or not ABORT let
+their writes reach DRAM. Software must stop and restart the bitstream source
 before the next scan, because the rest of the packet is not consumed.
 
 An ABORT written together with a start bit while busy aborts and sets
@@ -320,8 +332,10 @@ port flops take them without synchronizers.
    to an earlier request arrives after it.
 
 ``reg_rst_n`` (register port)
-   Resets the register port's reg_clk side only, and ``reg_ack`` is low from
-   the second ``reg_clk`` edge of the reset. The core decodes on. A request
+   Held low for at least one ``reg_clk`` edge. Resets the register port's
+   reg_clk side only. ``reg_ack`` and ``reg_irq`` are low from the second
+   ``reg_clk`` edge of the reset, and ``reg_irq`` follows IRQ_STATUS again
+   from the third ``reg_clk`` edge after the release. The core decodes on. A request
    that was in flight is abandoned; its write has taken effect unless the
    request was up for fewer than about five core cycles, and the core ends
    its half of the handshake on its own. This relies on three core clock
