@@ -559,6 +559,8 @@ module jdec
     .clk           (idct_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .op_start      (op_start),
+    .op_kind       (op_kind),
     .op_abort      (op_abort),
     .dq_valid      (dq_valid),
     .dq_ready      (dq_ready),

@@ -436,7 +436,7 @@ module jdec_ccache
   // output pass: one beat a cycle, a block per dequantizer credit
   assign out_first = running && outputting && (out_beat == 3'd0) && hand_ready
                      && (credits != 2'd0);
-  assign out_issue = out_first || ((out_beat != 3'd0) && (state != ABORTING));
+  assign out_issue = out_first || ((out_beat != 3'd0) && running);
   assign out_block_end = out_issue && (out_beat == 3'd7);
 
   always_ff @(posedge clk) begin
@@ -487,8 +487,8 @@ module jdec_ccache
     end else begin
       address_valid <= request_valid;
       data_valid <= address_valid;
-      ld_data_valid <= data_valid && scanning && (state != ABORTING);
-      ob_valid <= data_valid && outputting && (state != ABORTING);
+      ld_data_valid <= data_valid && scanning && (state != ABORTING) && !op_abort;
+      ob_valid <= data_valid && outputting && (state != ABORTING) && !op_abort;
     end
   end
 
@@ -518,7 +518,7 @@ module jdec_ccache
                     && (!store_valid || store_grant);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (state == ABORTING)) begin
+    if (!rst_n || op_abort || (state == ABORTING)) begin
       store_valid <= 1'b0;
     end else if (st_ready) begin
       store_valid <= st_valid;

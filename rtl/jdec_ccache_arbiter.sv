@@ -4,7 +4,9 @@
 // is paced by the R channel: a fill beat that waits delays every later stream
 // of its block, so a collision would repeat, while a write-back or drain beat
 // that waits moves to another group for good. The fill offers its two oldest
-// beats; the second one goes only together with the first.
+// beats; the second one goes only together with the first and only to another
+// group, because the last beat of a block and the first of the next share a
+// group when a block fetches 2 or 6 beats.
 module jdec_ccache_arbiter (
   // read for a working register or the dequantizer
   input  logic                read_valid,
@@ -52,7 +54,8 @@ module jdec_ccache_arbiter (
     end
 
     fill_grant[0] = fill_valid[0] && !read_hit[fill_group[0]];
-    fill_grant[1] = fill_grant[0] && fill_valid[1] && !read_hit[fill_group[1]];
+    fill_grant[1] = fill_grant[0] && fill_valid[1] && !read_hit[fill_group[1]]
+                    && (fill_group[1] != fill_group[0]);
     for (int g = 0; g < 4; g++) begin
       fill_first_hit[g] = fill_grant[0] && (fill_group[0] == 2'(g));
       fill_second_hit[g] = fill_grant[1] && (fill_group[1] == 2'(g));

@@ -10,6 +10,8 @@ module jdec_idct
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          op_start,
+  input  op_kind_t                      op_kind,
   input  logic                          op_abort,
 
   // from the dequantizer
@@ -35,6 +37,12 @@ module jdec_idct
 );
 
   localparam int PARTS = 8 / IDCT_COLUMNS;
+
+  // A start clears the passes too, so that nothing left in them can reach
+  // the next output pass.
+  logic flush;
+
+  assign flush = op_abort || (op_start && (op_kind == OP_OUTPUT));
 
   typedef struct packed {
     logic [1:0] comp;
@@ -76,7 +84,7 @@ module jdec_idct
   ) u_column_pass (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (op_abort),
+    .flush     (flush),
     .enable    (column_enable),
     .in_valid  (dq_valid),
     .in_part   (dq_part),
@@ -137,7 +145,7 @@ module jdec_idct
     assign row_last = read_row == 3'd7;
   end else begin : g_half_rows
     always_ff @(posedge clk) begin
-      if (!rst_n || op_abort) begin
+      if (!rst_n || flush) begin
         read_part <= 1'b0;
       end else if (row_issue) begin
         read_part <= !read_part;
@@ -148,7 +156,7 @@ module jdec_idct
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || op_abort) begin
+    if (!rst_n || flush) begin
       read_row <= '0;
       read_buffer <= 1'b0;
     end else if (row_issue && (PARTS == 1 || read_part)) begin
@@ -160,7 +168,7 @@ module jdec_idct
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || op_abort) begin
+    if (!rst_n || flush) begin
       write_buffer <= 1'b0;
       buffer_full <= '0;
     end else begin
@@ -197,7 +205,7 @@ module jdec_idct
   ) u_row_pass (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (op_abort),
+    .flush     (flush),
     .enable    (row_enable),
     .in_valid  (row_issue),
     .in_part   (read_part),
@@ -210,7 +218,7 @@ module jdec_idct
 
   // pixel row register
   always_ff @(posedge clk) begin
-    if (!rst_n || op_abort) begin
+    if (!rst_n || flush) begin
       px_valid <= 1'b0;
     end else if (row_enable) begin
       px_valid <= row_valid;

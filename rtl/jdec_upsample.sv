@@ -269,6 +269,11 @@ module jdec_upsample
     end
   end
 
+  // A frame without an MCU has no pixel beat to end its pass.
+  logic empty_frame;
+
+  assign empty_frame = (frame_cfg.mcu_cols == 16'd0) || (frame_cfg.mcu_rows == 16'd0);
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,7 +282,7 @@ module jdec_upsample
     end else if (op_abort) begin
       running <= 1'b0;
     end else if (op_start && (op_kind == OP_OUTPUT)) begin
-      running <= 1'b1;
+      running <= !empty_frame;
       mb_issued <= 3'd0;
     end else if (advance && token_valid && mcu_end) begin
       mb_issued <= mb_issued + 3'd1;
@@ -472,9 +477,11 @@ module jdec_upsample
         pix_frame_last <= skid_frame_last;
       end else begin
         pix_tvalid <= deliver && !op_abort;
-        pix_tlast <= capture_tile_last;
-        pix_tuser <= capture_frame_first;
-        pix_frame_last <= capture_frame_last;
+        if (deliver && !op_abort) begin
+          pix_tlast <= capture_tile_last;
+          pix_tuser <= capture_frame_first;
+          pix_frame_last <= capture_frame_last;
+        end
       end
       skid_valid <= 1'b0;
     end else if (op_abort) begin
@@ -519,7 +526,8 @@ module jdec_upsample
     if (!rst_n) begin
       out_done <= 1'b0;
     end else begin
-      out_done <= (pix_tvalid && pix_tready && pix_frame_last) || abort_done;
+      out_done <= (pix_tvalid && pix_tready && pix_frame_last) || abort_done
+                  || (op_start && (op_kind == OP_OUTPUT) && empty_frame);
     end
   end
 

@@ -1197,7 +1197,57 @@ module ccache_tb;
     response_latency = 4;
   endtask
 
+  // A band of 2 or 6 fetched beats puts the last beat of one block and the
+  // first of the next in one group, so a fill that fell behind offers both
+  // to that group in one cycle.
+  task automatic test_ac_band(input int ss, input int se, input int latency, input int phase);
+    string name;
+    int errors_before;
+    name = $sformatf("AC refinement %0d to %0d, latency %0d, decoder delay %0d", ss, se, latency, phase);
+    errors_before = errors;
+    read_latency = latency;
+    load_delay = phase;
+    store_delay = (3 * phase + 1) % 4;
+    set_frame(FMT_GREY, 48, 1);
+    set_scan(1, 0, ss, se, 1, 0, 48, 1);
+    decode = DECODE_AC_REFINE;
+    start_operation(OP_SCAN);
+    finish_scan(name, 4000);
+    check_store(name);
+    $display("%s: %0d blocks, %0d errors", name, blocks_handed_back, errors - errors_before);
+    decode = DECODE_NONE;
+    read_latency = 8;
+    load_delay = 0;
+    store_delay = 0;
+  endtask
+
+  // No beat reaches the dequantizer from the edge that takes op_abort on, and
+  // the next pass starts with the frame's first block.
+  task automatic test_output_abort(input int delay);
+    string name;
+    name = $sformatf("output pass after an abort at cycle %0d", delay);
+    read_latency = 2;
+    set_frame(FMT_GREY, 6, 3);
+    dequantizing = 1'b1;
+    start_operation(OP_OUTPUT);
+    wait_cycles(delay);
+    op_abort <= 1'b1;
+    @(posedge clk);
+    op_abort <= 1'b0;
+    @(negedge clk);
+    dequantizing = 1'b0;
+    wait_done($sformatf("abort of an output pass at cycle %0d", delay), 2000);
+    wait_cycles(20);
+    @(negedge clk);
+    frees.delete();
+    buffers_used = 0;
+    @(posedge clk);
+    test_output(name, 2, 1'b0);
+  endtask
+
   // ------------------------------------------------------------------
+
+  int band_latency [3] = '{1, 11, 24};
 
   initial begin
     for (int i = 0; i < MEMORY_WORDS; i++) begin
@@ -1235,6 +1285,17 @@ module ccache_tb;
     test_reset_mid_drain();
     $display("-- abort");
     test_abort();
+    $display("-- AC refinement bands of 2 and 6 beats");
+    foreach (band_latency[i]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        test_ac_band(8, 23, band_latency[i], phase);
+        test_ac_band(11, 50, band_latency[i], phase);
+      end
+    end
+    $display("-- abort of an output pass");
+    for (int delay = 6; delay < 80; delay += 9) begin
+      test_output_abort(delay);
+    end
     check_store("end");
 
     if (errors == 0) begin

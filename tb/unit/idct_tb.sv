@@ -9,6 +9,8 @@ module idct_tb;
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
   logic                          scan_en = 1'b0;
+  logic                          op_start = 1'b0;
+  op_kind_t                      op_kind = OP_NONE;
   logic                          op_abort = 1'b0;
   logic                          dq_valid = 1'b0;
   logic                          dq_ready;
@@ -213,9 +215,9 @@ module idct_tb;
       end
       last_row_cycle = cycle;
     end
-    held = rst_n && !op_abort && px_valid && !px_ready;
+    held = rst_n && !op_abort && !op_start && px_valid && !px_ready;
     held_row = seen;
-    if (!rst_n || op_abort) begin
+    if (!rst_n || op_abort || op_start) begin
       expected.delete();
     end
   end
@@ -337,6 +339,26 @@ module idct_tb;
       $display("ERROR: pixel row after an abort");
       errors++;
     end
+    for (int n = 0; n < 8; n++) begin
+      add_block(random_block(n % 4));
+    end
+    wait_drain(4000);
+
+    // a block held by a stalled output is dropped by the next start
+    ready_percent = 0;
+    add_block(random_block(1));
+    repeat (60) @(negedge clk);
+    if (!px_valid) begin
+      $display("ERROR: no held pixel row before the start");
+      errors++;
+    end
+    op_start <= 1'b1;
+    op_kind <= OP_OUTPUT;
+    @(negedge clk);
+    op_start <= 1'b0;
+    op_kind <= OP_NONE;
+    ready_percent = 100;
+    repeat (40) @(negedge clk);
     for (int n = 0; n < 8; n++) begin
       add_block(random_block(n % 4));
     end

@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/upsample"
+rtl="${UPSAMPLE_RTL:-$root/rtl}"
+build="${UPSAMPLE_BUILD:-$root/build/upsample}"
 cases="$build/cases"
 mkdir -p "$cases"
 
@@ -36,12 +37,12 @@ EOF
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module upsample_tb \
   -Mdir "$build/obj" -o upsample_tb \
-  "$root/rtl/jdec_pkg.sv" \
+  "$rtl/jdec_pkg.sv" \
   "$root/tb/models/fakeram7_128x64.v" "$root/tb/models/fakeram_256x64.v" \
-  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$root/rtl/jdec_clock_gate.sv" \
-  "$root/rtl/jdec_sram_128x64.sv" "$root/rtl/jdec_sram_256x64.sv" \
-  "$root/rtl/jdec_mcubuf.sv" "$root/rtl/jdec_upsample_chroma.sv" \
-  "$root/rtl/jdec_upsample_filter.sv" "$root/rtl/jdec_upsample.sv" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$rtl/jdec_clock_gate.sv" \
+  "$rtl/jdec_sram_128x64.sv" "$rtl/jdec_sram_256x64.sv" \
+  "$rtl/jdec_mcubuf.sv" "$rtl/jdec_upsample_chroma.sv" \
+  "$rtl/jdec_upsample_filter.sv" "$rtl/jdec_upsample.sv" \
   "$root/tb/unit/upsample_tb.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "BENCH FAIL: build"
@@ -76,6 +77,11 @@ run abort_422 +case="$cases/422_35x13" +ready=100 +abort=5
 run frames_420 +case="$cases/420_17x17" +ready=80 +frames=3 +seed=13
 run frames_grey +case="$cases/grey_20x17" +frames=2
 run reset_420 +case="$cases/420_49x47" +ready=70 +reset=40 +seed=9
+run frame_reset_grey +case="$cases/grey_20x17" +frames=2 +frame_reset=4
+run frame_reset_420 +case="$cases/420_17x17" +ready=80 +frames=2 +frame_reset=24 +seed=17
+run empty_columns_420 +case="$cases/420_16x16" +empty=1
+run empty_rows_grey +case="$cases/grey_20x17" +empty=2
+run empty_both_422 +case="$cases/422_16x8" +empty=3
 
 if [ "$failed" -eq 0 ]; then
   echo "BENCH PASS ($runs runs)"

@@ -61,6 +61,8 @@ module upsample_tb;
   int           reset_beat;
   int           seed;
   int           frames;
+  int           frame_reset;
+  int           empty_kind;
 
   int           errors = 0;
   int           beats_seen = 0;
@@ -165,6 +167,48 @@ module upsample_tb;
     end
   end
 
+  // pix_tlast and pix_tuser stay low after a reset until the first beat
+  bit beat_since_reset = 1'b0;
+  bit reset_observed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_observed <= 1'b1;
+      beat_since_reset <= 1'b0;
+    end else if (reset_observed) begin
+      if (pix_tvalid) begin
+        beat_since_reset <= 1'b1;
+      end else if (!beat_since_reset && (pix_tlast !== 1'b0 || pix_tuser !== 1'b0)) begin
+        fail($sformatf("pix_tlast %b pix_tuser %b without a beat since reset", pix_tlast, pix_tuser));
+      end
+    end
+  end
+
+  // A frame without an MCU ends its pass with one out_done and no access.
+  task automatic empty_frame(int kind);
+    frame_cfg_t saved;
+    saved = frame_cfg;
+    if (kind[0]) frame_cfg.mcu_cols = 16'd0;
+    if (kind[1]) frame_cfg.mcu_rows = 16'd0;
+    done_pulses = 0;
+    op_start <= 1'b1;
+    op_kind <= OP_OUTPUT;
+    @(posedge clk);
+    op_start <= 1'b0;
+    op_kind <= OP_NONE;
+    repeat (100) begin
+      @(posedge clk);
+      if (pix_tvalid || mb_read_enable) begin
+        fail("beat or buffer read in a pass without an MCU");
+      end
+    end
+    if (done_pulses != 1) begin
+      fail($sformatf("%0d out_done pulses in a pass without an MCU (cols %0d rows %0d)", done_pulses,
+                     frame_cfg.mcu_cols, frame_cfg.mcu_rows));
+    end
+    frame_cfg = saved;
+  endtask
+
   task automatic start_frame();
     beats_seen = 0;
     px_sent = 0;
@@ -249,6 +293,8 @@ module upsample_tb;
     if (!$value$plusargs("reset=%d", reset_beat)) reset_beat = -1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("frames=%d", frames)) frames = 1;
+    if (!$value$plusargs("frame_reset=%d", frame_reset)) frame_reset = 0;
+    if (!$value$plusargs("empty=%d", empty_kind)) empty_kind = 0;
     void'($urandom(seed));
 
     $readmemh({folder, "/config.hex"}, config_words);
@@ -278,8 +324,18 @@ module upsample_tb;
       reset_frame(reset_beat);
     end
 
+    if (empty_kind != 0) begin
+      empty_frame(empty_kind);
+    end
+
     // the first operation starts in the first cycle after reset or abort
     for (int frame = 0; frame < frames; frame++) begin
+      if ((frame > 0) && (frame_reset > 0)) begin
+        rst_n <= 1'b0;
+        repeat (frame_reset) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (100) @(posedge clk);
+      end
       start_frame();
       wait_frame(limit);
     end
