@@ -17,60 +17,102 @@ checks: check-reset check-reset-netlist check-vt check-cache-latency check-scan
 
 # Reset check: no control output unknown after the three resets, and no
 # stream handshake during reset, in four states and then from random
-# two-state starts. A clock gate closed during reset shows only in the
-# latter, because the four-state simulator takes an unknown gated clock as
-# an edge. RESET_FILES is the design's file list (RTL by default).
+# two-state starts. After 36 idle cycles the bench runs a case's program: a
+# clear, every scan with its packet and an output pass, each to its
+# interrupt, on its own AXI4 memory holding the case's store. The unit clock
+# gates open only in these operations, so the flops behind them show only
+# there. Each of RESET_CASES runs in four states (the greyscale case, and a
+# 4:2:0 one for the chroma paths), and the random starts run the first.
+#
+# Control outputs, known on every clk cycle from the release: m_axi_awid,
+# awlen, awsize, awburst, awvalid, wlast, wvalid, bready, arid, arlen, arsize,
+# arburst, arvalid, rready, bs_tready, reg_ack, reg_irq, pix_tvalid, pix_tlast
+# and pix_tuser. Payloads, known while their valid or reg_ack is high:
+# m_axi_awaddr, m_axi_araddr, m_axi_wstrb, the strobed bytes of m_axi_wdata,
+# reg_rdata and pix_tdata. scan_out is not looked at.
+#
+# A clock gate closed during reset shows only in the random starts, because
+# the four-state simulator takes an unknown gated clock as an edge.
+# RESET_FILES is the design's file list (RTL by default).
 RESET_FILES ?= $(CHECK_RTL) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
+RESET_BENCH := tb/jdec_tb_register_driver.sv tb/jdec_tb_stream_driver.sv tb/jdec_tb_pixel_monitor.sv tb/jdec_reset_tb.sv
 RESET_OPTIONS ?=
 RESET_SEEDS ?= $(shell seq 1 16)
 RESET_DIR ?= $(CHECKS_DIR)/reset
+RESET_CASES ?= tests/cases/grey tests/cases/resident
+RESET_RANDOM_ARGS ?=
 
 check-reset:
 	mkdir -p $(RESET_DIR)
-	rm -f $(RESET_DIR)/random_*.log
-	printf '%s\n' $(RESET_FILES) tb/jdec_reset_tb.sv > $(RESET_DIR)/files.f
+	rm -f $(RESET_DIR)/sim_*.log $(RESET_DIR)/random_*.log
+	printf '%s\n' $(RESET_FILES) $(RESET_BENCH) > $(RESET_DIR)/files.f
 	status=0; \
-	$(SIM_FOUR_STATE) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb > $(RESET_DIR)/sim.log 2>&1 || status=1; \
-	grep -h -e '^ERROR' -e 'error:' -e '^reset check' $(RESET_DIR)/sim.log; \
+	for folder in $(RESET_CASES); do \
+	  log=$(RESET_DIR)/sim_$$(basename $$folder).log; \
+	  $(SIM_FOUR_STATE) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb +case=$$folder \
+	    > $$log 2>&1 || status=1; \
+	  grep -q '^reset check: PASS' $$log || status=1; \
+	  echo "reset check: $$folder"; \
+	  grep -h -m 10 -e '^ERROR' -e 'error:' -e '^BENCH FAIL' $$log; \
+	  grep -h '^reset check' $$log; \
+	done; \
 	for seed in $(RESET_SEEDS); do \
 	  $(call sim_random_start,$$seed,jdec) $(RESET_OPTIONS) -f $(RESET_DIR)/files.f --top jdec_reset_tb \
-	    > $(RESET_DIR)/random_$$seed.log 2>&1 || { status=1; grep -h '^ERROR' $(RESET_DIR)/random_$$seed.log; }; \
+	    +case=$(firstword $(RESET_CASES)) $(RESET_RANDOM_ARGS) > $(RESET_DIR)/random_$$seed.log 2>&1 || status=1; \
+	  grep -q '^reset check: PASS' $(RESET_DIR)/random_$$seed.log \
+	    || { status=1; grep -h -m 10 -e '^ERROR' -e '^BENCH FAIL' $(RESET_DIR)/random_$$seed.log; }; \
 	done; \
-	echo "reset check: $(words $(RESET_SEEDS)) random starts, $$(grep -l 'reset check: PASS' $(RESET_DIR)/random_*.log | wc -l) passed"; \
+	echo "reset check: $(words $(RESET_SEEDS)) random starts, $$(grep -l '^reset check: PASS' $(RESET_DIR)/random_*.log | wc -l) passed"; \
 	exit $$status
 
 # The kit ships its cell models in RVT only, so the netlist's LVT and SLVT
 # cells get renamed copies. Their primitives are guarded, so they load once.
-$(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v:
-	mkdir -p $(CHECKS_DIR)/cells
-	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(CHECKS_DIR)/cells/cells_L.v
-	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $(CHECKS_DIR)/cells/cells_SL.v
+RESET_CELLS ?= $(CHECKS_DIR)/cells
 
-# The same on a netlist, with fewer random starts: each takes seconds there.
+$(RESET_CELLS)/cells_L.v $(RESET_CELLS)/cells_SL.v:
+	mkdir -p $(RESET_CELLS)
+	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(RESET_CELLS)/cells_L.v
+	cat $(PLATFORM_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $(RESET_CELLS)/cells_SL.v
+
+# The same on a netlist. A random start takes about a millisecond a cycle
+# there, so there are fewer of them, and each runs the first scan alone.
 RESET_NETLIST ?= build/synth/jdec.v
+RESET_NETLIST_DIR ?= $(CHECKS_DIR)/reset_netlist
 
-check-reset-netlist: $(CHECKS_DIR)/cells/cells_L.v
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_netlist \
-	  RESET_OPTIONS=$(SIM_FOUR_STATE_NETLIST) RESET_SEEDS="1 2 3 4 5 6 7 8" \
-	  RESET_FILES="$(RESET_NETLIST) $(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v $(MACRO_MODELS)"
+check-reset-netlist: $(RESET_CELLS)/cells_L.v
+	test -f $(RESET_NETLIST)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(RESET_NETLIST_DIR) \
+	  RESET_OPTIONS=$(SIM_FOUR_STATE_NETLIST) RESET_SEEDS="1 2 3 4 5 6 7 8" RESET_RANDOM_ARGS=+scans=1 \
+	  RESET_FILES="$(RESET_NETLIST) $(RESET_CELLS)/cells_L.v $(RESET_CELLS)/cells_SL.v $(MACRO_MODELS)"
 
-# Copies of the RTL: one whose pixel port register has lost its reset, and
-# one whose clock gates stay closed during reset. The check must fail on
-# each, on the port that they break.
+# Copies of the RTL: one whose pixel port register has lost its reset, one
+# whose clock gates stay closed during reset, and one whose pixel port loads
+# pix_tlast and pix_tuser from the unreset capture flops in every cycle
+# without a beat, as release 3.0 did. The check must fail on each, on the
+# port that they break. RESET_FAULT_DIR holds the copies and their runs.
+RESET_FAULT_DIR ?= $(CHECKS_DIR)/reset_fault
+RESET_FAULT_MODELS := $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
+
 check-reset-fault:
-	rm -rf $(CHECKS_DIR)/reset_fault && mkdir -p $(CHECKS_DIR)/reset_fault/lost $(CHECKS_DIR)/reset_fault/gated
-	cp $(CHECK_RTL) $(CHECKS_DIR)/reset_fault/lost/
-	cp $(CHECK_RTL) $(CHECKS_DIR)/reset_fault/gated/
-	sed -i '/if (!rst_n) begin/,/end else/{/pix_tvalid <= 1.b0;/d}' $(CHECKS_DIR)/reset_fault/lost/jdec_upsample.sv
-	sed -i 's/_clock_enable = \(busy_[a-z]*\) | ~rst_n;/_clock_enable = \1;/' $(CHECKS_DIR)/reset_fault/gated/jdec.sv
-	! cmp -s $(filter %/jdec_upsample.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/lost/jdec_upsample.sv
-	! cmp -s $(filter %/jdec.sv,$(CHECK_RTL)) $(CHECKS_DIR)/reset_fault/gated/jdec.sv
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/lost \
-	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/lost/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v"
-	grep 'in reset at .*pix_tvalid x' $(CHECKS_DIR)/reset_fault/lost/sim.log
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(CHECKS_DIR)/reset_fault/gated \
-	  RESET_FILES="$(addprefix $(CHECKS_DIR)/reset_fault/gated/,$(notdir $(CHECK_RTL))) $(MACRO_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v"
-	grep 'in reset at .*bs_tready 1' $(CHECKS_DIR)/reset_fault/gated/random_*.log
+	rm -rf $(RESET_FAULT_DIR) && mkdir -p $(RESET_FAULT_DIR)/lost $(RESET_FAULT_DIR)/gated $(RESET_FAULT_DIR)/last
+	cp $(CHECK_RTL) $(RESET_FAULT_DIR)/lost/
+	cp $(CHECK_RTL) $(RESET_FAULT_DIR)/gated/
+	cp $(CHECK_RTL) $(RESET_FAULT_DIR)/last/
+	sed -i '/if (!rst_n) begin/,/end else/{/pix_tvalid <= 1.b0;/d}' $(RESET_FAULT_DIR)/lost/jdec_upsample.sv
+	sed -i 's/_clock_enable = \(busy_[a-z]*\) | ~rst_n;/_clock_enable = \1;/' $(RESET_FAULT_DIR)/gated/jdec.sv
+	sed -i 's/if (deliver && !op_abort) begin/if (rst_n) begin/' $(RESET_FAULT_DIR)/last/jdec_upsample.sv
+	! cmp -s $(filter %/jdec_upsample.sv,$(CHECK_RTL)) $(RESET_FAULT_DIR)/lost/jdec_upsample.sv
+	! cmp -s $(filter %/jdec.sv,$(CHECK_RTL)) $(RESET_FAULT_DIR)/gated/jdec.sv
+	! cmp -s $(filter %/jdec_upsample.sv,$(CHECK_RTL)) $(RESET_FAULT_DIR)/last/jdec_upsample.sv
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(RESET_FAULT_DIR)/lost RESET_SEEDS=1 \
+	  RESET_FILES="$(addprefix $(RESET_FAULT_DIR)/lost/,$(notdir $(CHECK_RTL))) $(RESET_FAULT_MODELS)"
+	grep 'in reset at .*pix_tvalid x' $(RESET_FAULT_DIR)/lost/sim_*.log
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(RESET_FAULT_DIR)/gated \
+	  RESET_FILES="$(addprefix $(RESET_FAULT_DIR)/gated/,$(notdir $(CHECK_RTL))) $(RESET_FAULT_MODELS)"
+	grep 'in reset at .*bs_tready 1' $(RESET_FAULT_DIR)/gated/random_*.log
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset RESET_DIR=$(RESET_FAULT_DIR)/last RESET_SEEDS=1 \
+	  RESET_FILES="$(addprefix $(RESET_FAULT_DIR)/last/,$(notdir $(CHECK_RTL))) $(RESET_FAULT_MODELS)"
+	grep 'output pass at .*pix_tlast is x' $(RESET_FAULT_DIR)/last/sim_*.log
 
 # Vt mix: SLVT at most 32% of the standard cells of VT_INPUT (.v or .def).
 VT_INPUT ?= build/synth/jdec.v
