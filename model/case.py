@@ -85,6 +85,15 @@ class Case:
             raise ValueError("%s: packets %d and %d are not both %s scans" % (self.name, short, long, kind))
         self.rate_pairs[kind] = (short, long)
 
+    def shape_pair(self, shape, short, long):
+        """Mark a rate pair of the rates case: a shape number of the bench's
+        own list, and two packets of one scan type."""
+        if self.packet_kinds[short] != self.packet_kinds[long]:
+            raise ValueError("%s: packets %d and %d differ in scan type" % (self.name, short, long))
+        if not hasattr(self, "shape_pairs"):
+            self.shape_pairs = []
+        self.shape_pairs.append((shape, short, long))
+
     def write(self, folder):
         self.program.end()
         os.makedirs(folder, exist_ok=True)
@@ -108,6 +117,11 @@ class Case:
             "store_expect.hex": self.store.words(),
             "pixels.hex": [beat_line(beat) for beat in self.pixels],
         }
+        if hasattr(self, "shape_pairs"):
+            pairs = [len(self.shape_pairs)]
+            for pair in self.shape_pairs:
+                pairs += pair
+            files["pairs.hex"] = [format(value, "08x") for value in pairs]
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))

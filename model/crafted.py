@@ -2,8 +2,8 @@
 
 import random
 
-from .encoder import ScanEncoder, SymbolSink
-from .huffman import HuffmanTable
+from .encoder import ScanEncoder, StreamSink, SymbolSink
+from .huffman import HuffmanTable, optimal_table
 
 # code counts per length (1 to 16); the last length takes the rest of the values
 SHAPES = {
@@ -148,3 +148,23 @@ def dc_sizes(rng, count, al, sizes=range(12)):
                 previous += rng.randrange(1 << (size - 1), min(1 << size, 1024 - previous))
         values.append((previous << al) | rng.randrange(1 << al))
     return values
+
+
+class BlockEobEncoder(ScanEncoder):
+    """AC first coding in which every block that ends before Se sends its own
+    EOB, never a run over several blocks."""
+
+    def ac_first(self, block, slot):
+        super().ac_first(block, slot)
+        self.emit_eobrun()
+
+
+def encode_block_eobs(frame, scan, coefficients, tables=None):
+    """encode_scan with BlockEobEncoder; returns the segment and its tables."""
+    if tables is None:
+        sink = SymbolSink()
+        BlockEobEncoder(frame, scan, coefficients, sink).run()
+        tables = {key: optimal_table(counts) for key, counts in sink.frequencies.items()}
+    sink = StreamSink(tables)
+    BlockEobEncoder(frame, scan, coefficients, sink).run()
+    return bytes(sink.writer.data), tables

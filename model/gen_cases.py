@@ -1,16 +1,26 @@
-"""Writes the top-level testbench's cases: python3 -m model.gen_cases --out tests/cases"""
+"""Writes the top-level testbench's cases: python3 -m model.gen_cases --out tests/cases
+
+Besides the cases that the case folder's README lists, three serve the
+bench's added tests. rates holds short-block rate pairs, a short and a long
+greyscale frame for each of six shapes, and lists them in pairs.hex.
+refine_bands refines AC bands of every fetch width, one to eight beats, in
+frames of 48 blocks in one row. reset_output is a 4:2:0 frame whose store
+holds its coefficients from the start, with just an output pass.
+"""
 
 import argparse
 import os
 import random
 
 from .case import Case
-from .crafted import (beat_coverage, beat_coverage_blocks, dc_sizes, interleave, runs_between,
-                      shaped_table, symbol_blocks, symbol_values)
+from .crafted import (BlockEobEncoder, beat_coverage, beat_coverage_blocks, coefficient, dc_sizes,
+                      encode_block_eobs, interleave, runs_between, shaped_table, symbol_blocks,
+                      symbol_values)
 from .decoder import decode_scan
-from .encoder import (CHROMA_QUANT, LUMA_QUANT, encode_scan, fixed_dc_table, quantize_frame,
-                      scaled_quant, scan_tables, standard_script)
+from .encoder import (CHROMA_QUANT, LUMA_QUANT, ScanEncoder, SymbolSink, encode_scan, fixed_dc_table,
+                      quantize_frame, scaled_quant, scan_tables, standard_script)
 from .frame import GREY, YUV420, YUV422, YUV444, Frame, Scan, Store
+from .huffman import optimal_table
 from .images import synthetic
 
 BASE = 0x12_3400_0000
@@ -444,6 +454,208 @@ def wide():
     return case
 
 
+# Short-block rate pairs: for each shape a short greyscale frame of two block
+# rows, 16 blocks each, and a long one with SHORT_RATE_ROWS rows of extra
+# blocks between the same two. The frames follow one another in the store,
+# so the case's final store holds every scan's result. Shapes 0 to 2 are AC
+# first scans coded with an EOB in every block that ends before Se, shapes 3
+# to 5 AC refinement scans over history coefficients alone.
+SHORT_RATE_ROWS = 6
+SHORT_RATE_WIDTH = 128
+
+
+def single_coefficient(rng, column, low, high):
+    block = [0] * 64
+    if low <= high:
+        block[low + column % (high - low + 1)] = coefficient(rng, rng.randrange(1, 9), 0)
+    return block
+
+
+def history_block(rng, count, low, high):
+    block = [0] * 64
+    for k in rng.sample(range(low, high + 1), count):
+        block[k] = rng.choice([1, -1]) * rng.randrange(2, 256)
+    return block
+
+
+def short_rate_shapes(rng):
+    """Per shape: the timed scan, the first scan that gives its history (or
+    None), and the blocks of the outer and of the extra rows by column."""
+    return [
+        (Scan([0], 1, 63, 0, 0), None,
+         lambda column: single_coefficient(rng, column, 1, 16),
+         lambda column: single_coefficient(rng, column, 1, 16)),
+        (Scan([0], 1, 1, 0, 0), None,
+         lambda column: single_coefficient(rng, column, 1, 1),
+         lambda column: single_coefficient(rng, column, 1, 1)),
+        (Scan([0], 1, 63, 0, 0), None,
+         lambda column: single_coefficient(rng, column, 1, 16),
+         lambda column: [0] * 64),
+        (Scan([0], 1, 63, 1, 0), Scan([0], 1, 63, 0, 1),
+         lambda column: history_block(rng, 12, 1, 63),
+         lambda column: history_block(rng, 12, 1, 63)),
+        (Scan([0], 1, 30, 1, 0), Scan([0], 1, 30, 0, 1),
+         lambda column: history_block(rng, 8, 1, 30),
+         lambda column: history_block(rng, 8, 1, 30)),
+        (Scan([0], 1, 7, 1, 0), Scan([0], 1, 7, 0, 1),
+         lambda column: history_block(rng, 5, 1, 7),
+         lambda column: history_block(rng, 5, 1, 7)),
+    ]
+
+
+def shared_tables(encoder, scan, frames):
+    """Optimal tables over the symbols of one scan of several frames."""
+    sink = SymbolSink()
+    for frame, coefficients in frames:
+        encoder(frame, scan, coefficients, sink).run()
+    return {key: optimal_table(counts) for key, counts in sink.frequencies.items()}
+
+
+def rates():
+    rng = random.Random(113)
+    qtables = [[1] * 64]
+    shapes = short_rate_shapes(rng)
+    blocks_per_row = SHORT_RATE_WIDTH // 8
+    extra = blocks_per_row * SHORT_RATE_ROWS
+
+    frames = []
+    base = BASE
+    for shape in shapes:
+        pair = []
+        for rows in (2, SHORT_RATE_ROWS + 2):
+            frame = Frame(GREY, SHORT_RATE_WIDTH, 8 * rows, base)
+            pair.append(frame)
+            base += frame.store_bytes
+        frames.append(pair)
+    case = Case("rates", BASE, base - BASE, 113)
+
+    for number, ((timed, history, outer, middle), (short_frame, long_frame)) in enumerate(
+            zip(shapes, frames)):
+        rows = [[outer(column) for column in range(blocks_per_row)]]
+        rows += [[middle(column) for column in range(blocks_per_row)]
+                 for _ in range(SHORT_RATE_ROWS)]
+        rows += [[outer(column) for column in range(blocks_per_row)]]
+        long_coefficients = [rows]
+        short_coefficients = [[rows[0], rows[-1]]]
+        encoder = ScanEncoder if history else BlockEobEncoder
+        encode = encode_scan if history else encode_block_eobs
+        pairs = ((short_frame, short_coefficients), (long_frame, long_coefficients))
+        timed_tables = shared_tables(encoder, timed, pairs)
+        if history:
+            history_tables = shared_tables(ScanEncoder, history, pairs)
+
+        packets = []
+        for frame, coefficients in pairs:
+            case.set_frame(frame, qtables)
+            case.clear()
+            if history:
+                packet = encode_scan(frame, history, coefficients, history_tables)[0]
+                case.scan(history, history_tables, packet, expect_cause=0)
+            packet = encode(frame, timed, coefficients, timed_tables)[0]
+            case.scan(timed, timed_tables, packet, expect_cause=0)
+            packets.append(len(case.packets) - 1)
+
+        # the extra blocks carry what the shape promises
+        short, long = (case.results[index] for index in packets)
+        symbols = sum(long.symbols) - sum(short.symbols)
+        corrections = sum(long.corrections) - sum(short.corrections)
+        if history:
+            fetch_beats = timed.se // 8 - timed.ss // 8 + 1
+            if corrections != extra * sum(1 for k in range(64) if rows[1][0][k]) or \
+                    corrections <= extra * fetch_beats:
+                raise ValueError("rate shape %d: %d correction bits" % (number, corrections))
+        elif symbols != extra * (2 if number == 0 else 1):
+            raise ValueError("rate shape %d: %d extra symbols" % (number, symbols))
+        case.shape_pair(number, *packets)
+
+    case.output()
+    return case
+
+
+# AC refinement bands of every fetch width, 1 to 8 beats, at several
+# positions. Each frame is greyscale, 384 x 8 (48 blocks in one row), in its
+# own part of the store; an AC first scan over 1-63 with Al = 1 gives every
+# coefficient its history, and the frame's bands, which share no coefficient
+# but may share a beat, are then refined with Ah = 1, Al = 0.
+REFINE_BAND_FRAMES = [
+    [(1, 10), (11, 50), (51, 63)],
+    [(1, 47), (48, 63)],
+    [(1, 5), (6, 20), (21, 52), (53, 63)],
+    [(1, 31), (32, 63)],
+    [(1, 63)],
+    [(8, 63), (1, 7)],
+    [(9, 55), (56, 63), (1, 8)],
+]
+
+
+def refine_band_block(rng):
+    """Coefficients 1 to 63 at random: zero, a new coefficient of the
+    refinement (magnitude 1) or a history coefficient (2 to 15)."""
+    block = [0] * 64
+    for k in range(1, 64):
+        draw = rng.random()
+        if draw < 0.25:
+            block[k] = rng.choice([1, -1])
+        elif draw < 0.6:
+            block[k] = rng.choice([1, -1]) * rng.randrange(2, 16)
+    return block
+
+
+def refine_bands():
+    rng = random.Random(114)
+    qtables = [scaled_quant(LUMA_QUANT, 50)]
+    frames = []
+    base = BASE
+    for bands in REFINE_BAND_FRAMES:
+        frame = Frame(GREY, 384, 8, base)
+        frames.append(frame)
+        base += frame.store_bytes
+    case = Case("refine_bands", BASE, base - BASE, 114)
+    widths = set()
+    for frame, bands in zip(frames, REFINE_BAND_FRAMES):
+        coefficients = [[[refine_band_block(rng) for _ in range(frame.stride[0])]]]
+        case.set_frame(frame, qtables)
+        case.clear()
+        run_script(case, frame, coefficients, [Scan([0], 1, 63, 0, 1, ac_tables=[1])])
+        for number, (ss, se) in enumerate(bands):
+            scan = Scan([0], ss, se, 1, 0, ac_tables=[number % 4])
+            run_script(case, frame, coefficients, [scan])
+            widths.add(se // 8 - ss // 8 + 1)
+    if widths != set(range(1, 9)):
+        raise ValueError("refinement fetch widths %s" % sorted(widths))
+    case.output()
+    return case
+
+
+def reset_output():
+    """A 4:2:0 frame whose coefficients the store holds from the start: the
+    program writes its registers and quantization tables and runs the output
+    pass. The bench runs it after a greyscale output pass and a core reset."""
+    frame = Frame(YUV420, 48, 32, BASE)
+    qtables = quant_tables(85)
+    coefficients = quantize_frame(frame, padded_image(frame, 29), qtables)
+    case = Case("reset_output", BASE, frame.store_bytes, 115)
+    case.store.clear(frame)
+    scans = [
+        Scan([0, 1, 2], 0, 0, 0, 0, [0, 1, 1]),
+        Scan([0], 1, 63, 0, 0, ac_tables=[0]),
+        Scan([1], 1, 63, 0, 0, ac_tables=[1]),
+        Scan([2], 1, 63, 0, 0, ac_tables=[1]),
+    ]
+    for scan in scans:
+        packet, tables = encode_scan(frame, scan, coefficients)
+        dc = [None] * 4
+        ac = [None] * 4
+        for (kind, index), table in tables.items():
+            (dc if kind == "dc" else ac)[index] = table
+        if decode_scan(frame, scan, dc, ac, packet, case.store).cause:
+            raise ValueError("reset_output: the store's scans do not decode")
+    case.store_init = case.store.words()
+    case.set_frame(frame, qtables)
+    case.output()
+    return case
+
+
 CASES = [
     workload,
     format_422,
@@ -456,6 +668,9 @@ CASES = [
     errors,
     symbols,
     wide,
+    rates,
+    refine_bands,
+    reset_output,
 ]
 
 
