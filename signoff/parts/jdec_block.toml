@@ -251,3 +251,15 @@ max = 3.5
 figure = "bench_idct_columns"
 min = 4
 max = 4
+
+# The requirements' decoder rates hold on short blocks too: the worst of the
+# rates run's pairs (a coefficient and an EOB, a one-coefficient band, an EOB
+# alone; refinement blocks of 5, 8 and 12 correction bits), at both memory
+# latencies.
+[[goal]]
+figure = "bench_short_symbol_cycles"
+max = 2.0
+
+[[goal]]
+figure = "bench_short_correction_bit_cycles"
+max = 1.0
