@@ -2,9 +2,10 @@
 // value index into the AC value memory, then the value decides the window
 // shift and the coefficient. Coefficient values are finished in two further
 // stages (extend, then predictor and Al scaling) and written into one of two
-// working registers, while the other is written back and reloaded through
-// the cache. Refinement scans walk the nonzero mask of the working register,
-// one correction bit per cycle.
+// working registers. A register writes its block back and loads its next one
+// beat by beat, as soon as the block no longer needs a beat, so that block
+// changes cost no cycle. Refinement scans walk the nonzero mask of the
+// working register, one correction bit per cycle.
 module jdec_entropy
   import jdec_pkg::*;
 (
@@ -94,15 +95,6 @@ module jdec_entropy
   } decode_state_t;
 
   typedef enum logic [2:0] {
-    W_EMPTY = 3'd0,
-    W_FETCH = 3'd1,
-    W_READY = 3'd2,
-    W_SETTLE = 3'd3,
-    W_STORE = 3'd4,
-    W_SEAL = 3'd5
-  } register_state_t;
-
-  typedef enum logic [2:0] {
     X_NONE = 3'd0,
     X_DC_FIRST = 3'd1,
     X_DC_REFINE = 3'd2,
@@ -125,6 +117,7 @@ module jdec_entropy
   logic [1:0]  ac_lane_q;
   logic [2:0]  fetch_first_q;
   logic [2:0]  fetch_last_q;
+  logic [7:0]  band_beats_q;
 
   logic        ac_scan;
   logic        refine_scan;
@@ -149,32 +142,83 @@ module jdec_entropy
   logic [2:0]  restart_index_q;
   logic        error_q;
   logic        dropped_q;
-  logic        error_tag_q;
-  logic        error_ended_q;
   error_cause_t cause_q;
   logic [23:0] blocks_q;
   logic        stop_q;
   logic        finished_q;
   logic        done_q;
 
-  // working register bookkeeping
-  register_state_t [1:0] wstate_q;
+  // Blocks alternate between the two working registers. A register takes its
+  // next block (incoming) while it still holds the current one, and loads
+  // each beat of it once the current block no longer needs that beat.
+  logic [1:0]       inc_valid_q;
+  logic [1:0][6:0]  inc_slot_q;
+  logic [1:0][1:0]  inc_comp_q;
+  logic [1:0]       inc_mcu_last_q;
+  logic [1:0]       inc_scan_last_q;
+  logic [1:0][2:0]  request_beat_q;
+  logic [1:0]       request_done_q;
+  logic [1:0][3:0]  arrived_q;
+  logic             fill_ptr_q;
+  logic             fetch_ptr_q;
+  logic [3:0]       outstanding_q;
+
+  // current block of each register
+  logic [1:0]       cur_valid_q;
+  logic [1:0]       cur_ready_q;
+  logic [1:0]       ended_q;
+  logic [1:0]       settle_q;
   logic [1:0][6:0]  slot_q;
   logic [1:0][1:0]  comp_q;
   logic [1:0]       mcu_last_q;
   logic [1:0]       scan_last_q;
-  logic [1:0][2:0]  request_beat_q;
-  logic [1:0]       request_done_q;
-  logic [1:0][3:0]  arrived_q;
-  logic [1:0]       settle_q;
+  logic [1:0][7:0]  hold_q;
+  logic [1:0][7:0]  passed_q;
+  logic [1:0][7:0]  settled_q;
+  logic [1:0][7:0]  modified_q;
+  logic [1:0]       written_q;
   logic [1:0][2:0]  beat_low_q;
   logic [1:0][2:0]  beat_high_q;
-  logic [1:0]       written_q;
-  logic [1:0][2:0]  store_beat_q;
-  logic             fill_ptr_q;
-  logic             fetch_ptr_q;
-  logic             store_ptr_q;
-  logic [3:0]       outstanding_q;
+
+  // write-back of each register's ended block
+  logic [1:0]       wb_valid_q;
+  logic [1:0]       wb_ready_q;
+  logic [1:0][6:0]  wb_slot_q;
+  logic [1:0][7:0]  wb_mask_q;
+  logic [1:0][2:0]  wb_first_q;
+  logic [1:0][2:0]  wb_last_q;
+  logic [1:0]       wb_empty_q;
+  logic [1:0][7:0]  copied_q;
+  logic [1:0][7:0]  reserved_q;
+  logic             copy_ptr_q;
+  logic [2:0]       early_q;
+
+  // Written-back beats wait here for the cache. A load lands four edges after
+  // its request, so up to four beats that a load replaces can still be
+  // waiting to be written back; each gets an entry before its load goes out.
+  localparam int STAGE_BEATS = 4;
+  localparam int SEAL_ENTRIES = 4;
+
+  logic [STAGE_BEATS-1:0][127:0] stage_data_q;
+  logic [STAGE_BEATS-1:0][6:0]   stage_slot_q;
+  logic [STAGE_BEATS-1:0][2:0]   stage_beat_q;
+  logic [1:0]       stage_write_q;
+  logic [1:0]       stage_read_q;
+  logic [2:0]       stage_count_q;
+  logic [6:0]       copies_q;
+  logic [6:0]       stores_q;
+
+  logic [SEAL_ENTRIES-1:0][6:0] seal_slot_q;
+  logic [SEAL_ENTRIES-1:0][2:0] seal_first_q;
+  logic [SEAL_ENTRIES-1:0][2:0] seal_last_q;
+  logic [SEAL_ENTRIES-1:0]      seal_empty_q;
+  logic [SEAL_ENTRIES-1:0][6:0] seal_mark_q;
+  logic [1:0]       seal_write_q;
+  logic [1:0]       seal_read_q;
+  logic [2:0]       seal_count_q;
+
+  logic             copy;
+  logic [2:0]       copy_beat;
 
   // table selection
   logic [2:0]       table_q;
@@ -225,6 +269,12 @@ module jdec_entropy
   assign scan_begin = op_start && (op_kind == OP_SCAN);
   assign running = (state_q != D_IDLE);
 
+  // A scan with no block offers none, so it goes straight to the stop and
+  // discards its packet there. The cache's walk makes the same test.
+  logic scan_empty;
+
+  assign scan_empty = (scan_cfg.cols == 16'd0) || (scan_cfg.rows == 16'd0) || (scan_cfg.count == 2'd0);
+
   // band thermometers
   logic [63:0] from_ss_next;
   logic [63:0] to_se_next;
@@ -237,7 +287,7 @@ module jdec_entropy
   end
 
   // working registers
-  logic [1:0]        wreg_clear;
+  logic [1:0][7:0]   wreg_clear;
   logic [1:0]        wreg_load;
   logic [1:0]        wreg_write;
   logic [5:0]        wreg_write_index;
@@ -250,9 +300,7 @@ module jdec_entropy
     logic working_register_clock_enable;
     logic working_register_clk;
 
-    // A clear needs eb_ready, so the register is empty and next to fill.
-    assign working_register_clock_enable = (eb_ready && fill_ptr_q == 1'(i) && !refine_scan)
-                                           || wreg_load[i] || wreg_write[i];
+    assign working_register_clock_enable = (|wreg_clear[i]) || wreg_load[i] || wreg_write[i];
 
     jdec_clock_gate u_working_register_clock_gate (
       .clk         (clk),
@@ -275,8 +323,8 @@ module jdec_entropy
       .nonzero     (wreg_nonzero[i])
     );
 
-    // a register is either written back or read for a correction, never both
-    assign wreg_read_beat[i] = (wstate_q[i] == W_STORE) ? store_beat_q[i] : x_index_q[5:3];
+    // a copy takes the read port only when no correction reads this register
+    assign wreg_read_beat[i] = (copy && copy_ptr_q == 1'(i)) ? copy_beat : x_index_q[5:3];
   end
 
   logic [127:0] x_beat;
@@ -288,7 +336,7 @@ module jdec_entropy
   logic        cur_ready;
   logic [63:0] cur_mask;
 
-  assign cur_ready = (wstate_q[dec_ptr_q] == W_READY);
+  assign cur_ready = cur_ready_q[dec_ptr_q];
   assign cur_mask = wreg_nonzero[dec_ptr_q];
 
   // window levels
@@ -792,8 +840,6 @@ module jdec_entropy
       mcu_count_q <= 16'd0;
       restart_index_q <= 3'd0;
       error_q <= 1'b0;
-      error_tag_q <= 1'b0;
-      error_ended_q <= 1'b0;
       cause_q <= CAUSE_NONE;
       stop_q <= 1'b0;
       finished_q <= 1'b0;
@@ -810,7 +856,7 @@ module jdec_entropy
         finished_q <= 1'b0;
         done_q <= 1'b1;
       end else if (scan_begin) begin
-        state_q <= D_RUN;
+        state_q <= scan_empty ? D_STOP : D_RUN;
         dec_ptr_q <= 1'b0;
         mid_q <= 1'b0;
         run_pending_q <= 1'b0;
@@ -821,7 +867,8 @@ module jdec_entropy
         finished_q <= 1'b0;
       end else if (running) begin
         if (state_q == D_STOP) begin
-          if (wstate_q[0] == W_EMPTY && wstate_q[1] == W_EMPTY && outstanding_q == 4'd0 && dropped_q == error_q
+          if (inc_valid_q == 2'b00 && cur_valid_q == 2'b00 && settle_q == 2'b00 && wb_valid_q == 2'b00
+              && stage_count_q == 3'd0 && seal_count_q == 3'd0 && outstanding_q == 4'd0 && dropped_q == error_q
               && x_kind_q == X_NONE && y_kind_q == X_NONE && dc_seal_ptr_q == dc_push_ptr_q) begin
             state_q <= D_FINISH;
             stop_q <= 1'b1;
@@ -857,8 +904,6 @@ module jdec_entropy
 
         if (error_now && !error_q) begin
           error_q <= 1'b1;
-          error_tag_q <= dec_ptr_q;
-          error_ended_q <= block_end;
           cause_q <= cause_now;
         end
       end
@@ -913,6 +958,9 @@ module jdec_entropy
       ac_lane_q <= scan_cfg.ac_table[0];
       fetch_first_q <= scan_cfg.ss[5:3];
       fetch_last_q <= scan_cfg.se[5:3];
+      for (int j = 0; j < 8; j++) begin
+        band_beats_q[j] <= (3'(j) >= scan_cfg.ss[5:3]) && (3'(j) <= scan_cfg.se[5:3]);
+      end
     end
   end
 
@@ -1018,31 +1066,154 @@ module jdec_entropy
   // working register control
   logic        accept;
   logic        request;
+  logic        block_done;
+  logic        drop;
   logic [1:0]  arriving;
+  logic [1:0]  all_arrived;
+  logic [1:0]  move;
   logic [3:0]  fetch_beats;
+  logic        x_writes;
+  logic [7:0]  x_beat_select;
+  logic [7:0]  beat_passed;
+  logic [1:0][7:0] modified_now;
 
+  // a block that ends in an error is not written back
+  assign block_done = block_end && !error_now;
+  assign drop = error_q && !dropped_q;
+
+  assign x_writes = (x_kind_q == X_AC_FIRST) || (x_kind_q == X_NEW) || (x_kind_q == X_CORRECT);
+
+  always_comb begin
+    x_beat_select = 8'd0;
+    x_beat_select[x_index_q[5:3]] = x_writes;
+    for (int i = 0; i < 2; i++) begin
+      modified_now[i] = modified_q[i] | ((x_tag_q == 1'(i)) ? x_beat_select : 8'd0);
+    end
+    for (int j = 0; j < 8; j++) begin
+      beat_passed[j] = !from_k_q[8*j + 7];
+    end
+  end
+
+  // block intake
   assign eb_ready = running && !error_q && (state_q != D_STOP) && (state_q != D_FINISH)
-                    && (wstate_q[fill_ptr_q] == W_EMPTY);
+                    && !inc_valid_q[fill_ptr_q];
   assign accept = eb_valid && eb_ready;
 
-  assign ld_valid = running && !error_q && refine_scan && (wstate_q[fetch_ptr_q] == W_FETCH)
-                    && !request_done_q[fetch_ptr_q];
-  assign ld_slot = slot_q[fetch_ptr_q];
-  assign ld_beat = request_beat_q[fetch_ptr_q];
+  // Copies go in block order, one beat a cycle, from the oldest block not yet
+  // written back. A refinement block's beats that the walk has passed are
+  // copied while it is still decoded, whenever no correction reads that
+  // register. Only written beats are copied in refinement scans, because the
+  // cache slot still holds every other beat as it was fetched.
+  logic [7:0]  copy_pending;
+  logic [7:0]  copy_candidates;
+  logic [7:0]  copy_select;
+  logic        copy_reserved;
+  logic        copy_port_free;
+  logic        copy_room;
+  logic        seal_room;
+  logic        seal_push;
+  logic        stage_pop;
+  logic        seal_pop;
+  logic        seal_waiting;
+
+  always_comb begin
+    copy_pending = wb_mask_q[copy_ptr_q] & ~copied_q[copy_ptr_q];
+    if (wb_valid_q[copy_ptr_q]) begin
+      copy_candidates = wb_ready_q[copy_ptr_q] ? copy_pending : 8'd0;
+    end else if (kind_q == SCAN_AC_REFINE && cur_valid_q[copy_ptr_q]) begin
+      copy_candidates = modified_q[copy_ptr_q] & settled_q[copy_ptr_q] & ~copied_q[copy_ptr_q];
+    end else begin
+      copy_candidates = 8'd0;
+    end
+
+    copy_beat = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (copy_candidates[j]) begin
+        copy_beat = 3'(j);
+      end
+    end
+    copy_select = 8'd1 << copy_beat;
+  end
+
+  assign copy_port_free = !(((x_kind_q == X_CORRECT) || (x_kind_q == X_DC_REFINE)) && (x_tag_q == copy_ptr_q));
+  assign copy_reserved = |(reserved_q[copy_ptr_q] & copy_select);
+  assign copy_room = copy_reserved || (({1'b0, stage_count_q} + {1'b0, early_q}) < 4'(STAGE_BEATS));
+  assign copy = running && ac_scan && (|copy_candidates) && copy_port_free && copy_room;
+
+  // the seal goes with the last copy, or alone for a block with nothing left to copy
+  assign seal_room = seal_count_q < 3'(SEAL_ENTRIES);
+  assign seal_push = running && ac_scan && wb_valid_q[copy_ptr_q] && seal_room
+                     && ((copy_pending == 8'd0) || (copy && (copy_pending == copy_select)));
+
+  // loads of the incoming block, in beat order
+  logic [2:0]  load_beat;
+  logic        load_free;
+  logic        load_reserve;
+  logic        reserve_take;
+
+  assign load_beat = request_beat_q[fetch_ptr_q];
+  assign load_free = !hold_q[fetch_ptr_q][load_beat]
+                     || (settle_q[fetch_ptr_q] && !modified_now[fetch_ptr_q][load_beat])
+                     || (copy && copy_ptr_q == fetch_ptr_q && copy_beat == load_beat);
+
+  // A beat still to be written back may be replaced by a load once its block
+  // has ended, is next to copy and has a staging entry set aside, because its
+  // copy then comes at least two cycles before the load lands.
+  assign load_reserve = ended_q[fetch_ptr_q] && (copy_ptr_q == fetch_ptr_q)
+                        && (({1'b0, stage_count_q} + {1'b0, early_q} + {3'd0, copy && !copy_reserved})
+                            < 4'(STAGE_BEATS));
+
+  assign ld_valid = running && !error_q && refine_scan && inc_valid_q[fetch_ptr_q] && !request_done_q[fetch_ptr_q]
+                    && (load_free || load_reserve);
+  assign ld_slot = inc_slot_q[fetch_ptr_q];
+  assign ld_beat = load_beat;
   assign ld_tag = fetch_ptr_q;
   assign request = ld_valid && ld_ready;
+  assign reserve_take = request && !load_free;
 
   assign fetch_beats = {1'b0, fetch_last_q} - {1'b0, fetch_first_q} + 4'd1;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      arriving[i] = ld_data_valid && (ld_data_tag == 1'(i)) && (wstate_q[i] == W_FETCH);
+      arriving[i] = ld_data_valid && (ld_data_tag == 1'(i)) && inc_valid_q[i];
+      all_arrived[i] = request_done_q[i]
+                       && (({1'b0, arrived_q[i]} + {4'd0, arriving[i]}) == {1'b0, (refine_scan ? fetch_beats : 4'd0)});
+      move[i] = inc_valid_q[i] && !cur_valid_q[i] && all_arrived[i] && !error_q
+                && (!refine_scan || (!settle_q[i] && !wb_valid_q[i]));
       wreg_load[i] = arriving[i];
-      wreg_clear[i] = accept && (fill_ptr_q == 1'(i)) && !refine_scan;
+      if (scan_begin) begin
+        wreg_clear[i] = 8'hFF;
+      end else if (copy && copy_ptr_q == 1'(i) && kind_q == SCAN_AC_FIRST) begin
+        wreg_clear[i] = copy_select;
+      end else begin
+        wreg_clear[i] = 8'd0;
+      end
       wreg_write[i] = (y_kind_q != X_NONE) && (y_kind_q != X_DC_FIRST) && (y_kind_q != X_DC_REFINE)
                       && (y_tag_q == 1'(i));
     end
   end
+
+  // An AC first block may start once every older copy and seal fits in the
+  // two cycles before it can end (a block inside an end-of-band run takes
+  // one), so that its own write-back finds the register's entry free, and
+  // before its first write can land.
+  logic [1:0][3:0] pending_count;
+  logic [1:0][3:0] pending_cost;
+  logic            start_guard;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      pending_count[i] = 4'd0;
+      for (int j = 0; j < 8; j++) begin
+        pending_count[i] = pending_count[i] + {3'd0, wb_valid_q[i] && wb_mask_q[i][j] && !copied_q[i][j]};
+      end
+      pending_cost[i] = (wb_valid_q[i] && pending_count[i] == 4'd0) ? 4'd1 : pending_count[i];
+    end
+  end
+
+  assign start_guard = ((pending_cost[0] + pending_cost[1]) <= 4'd2)
+                       && (({1'b0, stage_count_q} + pending_count[0] + pending_count[1]) <= 4'(STAGE_BEATS))
+                       && (({1'b0, seal_count_q} + {3'd0, wb_valid_q[0]} + {3'd0, wb_valid_q[1]}) <= 4'(SEAL_ENTRIES));
 
   // DC results: coefficient 0 of each block goes out through a short queue,
   // beat 0 first and its write-back request after it
@@ -1082,15 +1253,15 @@ module jdec_entropy
 
   always_comb begin
     if (ac_scan) begin
-      st_valid = (wstate_q[store_ptr_q] == W_STORE);
-      st_slot = slot_q[store_ptr_q];
-      st_beat = store_beat_q[store_ptr_q];
-      st_data = wreg_read_data[store_ptr_q];
-      sb_valid = (wstate_q[store_ptr_q] == W_SEAL);
-      sb_slot = slot_q[store_ptr_q];
-      sb_first = beat_low_q[store_ptr_q];
-      sb_last = beat_high_q[store_ptr_q];
-      sb_empty = !written_q[store_ptr_q];
+      st_valid = (stage_count_q != 3'd0);
+      st_slot = stage_slot_q[stage_read_q];
+      st_beat = stage_beat_q[stage_read_q];
+      st_data = stage_data_q[stage_read_q];
+      sb_valid = (seal_count_q != 3'd0) && !seal_waiting;
+      sb_slot = seal_slot_q[seal_read_q];
+      sb_first = seal_first_q[seal_read_q];
+      sb_last = seal_last_q[seal_read_q];
+      sb_empty = seal_empty_q[seal_read_q];
     end else begin
       st_valid = (dc_store_ptr_q != dc_push_ptr_q);
       st_slot = dc_slot_q[dc_store_ptr_q[1:0]];
@@ -1104,75 +1275,148 @@ module jdec_entropy
     end
   end
 
+  // a seal waits until every beat copied before it has gone to the cache
+  assign seal_waiting = (stores_q - seal_mark_q[seal_read_q]) >= 7'd64;
+  assign stage_pop = ac_scan && st_valid && st_ready;
+  assign seal_pop = ac_scan && sb_valid && sb_ready;
+
+  // register and queue state
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort || scan_begin) begin
-      wstate_q[0] <= W_EMPTY;
-      wstate_q[1] <= W_EMPTY;
+      inc_valid_q <= 2'b00;
+      cur_valid_q <= 2'b00;
+      cur_ready_q <= 2'b00;
+      ended_q <= 2'b00;
+      settle_q <= 2'b00;
+      wb_valid_q <= 2'b00;
+      wb_ready_q <= 2'b00;
+      hold_q <= '0;
+      copied_q <= '0;
+      reserved_q <= '0;
+      modified_q <= '0;
+      written_q <= 2'b00;
       fill_ptr_q <= 1'b0;
       fetch_ptr_q <= 1'b0;
-      store_ptr_q <= 1'b0;
+      copy_ptr_q <= 1'b0;
+      early_q <= 3'd0;
       outstanding_q <= 4'd0;
       dropped_q <= 1'b0;
+      stage_write_q <= 2'd0;
+      stage_read_q <= 2'd0;
+      stage_count_q <= 3'd0;
+      copies_q <= 7'd0;
+      stores_q <= 7'd0;
+      seal_write_q <= 2'd0;
+      seal_read_q <= 2'd0;
+      seal_count_q <= 3'd0;
     end else begin
       if (accept) begin
         fill_ptr_q <= !fill_ptr_q;
       end
-      if (request && request_beat_q[fetch_ptr_q] == fetch_last_q) begin
+      if (request && load_beat == fetch_last_q) begin
         fetch_ptr_q <= !fetch_ptr_q;
       end
       outstanding_q <= outstanding_q + {3'd0, request} - {3'd0, ld_data_valid && outstanding_q != 4'd0};
+      early_q <= early_q + {2'd0, reserve_take} - {2'd0, copy && copy_reserved};
 
       for (int i = 0; i < 2; i++) begin
-        case (wstate_q[i])
-          W_EMPTY: begin
-            if (accept && fill_ptr_q == 1'(i)) begin
-              wstate_q[i] <= W_FETCH;
-            end
-          end
-          W_FETCH: begin
-            if (request_done_q[i] && ({1'b0, arrived_q[i]} + {4'd0, arriving[i]}) == {1'b0, (refine_scan ? fetch_beats : 4'd0)}) begin
-              wstate_q[i] <= W_READY;
-            end
-          end
-          W_READY: begin
-            if (block_end && dec_ptr_q == 1'(i)) begin
-              wstate_q[i] <= ac_scan ? W_SETTLE : W_EMPTY;
-            end
-          end
-          W_SETTLE: begin
-            if (settle_q[i]) begin
-              wstate_q[i] <= (kind_q == SCAN_AC_FIRST && !written_q[i]) ? W_SEAL : W_STORE;
-            end
-          end
-          W_STORE: begin
-            if (st_ready && store_ptr_q == 1'(i) && store_beat_q[i] == beat_high_q[i]) begin
-              wstate_q[i] <= W_SEAL;
-            end
-          end
-          W_SEAL: begin
-            if (sb_ready && store_ptr_q == 1'(i)) begin
-              wstate_q[i] <= W_EMPTY;
-            end
-          end
-          default: begin
-            wstate_q[i] <= W_EMPTY;
-          end
-        endcase
-      end
+        logic [7:0] hold_next;
 
-      if (ac_scan && sb_valid && sb_ready) begin
-        store_ptr_q <= !store_ptr_q;
-      end
+        if (accept && fill_ptr_q == 1'(i)) begin
+          inc_valid_q[i] <= 1'b1;
+        end else if (move[i]) begin
+          inc_valid_q[i] <= 1'b0;
+        end
 
-      // after an error the block in progress and every later block are dropped
-      if (error_q && !dropped_q) begin
-        dropped_q <= 1'b1;
-        for (int i = 0; i < 2; i++) begin
-          if (wstate_q[i] == W_FETCH || wstate_q[i] == W_READY
-              || (wstate_q[i] == W_SETTLE && 1'(i) == error_tag_q && error_ended_q)) begin
-            wstate_q[i] <= W_EMPTY;
+        settle_q[i] <= block_done && dec_ptr_q == 1'(i);
+
+        if (block_end && dec_ptr_q == 1'(i)) begin
+          cur_valid_q[i] <= 1'b0;
+          cur_ready_q[i] <= 1'b0;
+          ended_q[i] <= block_done;
+        end else if (move[i]) begin
+          cur_valid_q[i] <= 1'b1;
+          cur_ready_q[i] <= refine_scan;
+          ended_q[i] <= 1'b0;
+        end else if (cur_valid_q[i] && !cur_ready_q[i]) begin
+          if (kind_q == SCAN_DC_FIRST) begin
+            cur_ready_q[i] <= 1'b1;
+          end else if (kind_q == SCAN_AC_FIRST) begin
+            cur_ready_q[i] <= !settle_q[i] && start_guard;
           end
         end
+
+        // beats the register's own block still needs
+        hold_next = hold_q[i];
+        if (settle_q[i]) begin
+          hold_next = hold_next & modified_now[i];
+        end
+        if (dec_ptr_q == 1'(i) && cur_valid_q[i]) begin
+          hold_next = hold_next & ~(beat_passed & ~modified_now[i]);
+        end
+        if (copy && copy_ptr_q == 1'(i)) begin
+          hold_next = hold_next & ~copy_select;
+        end
+        hold_q[i] <= move[i] ? (refine_scan ? band_beats_q : 8'd0) : hold_next;
+
+        if (copy && copy_ptr_q == 1'(i)) begin
+          copied_q[i] <= copied_q[i] | copy_select;
+        end
+        reserved_q[i] <= (reserved_q[i] & ~((copy && copy_ptr_q == 1'(i)) ? copy_select : 8'd0))
+                         | ((reserve_take && fetch_ptr_q == 1'(i)) ? (8'd1 << load_beat) : 8'd0);
+        if (seal_push && copy_ptr_q == 1'(i)) begin
+          copied_q[i] <= 8'd0;
+          wb_valid_q[i] <= 1'b0;
+        end
+
+        // the write-back takes the block once its last write has left the x stage
+        if (settle_q[i] && ac_scan) begin
+          wb_valid_q[i] <= 1'b1;
+          wb_ready_q[i] <= 1'b0;
+        end else if (wb_valid_q[i]) begin
+          wb_ready_q[i] <= 1'b1;
+        end
+
+        // written beats, tracked at the x stage
+        if (settle_q[i]) begin
+          modified_q[i] <= 8'd0;
+          written_q[i] <= 1'b0;
+        end else if (x_tag_q == 1'(i)) begin
+          modified_q[i] <= modified_now[i];
+          if (x_kind_q == X_AC_FIRST) begin
+            written_q[i] <= 1'b1;
+          end
+        end
+      end
+
+      if (seal_push) begin
+        copy_ptr_q <= !copy_ptr_q;
+      end
+
+      if (copy) begin
+        stage_write_q <= stage_write_q + 2'd1;
+        copies_q <= copies_q + 7'd1;
+      end
+      if (stage_pop) begin
+        stage_read_q <= stage_read_q + 2'd1;
+        stores_q <= stores_q + 7'd1;
+      end
+      stage_count_q <= stage_count_q + {2'd0, copy} - {2'd0, stage_pop};
+
+      if (seal_push) begin
+        seal_write_q <= seal_write_q + 2'd1;
+      end
+      if (seal_pop) begin
+        seal_read_q <= seal_read_q + 2'd1;
+      end
+      seal_count_q <= seal_count_q + {2'd0, seal_push} - {2'd0, seal_pop};
+
+      // after an error the block in progress and every later block are dropped
+      if (drop) begin
+        dropped_q <= 1'b1;
+        inc_valid_q <= 2'b00;
+        cur_valid_q <= 2'b00;
+        cur_ready_q <= 2'b00;
       end
     end
   end
@@ -1185,24 +1429,17 @@ module jdec_entropy
     end
   end
 
+  // block fields
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (accept && fill_ptr_q == 1'(i)) begin
-        slot_q[i] <= eb_slot;
-        comp_q[i] <= eb_comp;
-        mcu_last_q[i] <= eb_mcu_last;
-        scan_last_q[i] <= eb_scan_last;
+        inc_slot_q[i] <= eb_slot;
+        inc_comp_q[i] <= eb_comp;
+        inc_mcu_last_q[i] <= eb_mcu_last;
+        inc_scan_last_q[i] <= eb_scan_last;
         request_beat_q[i] <= fetch_first_q;
         request_done_q[i] <= !refine_scan;
         arrived_q[i] <= 4'd0;
-        written_q[i] <= (kind_q != SCAN_AC_FIRST);
-        if (kind_q == SCAN_AC_FIRST) begin
-          beat_low_q[i] <= 3'd0;
-          beat_high_q[i] <= 3'd0;
-        end else begin
-          beat_low_q[i] <= ac_scan ? fetch_first_q : 3'd0;
-          beat_high_q[i] <= ac_scan ? fetch_last_q : 3'd0;
-        end
       end else begin
         if (request && fetch_ptr_q == 1'(i)) begin
           request_beat_q[i] <= request_beat_q[i] + 3'd1;
@@ -1213,27 +1450,63 @@ module jdec_entropy
         if (arriving[i]) begin
           arrived_q[i] <= arrived_q[i] + 4'd1;
         end
-        // tracked one stage ahead of the write, in time for the settle decision
-        if (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i)) begin
-          written_q[i] <= 1'b1;
-          beat_high_q[i] <= x_index_q[5:3];
-          if (!written_q[i]) begin
-            beat_low_q[i] <= x_index_q[5:3];
-          end
+      end
+
+      if (move[i]) begin
+        slot_q[i] <= inc_slot_q[i];
+        comp_q[i] <= inc_comp_q[i];
+        mcu_last_q[i] <= inc_mcu_last_q[i];
+        scan_last_q[i] <= inc_scan_last_q[i];
+      end
+
+      passed_q[i] <= (dec_ptr_q == 1'(i) && cur_valid_q[i]) ? beat_passed : 8'd0;
+      settled_q[i] <= passed_q[i];
+
+      if (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i)) begin
+        beat_high_q[i] <= x_index_q[5:3];
+        if (!written_q[i]) begin
+          beat_low_q[i] <= x_index_q[5:3];
         end
       end
 
-      if (wstate_q[i] == W_SETTLE) begin
-        settle_q[i] <= 1'b1;
-      end else begin
-        settle_q[i] <= 1'b0;
+      if (settle_q[i]) begin
+        logic       written_now;
+        logic [2:0] low_now;
+        logic [2:0] high_now;
+        written_now = written_q[i] || (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i));
+        low_now = written_q[i] ? beat_low_q[i] : x_index_q[5:3];
+        high_now = (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i)) ? x_index_q[5:3] : beat_high_q[i];
+        wb_slot_q[i] <= slot_q[i];
+        if (kind_q == SCAN_AC_FIRST) begin
+          for (int j = 0; j < 8; j++) begin
+            wb_mask_q[i][j] <= written_now && (3'(j) >= low_now) && (3'(j) <= high_now);
+          end
+          wb_first_q[i] <= written_now ? low_now : 3'd0;
+          wb_last_q[i] <= written_now ? high_now : 3'd0;
+          wb_empty_q[i] <= !written_now;
+        end else begin
+          wb_mask_q[i] <= modified_now[i];
+          wb_first_q[i] <= fetch_first_q;
+          wb_last_q[i] <= fetch_last_q;
+          wb_empty_q[i] <= 1'b0;
+        end
       end
+    end
+  end
 
-      if (wstate_q[i] == W_SETTLE) begin
-        store_beat_q[i] <= beat_low_q[i];
-      end else if (ac_scan && st_valid && st_ready && store_ptr_q == 1'(i)) begin
-        store_beat_q[i] <= store_beat_q[i] + 3'd1;
-      end
+  // staging and seal entries
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      stage_data_q[stage_write_q] <= wreg_read_data[copy_ptr_q];
+      stage_slot_q[stage_write_q] <= wb_valid_q[copy_ptr_q] ? wb_slot_q[copy_ptr_q] : slot_q[copy_ptr_q];
+      stage_beat_q[stage_write_q] <= copy_beat;
+    end
+    if (seal_push) begin
+      seal_slot_q[seal_write_q] <= wb_slot_q[copy_ptr_q];
+      seal_first_q[seal_write_q] <= wb_first_q[copy_ptr_q];
+      seal_last_q[seal_write_q] <= wb_last_q[copy_ptr_q];
+      seal_empty_q[seal_write_q] <= wb_empty_q[copy_ptr_q];
+      seal_mark_q[seal_write_q] <= copies_q + {6'd0, copy};
     end
   end
 

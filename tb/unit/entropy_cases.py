@@ -611,6 +611,13 @@ def make_case(rng, name, kind, count, *, ss=0, se=0, ah=0, al=0, restart=0,
     }
 
 
+def make_empty(rng, name, kind, columns, rows, count, **options):
+    """A scan with no block: the packet of a scan of count blocks, to be discarded whole."""
+    case = make_case(rng, name, kind, count, **options)
+    case.update(blocks=[], before=[], after=[], finished=0, cause=0, size=(columns, rows))
+    return case
+
+
 def model_check(case):
     """Decodes the case again with the project's reference model."""
     root = Path(__file__).resolve().parents[2]
@@ -668,10 +675,14 @@ def write_case(case, path):
     lines = []
     comps = [c for c, _ in case['blocks']]
     count = len(set(comps))
+    columns, rows = case.get('size', (len(case['blocks']), 1))
+    if not case['blocks']:
+        count = 1
     lines.append('scan %d %d %d %d %d %d %d %d %d %d %d %d' % (
         scan['ss'], scan['se'], scan['ah'], scan['al'], count,
         scan['dc_table'][0], scan['dc_table'][1], scan['dc_table'][2], scan['ac_table'],
         scan['restart'], len(case['blocks']), 1 if case['gaps'] else 0))
+    lines.append('size %d %d' % (columns, rows))
     for t, table in enumerate(case['tables']):
         for length in range(16):
             lines.append('huff %d %d %d %d %d' % (t, length, table.mincode[length],
@@ -735,9 +746,16 @@ def main():
         make_case(rng, 'rate_ac_refine', 'acr', 200, ss=1, se=63, ah=1, al=0, density=0.9,
                   magnitude=30, gaps=False),
     ]
+    cases += [
+        make_empty(rng, 'empty_dc_first', 'dcf', 0, 4, 1, pattern=(0,), tail=b''),
+        make_empty(rng, 'empty_dc_refine', 'dcr', 6, 0, 40, ah=1, al=0, pattern=(0, 1, 2)),
+        make_empty(rng, 'empty_ac_first', 'acf', 0, 0, 60, ss=1, se=63, density=0.4),
+        make_empty(rng, 'empty_ac_refine', 'acr', 0, 3, 60, ss=1, se=63, ah=1, al=0, density=0.5),
+    ]
     names = []
     for case in cases:
-        model_check(case)
+        if case['blocks']:
+            model_check(case)
         write_case(case, out / (case['name'] + '.case'))
         names.append(case['name'])
         packet = case['packet']

@@ -171,8 +171,7 @@ module entropy_tb;
   logic [127:0] slot_data [128][8];
   int           offer_index;
   int           seal_index;
-  int           stored_beats [128];
-  int           next_store_beat [128];
+  logic [7:0]   stored_beats [128];
   logic [2:0]   ld_pipe_beat [3];
   logic         ld_pipe_tag [3];
   logic [6:0]   ld_pipe_slot [3];
@@ -251,25 +250,32 @@ module entropy_tb;
   always @(posedge clk) begin
     st_ready <= running && (!gaps || ($urandom % 3) != 0);
     sb_ready <= running && (!gaps || ($urandom % 3) != 0);
+    // a first scan stores every beat it sends, a refinement scan only the
+    // beats it changed, since the slot holds the others as fetched
     if (st_valid && st_ready) begin
       slot_data[st_slot][st_beat] <= st_data;
-      if (int'(st_beat) != next_store_beat[st_slot] && stored_beats[st_slot] != 0) begin
-        fail($sformatf("store beat %0d out of order", st_beat));
+      if (stored_beats[st_slot][st_beat]) begin
+        fail($sformatf("slot %0d beat %0d stored twice", st_slot, st_beat));
       end
-      next_store_beat[st_slot] <= int'(st_beat) + 1;
-      stored_beats[st_slot] <= stored_beats[st_slot] + 1;
+      stored_beats[st_slot][st_beat] <= 1'b1;
     end
     if (sb_valid && sb_ready) begin
       int n;
+      logic [7:0] sent;
       n = seal_index;
       seal_index <= seal_index + 1;
-      stored_beats[sb_slot] <= 0;
+      stored_beats[sb_slot] <= 8'd0;
       if (sb_slot != 7'(n % 128)) begin
         fail($sformatf("block %0d sealed in slot %0d", n, sb_slot));
       end
+      sent = 8'd0;
+      for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
+        sent[j] = 1'b1;
+      end
       if (!sb_empty) begin
-        if (stored_beats[sb_slot] != int'(sb_last) - int'(sb_first) + 1) begin
-          fail($sformatf("block %0d: %0d beats stored for %0d..%0d", n, stored_beats[sb_slot], sb_first, sb_last));
+        if ((stored_beats[sb_slot] & ~sent) != 8'd0
+            || (scan_cfg.ah == 4'd0 && scan_cfg.ss != 6'd0 && stored_beats[sb_slot] != sent)) begin
+          fail($sformatf("block %0d: beats %b stored for %0d..%0d", n, stored_beats[sb_slot], sb_first, sb_last));
         end
         for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
           for (int i = 0; i < 8; i++) begin
@@ -278,8 +284,37 @@ module entropy_tb;
             end
           end
         end
-      end else if (stored_beats[sb_slot] != 0) begin
+      end else if (stored_beats[sb_slot] != 8'd0) begin
         fail("empty block with stored beats");
+      end
+    end
+  end
+
+  // write-back hazards: a load or a decoder write never meets a beat that
+  // the register's previous block has not yet copied out
+  always @(posedge clk) begin
+    if (rst_n && running) begin
+      for (int i = 0; i < 2; i++) begin
+        logic [7:0] pending;
+        logic [7:0] copying;
+        copying = (u_entropy.copy && u_entropy.copy_ptr_q == 1'(i)) ? u_entropy.copy_select : 8'd0;
+        // the block's own last write lands the cycle before its copies may start
+        pending = (u_entropy.wb_valid_q[i] && u_entropy.wb_ready_q[i])
+                  ? (u_entropy.wb_mask_q[i] & ~u_entropy.copied_q[i] & ~copying) : 8'd0;
+        if (u_entropy.wreg_load[i] && u_entropy.hold_q[i][ld_data_beat] && !copying[ld_data_beat]) begin
+          fail($sformatf("register %0d beat %0d loaded while still held", i, ld_data_beat));
+        end
+        if (u_entropy.wreg_write[i] && pending != 8'd0) begin
+          fail($sformatf("register %0d written with beats %b still to copy", i, pending));
+        end
+        if ((u_entropy.reserved_q[i] & ~u_entropy.hold_q[i]) != 8'd0) begin
+          fail($sformatf("register %0d keeps a reservation for beats %b it no longer holds", i,
+                         u_entropy.reserved_q[i] & ~u_entropy.hold_q[i]));
+        end
+        if (u_entropy.settle_q[i] && u_entropy.ac_scan && u_entropy.wb_valid_q[i]
+            && !(u_entropy.seal_push && u_entropy.copy_ptr_q == 1'(i))) begin
+          fail($sformatf("register %0d write-back taken over before its seal", i));
+        end
       end
     end
   end
@@ -372,6 +407,11 @@ module entropy_tb;
           block_count = v[10];
           gaps = v[11] != 0;
         end
+        "size": begin
+          code = $fscanf(fd, "%d %d", a, b);
+          scan_cfg.cols = 16'(a);
+          scan_cfg.rows = 16'(b);
+        end
         "huff": begin
           code = $fscanf(fd, "%d %d %d %d %d", a, b, c, d, e);
           huff_codes.mincode[a][b] = 16'(c);
@@ -454,7 +494,7 @@ module entropy_tb;
     offer_index = 0;
     seal_index = 0;
     foreach (stored_beats[i]) begin
-      stored_beats[i] = 0;
+      stored_beats[i] = 8'd0;
     end
     beat_index = 0;
     symbol_cycles = 0;
@@ -574,6 +614,9 @@ module entropy_tb;
     end
     if (int'(done_cause) != expect_cause) begin
       fail($sformatf("%s: cause %0d, expected %0d", name, done_cause, expect_cause));
+    end
+    if (beat_index != beat_count) begin
+      fail($sformatf("%s: %0d of %0d packet beats taken", name, beat_index, beat_count));
     end
     if (seal_index != expect_blocks) begin
       fail($sformatf("%s: %0d blocks written back, expected %0d", name, seal_index, expect_blocks));
