@@ -618,15 +618,27 @@ Rates
 The entropy decoder takes one Huffman symbol every two cycles on first scans,
 and one correction bit per cycle on AC refinement scans. Block changes cost
 no cycle: one working register is decoded while the other is written back and
-reloaded. DC refinement scans carry one bit per block, so block handling
-sets their rate. The cache sustains one DC refinement block per cycle (one
-fill, one read, one write and one drain beat, each in its own group), but
-the entropy decoder reaches one block every 3.5 cycles: with two working
-registers and a 4-cycle read, only two loads are in flight, and each register
-needs seven cycles a block (one to request the beat, four for the read, one
-to decode the bit and one to take the next block). This is below the plan's
-one block a cycle. ``FIGURE dc_refinement_block_cycles`` records it, and no
-throughput target reads it.
+reloaded. A register takes its next block from the cache while it still
+decodes its current one. In a refinement scan it then loads the next
+block's beats one at a time, as soon as the walk has passed them: a beat
+that the block did not change is reloaded at once, and a changed beat is
+first copied into a write-back queue of four beats, so the load can be
+issued before the write-back has finished. Only changed beats are written
+back from the working register into the cache. The DRAM writes are the
+scan type's written beats as before. In a first scan each beat is cleared
+as it is copied, so a register needs no whole clear between blocks. Short
+blocks keep the rates too: an EOB alone, a coefficient and an EOB, a band
+of one coefficient, and refinement blocks with only a few more correction
+bits than fetch beats (the testbench's rates test).
+
+DC refinement scans carry one bit per block, so block handling sets their
+rate. The cache sustains one DC refinement block per cycle (one fill, one
+read, one write and one drain beat, each in its own group), but the entropy
+decoder reaches one block every 3.0 cycles: with two working registers and a
+4-cycle read, only two loads are in flight, and each register needs six
+cycles a block (one to request the beat, four for the read and one to decode
+the bit). This is below the plan's one block a cycle. ``FIGURE
+dc_refinement_block_cycles`` records it.
 
 The top-level testbench measures the rates at the block's ports, with a
 memory model that returns one beat per cycle after a fixed latency and with
@@ -1029,9 +1041,8 @@ tables              ``clk``        a table or configuration write, or     minimu
 shorter codes       ``clk``        a 4-bit count of settling cycles,      the shorter-code chain
                                    loaded with 15 on a table write or     (1,080 flops)
                                    while ``rst_n`` is asserted, not zero
-working register    entropy clock  the register is empty and next to      one working register each
-0 and 1                            fill while the decoder can take a      (1,088 flops)
-                                   block, or is loaded or written
+working register    entropy clock  a beat of the register is cleared,     one working register each
+0 and 1                            loaded or written                      (1,088 flops)
 scan parameters     entropy clock  the start of a scan operation          the scan's parameters (202)
 block buffer 0, 1   dequantizer    a beat for that buffer from the cache  one coefficient buffer each
                     clock                                                 (1,033)

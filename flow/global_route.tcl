@@ -8,7 +8,16 @@ load_stage 6_cts
 # on every layer, single tracks of M4 and M6 still overflowed at the AC value
 # SRAM's corner, while detailed routing of that route ended clean in under a
 # minute; 0.10 leaves no overflow.
+#
+# M2 and M6 keep no capacity back. A gcell edge of M6 holds 8.9 tracks and
+# one of M2 14.6, so 0.10 (or 0.05) rounds both down by a whole track. M6 is
+# the only horizontal layer over the cache macros, and with the entropy
+# decoder's write-back queue single edges of M2 and M6 in the cache channels
+# ran one track over (route-12); without the reserve none does, and
+# detailed routing ends with no violation.
 set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M6 0.0
 
 # The AC value SRAM stands alone on the south edge, and nets between the
 # west logic and the cache pass round its north-east corner, whose gcells
