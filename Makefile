@@ -17,7 +17,7 @@ help:
 # scripts' folder; without FLOW_HOME the paths would start at /platforms.
 FLOW_FREE_GOALS := help model-test function unit-tests unit-% clean check-docs check-docs-fault \
   check-grade-design check-grade-design-fault check-flow-home-fault \
-  unit-mutants unit-mutants-fault regport-reference regport-mutant-%
+  unit-mutants unit-mutants-fault regport-reference regport-mutant-% entropy-reference entropy-mutant-%
 ifeq ($(strip $(FLOW_HOME)),)
 ifneq ($(filter-out $(FLOW_FREE_GOALS),$(or $(MAKECMDGOALS),help)),)
 $(error FLOW_HOME is not set: give it the flow scripts' folder that holds platforms/asap7, such as /opt/orfs/flow)

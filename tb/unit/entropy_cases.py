@@ -670,6 +670,27 @@ def model_check(case):
             raise ValueError('%s: model disagrees on block %d' % (case['name'], n))
 
 
+def written_beats(case, n):
+    """Beats that block n stores into its cache slot, then its DRAM range and empty flag."""
+    scan = case['scan']
+    band = range(scan['ss'], scan['se'] + 1)
+    before = case['before'][n]
+    after = case['after'][n]
+    if scan['ss'] == 0:
+        return 0x01, 0, 0, 0
+    if scan['ah'] == 0:
+        nonzero = [k // 8 for k in band if after[k] != 0]
+        if not nonzero:
+            return 0, 0, 0, 1
+        first, last = min(nonzero), max(nonzero)
+        return ((1 << (last + 1)) - 1) & ~((1 << first) - 1), first, last, 0
+    mask = 0
+    for k in band:
+        if before[k] != after[k]:
+            mask |= 1 << (k // 8)
+    return mask, scan['ss'] // 8, scan['se'] // 8, 0
+
+
 def write_case(case, path):
     scan = case['scan']
     lines = []
@@ -702,6 +723,7 @@ def write_case(case, path):
         lines.append('block %d %d %d' % (n, comp, 1 if mcu_last else 0))
         lines.append('before %d ' % n + ' '.join('%d' % (v & 0xFFFF) for v in case['before'][n]))
         lines.append('after %d ' % n + ' '.join('%d' % (v & 0xFFFF) for v in case['after'][n]))
+        lines.append('beats %d %d %d %d %d' % ((n,) + written_beats(case, n)))
     packet = case['packet']
     for i in range(0, len(packet), 8):
         chunk = packet[i:i + 8]

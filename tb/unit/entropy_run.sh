@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/entropy"
+rtl="${ENTROPY_RTL:-$root/rtl}"
+build="${ENTROPY_BUILD:-$root/build/entropy}"
 cases="$build/cases"
 mkdir -p "$cases"
 
@@ -18,15 +19,15 @@ for seed in $seeds; do
 done
 
 verilator --lint-only -Wall "$root/tb/unit/entropy_lint.vlt" --top-module jdec_entropy \
-  "$root/rtl/jdec_pkg.sv" "$root/tb/models/fakeram7_256x32.v" "$root/rtl/jdec_sram_256x32.sv" \
-  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$root/rtl/jdec_clock_gate.sv" "$root/rtl/jdec_entropy_lookup.sv" "$root/rtl/jdec_entropy_wreg.sv" "$root/rtl/jdec_entropy.sv" \
+  "$rtl/jdec_pkg.sv" "$root/tb/models/fakeram7_256x32.v" "$rtl/jdec_sram_256x32.sv" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$rtl/jdec_clock_gate.sv" "$rtl/jdec_entropy_lookup.sv" "$rtl/jdec_entropy_wreg.sv" "$rtl/jdec_entropy.sv" \
   > "$build/lint.log" 2>&1 || {
   cat "$build/lint.log"
   echo "BENCH FAIL: lint"
   exit 1
 }
 verilator --lint-only -Wall "$root/tb/unit/entropy_lint.vlt" --top-module jdec_bsfe \
-  "$root/rtl/jdec_pkg.sv" "$root/rtl/jdec_bsfe.sv" >> "$build/lint.log" 2>&1 || {
+  "$rtl/jdec_pkg.sv" "$rtl/jdec_bsfe.sv" >> "$build/lint.log" 2>&1 || {
   cat "$build/lint.log"
   echo "BENCH FAIL: lint"
   exit 1
@@ -34,10 +35,10 @@ verilator --lint-only -Wall "$root/tb/unit/entropy_lint.vlt" --top-module jdec_b
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module entropy_tb \
   -Mdir "$build/obj" -o entropy_tb \
-  "$root/rtl/jdec_pkg.sv" "$root/tb/models/fakeram7_256x32.v" "$root/rtl/jdec_sram_256x32.sv" \
-  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$root/rtl/jdec_clock_gate.sv" "$root/rtl/jdec_bsfe.sv" \
-  "$root/rtl/jdec_entropy_lookup.sv" "$root/rtl/jdec_entropy_wreg.sv" \
-  "$root/rtl/jdec_entropy.sv" "$root/tb/unit/entropy_tb.sv" > "$build/build.log" 2>&1 || {
+  "$rtl/jdec_pkg.sv" "$root/tb/models/fakeram7_256x32.v" "$rtl/jdec_sram_256x32.sv" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.v" "$rtl/jdec_clock_gate.sv" "$rtl/jdec_bsfe.sv" \
+  "$rtl/jdec_entropy_lookup.sv" "$rtl/jdec_entropy_wreg.sv" \
+  "$rtl/jdec_entropy.sv" "$root/tb/unit/entropy_tb.sv" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "BENCH FAIL: build"
   exit 1

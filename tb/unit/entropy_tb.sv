@@ -158,6 +158,10 @@ module entropy_tb;
   logic        block_mcu_last [MAX_BLOCKS];
   logic [15:0] store [MAX_BLOCKS][64];
   logic [15:0] expect_store [MAX_BLOCKS][64];
+  logic [7:0]  expect_beats [MAX_BLOCKS];
+  logic [2:0]  expect_first [MAX_BLOCKS];
+  logic [2:0]  expect_last [MAX_BLOCKS];
+  logic        expect_empty [MAX_BLOCKS];
   logic [63:0] beat_data [MAX_BEATS];
   logic [7:0]  beat_keep [MAX_BEATS];
   logic        beat_last [MAX_BEATS];
@@ -267,6 +271,14 @@ module entropy_tb;
       stored_beats[sb_slot] <= 8'd0;
       if (sb_slot != 7'(n % 128)) begin
         fail($sformatf("block %0d sealed in slot %0d", n, sb_slot));
+      end
+      if (sb_empty !== expect_empty[n]
+          || (!sb_empty && (sb_first !== expect_first[n] || sb_last !== expect_last[n]))) begin
+        fail($sformatf("block %0d: DRAM beats %0d..%0d empty %0d, expected %0d..%0d empty %0d", n, sb_first,
+                       sb_last, sb_empty, expect_first[n], expect_last[n], expect_empty[n]));
+      end
+      if (stored_beats[sb_slot] !== expect_beats[n]) begin
+        fail($sformatf("block %0d: beats %b stored, expected %b", n, stored_beats[sb_slot], expect_beats[n]));
       end
       sent = 8'd0;
       for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
@@ -382,6 +394,10 @@ module entropy_tb;
       $fatal(1, "cannot open %s", path);
     end
     beat_count = 0;
+    foreach (expect_beats[n]) begin
+      expect_beats[n] = 8'hxx;
+      expect_empty[n] = 1'bx;
+    end
     huff_codes = '0;
     dc_values = '0;
     scan_cfg = '0;
@@ -444,6 +460,13 @@ module entropy_tb;
             code = $fscanf(fd, "%d", b);
             expect_store[a][k] = 16'(b);
           end
+        end
+        "beats": begin
+          code = $fscanf(fd, "%d %d %d %d %d", a, b, c, d, e);
+          expect_beats[a] = 8'(b);
+          expect_first[a] = 3'(c);
+          expect_last[a] = 3'(d);
+          expect_empty[a] = e != 0;
         end
         "beat": begin
           code = $fscanf(fd, "%d %d %d", a, b, c);
@@ -620,6 +643,14 @@ module entropy_tb;
     end
     if (seal_index != expect_blocks) begin
       fail($sformatf("%s: %0d blocks written back, expected %0d", name, seal_index, expect_blocks));
+    end
+    // every beat stored belongs to a sealed block
+    if (expect_cause == 0) begin
+      foreach (stored_beats[i]) begin
+        if (stored_beats[i] != 8'd0) begin
+          fail($sformatf("%s: slot %0d beats %b stored without a seal", name, i, stored_beats[i]));
+        end
+      end
     end
     mismatches = 0;
     for (int n = 0; n < block_count; n++) begin
