@@ -324,3 +324,45 @@ and the scan shift mode, which does not read the period.
      - minor
      - An ECO gets one configuration per grade, each including its grade's limits.
      - the next ECO's sign-off
+
+Release 3.1 decoder block changes
+---------------------------------
+
+The entropy decoder's early take of the next block, its beat-by-beat reload
+and the write-back queue, the arbiter's second fill grant, and the changes
+to aborted output passes and operations with no block were reviewed after
+their RTL was written, against the requirements and the specification
+alone. Cases that held: slot reuse after a changed last beat, band widths
+from one to eight beats, back-to-back EOB runs of one block, SEG_ERROR,
+ABORT and a core reset while the queue holds beats, restart markers
+between blocks, DC refinement with the early take, and scans with no block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A one-beat refinement band whose blocks carry two correction bits each has more bits than fetch beats, so the plan called it dense, yet each working register needs six cycles to request, read and start a block: about 1.75 cycles a bit (1.33 with three bits, 1.13 with four, 1.0 from five).
+     - moderate
+     - None in release 3.1: two working registers and the four-cycle read are fixed by the requirements. The specification states the turnaround and the figures, and the README lists the miss.
+     - entropy unit testbench cases of the review (not committed); test=rates holds five bits a block at 1.0
+   * - D2
+     - The entropy unit testbench loaded the working register three edges after the request register, where the cache takes four, so its rates and hazard checks ran at a latency that the cache never has.
+     - minor
+     - The testbench takes the fourth edge, as the cache does.
+     - make unit-entropy, make unit-mutants
+   * - D3
+     - After ABORT, a block that the decoder has finished but still holds in its write-back queue is not in BLOCKS, while the plan said that BLOCKS counts the blocks finished.
+     - minor
+     - The specification says that BLOCKS counts the blocks whose write-back request the cache accepted.
+     - text only
+   * - D4
+     - The plan did not say that the fill may write two beats in one cycle, and how they must differ, which is the rule whose absence let two fill beats share a bank group.
+     - minor
+     - Memories and the cache gives the rule.
+     - cache unit testbench; test=refine_bands

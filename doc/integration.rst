@@ -173,8 +173,10 @@ At power-up the sequence is:
    quantization tables) before they are used, since their contents are
    undefined after power-up.
 
-The reset check runs this sequence, and in signoff-9 it found no control
-output unknown after it, on the RTL or on the routed netlist. After power-up
+The reset check runs this sequence and then a case's program (a clear,
+every scan and an output pass) in four states. In signoff-12 it found no
+control output unknown from the release to the end of the program, on the
+RTL or on the routed netlist. After power-up
 each reset has its own use, as the specification's section *Abort and
 resets* sets out:
 
@@ -300,6 +302,30 @@ must reset its AXI4 subordinate with ``m_axi_aresetn``, since the block
 expects no response to an earlier request after that reset. The port has no
 lock, cache, protection, QoS, region or user signals, and the
 interconnect supplies its own values for them.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 mends five defects of release 3.0 that showed at the ports, and
+is laid out again from the same floorplan script:
+
+* ``pix_tlast`` and ``pix_tuser`` are low from a core reset until the first
+  pixel beat, as the interface description states; release 3.0 could show
+  the previous frame's last flags, or unknowns after power-up, with
+  ``pix_tvalid`` low.
+* An output pass over a frame with no MCU column or row, and a scan with no
+  block, end with DONE (the scan once its packet has been taken through
+  ``bs_tlast``); release 3.0 stayed BUSY until ABORT.
+* An output pass after an aborted one emits the frame's pixels; release 3.0
+  could emit rows of the aborted pass first, or hang.
+* AC refinement scans of bands with 2 or 6 fetched beats write the right
+  coefficients; release 3.0 could write wrong ones back to DRAM.
+* Short blocks keep the entropy decoder's rates (2.0 cycles a symbol, 1.0 a
+  correction bit), and DC refinement scans take 3.0 cycles a block instead
+  of 3.5. No other cycle count changed.
+* Ports, pins, pin order, registers, reset values and port budgets are
+  release 3.0's. The decoder has about 800 more flops, so the cache and the
+  AC value SRAM moved 3.4 to 7.5 um east (memory map).
 
 Changes from release 2.0
 ------------------------

@@ -296,8 +296,10 @@ unchanged until taken, and every later beat carries zero strobes. It
 accepts all outstanding R and B responses. STATUS.ABORTED and DONE are then
 set, with SEG_ERROR and ERROR_CAUSE clear. Blocks that had been written to
 DRAM stay written. After ABORT, BLOCKS counts the blocks that the scan
-finished (handed to write-back) before the abort, whether or not ABORT let
-their writes reach DRAM. Software must stop and restart the bitstream source
+had handed to write-back before the abort (those whose write-back request
+the cache had accepted), whether or not ABORT let their writes reach DRAM.
+A block that the decoder had finished but still held in its write-back
+queue is not counted. Software must stop and restart the bitstream source
 before the next scan, because the rest of the packet is not consumed.
 
 An ABORT written together with a start bit while busy aborts and sets
@@ -591,7 +593,9 @@ Each group is arbitrated on its own, one access a cycle, between the read
 (to a working register or the dequantizer), the fill (R beats from DRAM,
 behind a four-beat skid buffer), the write-back from a working register, and
 the drain (W beats to DRAM), in that order of priority. A fill that loses
-its group delays every later stream of its block, so the fill comes second. A multi-beat read takes each beat when its group
+its group delays every later stream of its block, so the fill comes second.
+The fill may write its two oldest beats in one cycle, the second only
+together with the first and only to another group. A multi-beat read takes each beat when its group
 is free, so no request locks more than one group.
 
 Cache read pipeline, from the request register to the working register, four
@@ -673,7 +677,13 @@ The extra blocks of the AC refinement pair must be dense, with more
 correction bits in each than its fetch takes beats, so that the decoder and
 not the memory sets the rate. Where a refinement scan's blocks carry fewer
 correction bits than their fetch takes beats (a sparse block), the memory, at
-one beat per cycle, sets the rate instead.
+one beat per cycle, sets the rate instead. A block also needs about five
+decoder cycles (its correction bits and two for each symbol), since a
+working register takes six cycles to request, read and start a block, as in
+DC refinement. Shorter blocks run at that turnaround instead: a one-beat
+band with two correction bits a block takes about 1.75 cycles a bit, with
+three 1.33 and with four 1.13, and with five 1.0 (from the entropy unit
+testbench with the cache's four-cycle read, not the top-level testbench).
 
 Clocks and modes
 ----------------

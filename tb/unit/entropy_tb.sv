@@ -223,7 +223,8 @@ module entropy_tb;
     end
   end
 
-  // reads: the staging register shows data three edges after the request register
+  // reads: the staging register shows data three edges after the request register,
+  // so the working register loads at the fourth, as from the cache
   always @(posedge clk) begin
     ld_ready <= running && (!gaps || ($urandom % 3) != 0);
     ld_pipe_valid[0] <= ld_valid && ld_ready;
@@ -236,10 +237,10 @@ module entropy_tb;
       ld_pipe_tag[i] <= ld_pipe_tag[i-1];
       ld_pipe_slot[i] <= ld_pipe_slot[i-1];
     end
-    ld_data_valid <= ld_pipe_valid[1];
-    ld_data_beat <= ld_pipe_beat[1];
-    ld_data_tag <= ld_pipe_tag[1];
-    ld_data <= slot_data[ld_pipe_slot[1]][ld_pipe_beat[1]];
+    ld_data_valid <= ld_pipe_valid[2];
+    ld_data_beat <= ld_pipe_beat[2];
+    ld_data_tag <= ld_pipe_tag[2];
+    ld_data <= slot_data[ld_pipe_slot[2]][ld_pipe_beat[2]];
     if (ld_valid && ld_ready) begin
       if (scan_cfg.ah == 4'd0) begin
         fail("load in a first scan");
