@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 of ``jdec`` is commit a6b3680. It mends five defects of release
+3.0 that showed at the ports (integration notes, Changes from release 3.0)
+and lays the RTL out again with the same floorplan script, limits, pins and
+pin order. Global routing now keeps no capacity back on M2 and M6 (run
+records, *Release 3.1*). Each defect has a test that fails on release 3.0's
+RTL, and the short-block rates are sign-off goals at both grades.
+
+Sign-off
+~~~~~~~~
+
+route-13 was built by make from the committed files, and sign-off ran on
+that build, one configuration at a time or two side by side.
+
+============ ========================================================== ===============
+run          command                                                    verdict
+============ ========================================================== ===============
+signoff-12   ``signoff run signoff/jdec_1ghz.toml``                     SIGNOFF FAIL,
+                                                                        28 passed, the
+                                                                        record alone
+                                                                        failed
+signoff-13   ``signoff run signoff/jdec_1ghz.toml --record``            SIGNOFF PASS, 28
+signoff-13   ``signoff run signoff/jdec.toml --record``                 SIGNOFF PASS, 28
+============ ========================================================== ===============
+
+The record failed in signoff-12 because runs/signoff.csv still held release
+3.0's figures; the run of ``signoff/jdec.toml`` beside it was stopped by the
+machine running out of memory, with every check that had ended passed.
+
+==================================== ============================ ============== ============== ==============
+figure                               limit or target              3.1, 1 GHz     3.1, 900 MHz   3.0, 1 GHz
+==================================== ============================ ============== ============== ==============
+power at TT, workload                at most 33.0 / 30.0 mW       29.9 mW        28.9 mW        28.8 mW
+setup, function, SS                  met                          +8.4 ps        +111.8 ps      +47.4 ps
+hold, FF, both modes                 met                          +11.7 ps       +11.7 ps       +12.0 ps
+Huffman symbols, short blocks too    at most 2.0 cycles each      2.0000         2.0000         4.0000
+correction bits, short blocks too    at most 1.0 cycle each       1.0000         1.0000         1.5182
+output pass                          at most 15.745 cycles        15.745         15.745         15.745
+DC refinement                        at most 3.5 cycles a block   3.0            3.0            3.5
+IR drop, VDD and VSS                 at most 3%                   1.02%, 0.87%   1.01%, 0.86%   0.96%, 0.99%
+cells after synthesis                about 50,000                 93,512         93,512         94,079
+lines, branches covered              at least 90%                 98.6%, 98.0%   98.6%, 98.0%   98.4%, 97.9%
+mutants, control mutants             26 of 30, 14 of 20           27, 20         27, 20         27, 19
+==================================== ============================ ============== ============== ==============
+
 Release 3.0
 -----------
 

@@ -78,6 +78,15 @@ release-5                 7b0bb1f release 900MHz +158.4   0        +12.0   0    
 release-6                 7b0bb1f release        +47.4    0        +12.0   0        0         16,129
 ir-single-12              4aa1daf power, IR      n/a      n/a      n/a     n/a      n/a       16,129
 ci-3                      a4995fb CI             n/a      n/a      n/a     n/a      n/a       n/a
+defects-1                 d3fb234 global route   +4.1     0        +10.0   5        not run   n/a
+defects-1-m6              draft   global route   +4.8     0        +10.0   8        not run   n/a
+route-12                  b268a60 global route   +6.5     0        +10.0   5        not run   n/a
+route-12-region           draft   global route   -16.3    n/a      +10.1   805      not run   n/a
+route-12-m6               draft   finish         +2.3     0        +9.8    0        0         n/a
+route-12-m2m6             draft   finish         +16.4    0        +12.2   0        0         n/a
+route-13                  a6b3680 finish         +16.4    0        +12.2   0        0         n/a
+signoff-12                a6b3680 sign-off       +8.4     0        +11.7   0        0         17,408
+signoff-13                a6b3680 sign-off       +8.4     0        +11.7   0        0         17,408
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -112,6 +121,9 @@ Records:
 * ``mutants.rst``: the survivors of sign-off's mutant draw in signoff-11
   (mutants 12 and 31, control mutant 98), the inputs that would show them,
   and the unit bench test that catches mutant 12.
+* ``release_3_1.rst``: release 3.1, the five defects of release 3.0 with
+  their tests before and after, the short-block rates, and the layout runs
+  route-12 to route-13 and their sign-off.
 * ``power.rst``: release 2.0's power recovery by clock gating, release
   1.1's power by part (power-1), the layouts with the gates (fold-1 to
   route-11), the flow's power settings, and the figures before and after.

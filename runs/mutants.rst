@@ -167,3 +167,31 @@ since the top-level bench and its cases are locked and the unit bench does
 not count toward sign-off's score. Sign-off's proofs of mutants 31 and 98
 were not repeated, and mutant 31's redundancy rests on a reading of the
 RTL, with no proof of its own.
+
+Release 3.1: survivors 0, 13 and 32
+-----------------------------------
+
+Release 3.1's RTL gives a new draw. In signoff-13 (both grades, the same
+draw) ``mutants/mutants.csv`` holds 47 caught, 2 equivalent, 3 set aside
+(8, 22 and 28, by sign-off's rule) and three survivors; all 20 control
+mutants are caught:
+
+======= ======= ========= ==========================================================
+mutant  draw    verdict   change, as mutants.csv gives it
+======= ======= ========= ==========================================================
+0       all     survived  ``rtl/jdec_entropy.sv:1384``: bit 7 of the value after
+                          ``end else if (x_tag_q == 1'(i)) begin`` stuck at 1, in
+                          the logic of ``u_entropy.modified_q``
+13      all     survived  ``rtl/jdec_csr_huff.sv:34``: release 3.0's mutant 12
+32      all     survived  ``rtl/jdec_entropy.sv:1224``: release 3.0's mutant 31
+======= ======= ========= ==========================================================
+
+Mutant 0 marks beat 7 of every block as changed, so the decoder copies it
+into its write-back queue and stores it into the cache slot that it came
+from, unchanged. The DRAM writes follow the scan type's written beats, so no
+port shows it. The entropy unit bench now compares the stored beats of every
+block with the beats that the reference model changes, and fails on a copy
+with the mutant ("beats 10000000 stored, expected 00000000"); ``make
+unit-mutants`` holds it there, beside mutant 13's register port test.
+Mutants 13 and 32 are those analysed above. Release 3.0's mutant 17 (a
+nonzero flag left clear) was not drawn this time.

@@ -131,3 +131,52 @@ route-13               a6b3680  0.0, 0.0       0          +4.1            +16.4 
 
 Setup and hold are the flow's own figures at 1 GHz (SS, FF); defects-1
 carried only the cache and upsampler mends, on release 3.0's decoder.
+
+Sign-off: signoff-12 and signoff-13
+-----------------------------------
+
+signoff-12 ran ``signoff run`` of both configurations side by side on
+route-13's build, with the project's checks beside them. The 1 GHz run
+passed 28 checks and failed the record alone, since runs/signoff.csv held
+release 3.0's figures (setup 0.0084 ns recorded as 0.0474, cell area 17,408
+um2 as 16,128, and the new short-block figures missing). The 900 MHz run was
+killed when the machine ran out of memory (47 GB used, with two sign-offs
+and the reset check on the netlist at once), after nine checks had passed.
+signoff-13 then ran each configuration with ``--record``, side by side and
+with only the power checks beside them, and both gave SIGNOFF PASS::
+
+    SIGNOFF PASS jdec_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===================================== ================ ================ ================
+figure                                3.1, 1 GHz       3.1, 900 MHz     3.0, 1 GHz
+===================================== ================ ================ ================
+setup, SS                             +8.4 ps          +111.8 ps        +47.4 ps
+hold, FF                              +11.7 ps         +11.7 ps         +12.0 ps
+power at TT, workload                 29.87 mW         28.91 mW         28.76 mW
+IR drop, VDD and VSS                  1.02%, 0.87%     1.01%, 0.86%     0.96%, 0.99%
+cell area                             17,408 um2       same layout      16,128 um2
+wire length                           882 mm           same layout      818 mm
+mutants, control mutants              27 of 30, 20     27 of 30, 20     27 of 30, 19
+===================================== ================ ================ ================
+
+The worst setup path at 1 GHz runs from ``m_axi_rvalid`` into the cache's
+fill buffer (``u_axi_mgr.fill_data``), at 900 MHz from ``rst_n`` into the
+front end. The 1 GHz path lost 39 ps against release 3.0, with the cache
+further east; the flow's own figure for it was +16.4 ps.
+
+The project's checks ran on the same build: check-floorplan, check-capture,
+check-reset, check-reset-netlist, check-vt, check-cache-latency,
+check-scan, check-clock-tree, check-handoff, check-memory-map (after the
+memory map was written again for the new macro places), check-rate-stall,
+prove-start-kind, bus-error-mutants, check-gate-enables, report-paths,
+power-breakdown, power-breakdown-1ghz, power-breakdown-fault and
+check-power-saving all passed, as did check-pins, check-bump-sources and
+check-grade-design. The power checks were stopped once by a memory guard in
+signoff-12 and passed when run again beside signoff-13. Power outside the
+SRAMs is 9.592 mW at 900 MHz (52.0% below release 1.1's 19.984 mW; release
+3.0 8.538 mW) and 10.387 mW at 1 GHz (release 3.0 9.268 mW).
+
+Not run on release 3.1: ``make signoff`` from a clean clone, the
+release runs (``--release``), ``make speed-report`` and ``make ir-single``.
+

@@ -9,66 +9,68 @@ YCbCr MCU tiles. It is hardened flat as one level, `jdec`, on ASAP7, with
 about 94,000 cells and 15 SRAM macros, and one layout is sold at two core
 clock grades, 900 MHz and 1 GHz.
 
-![Routed layout of release 3.0 (grade-6): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
+![Routed layout of release 3.1 (route-13): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
 
-**Release 3.0, commit a4995fb: SIGNOFF PASS at both grades.** Release 3.0
-adds the 1 GHz grade: release 2.0's RTL, function, outline, pins, pin order
-and cycle counts, synthesized and laid out again at 1.0 ns, and signed off
-at 900 MHz with the limits as they were and at 1 GHz with its own locked
-limits. The plan, its review and the measurement it started from are in
-the specification (section Speed grades), the design review (rows S1 to S8)
-and runs/speed.rst. No RTL change was needed: synthesis and repair at
-1.0 ns, with SLVT cells on the critical paths (10.5% of the cells), closed
-every group that release 2.0's layout missed by up to 59.7 ps at 1.0 ns.
-From a clean clone of 747426a with an empty build folder and an empty HOME,
-`make signoff SIGNOFF_FLAGS=--record` (run signoff-11) gave SIGNOFF PASS
-for both configurations, with the same layout and figures as signoff-10 (a
-clean clone of 3c5e1e8), and 18 of its 19 project checks passed. The
-power breakdown's fault copy failed, because it did not pass the core period
-that the function constraints require; commit 4aa1daf mended it, and it then
-passed in the same clone on the same build (runs/release.rst). `signoff run --release` then gave
-SIGNOFF PASS for `signoff/jdec.toml` (release-5) and `signoff/jdec_1ghz.toml`
-(release-6), 28 passed each with the record held to runs/signoff.csv, in a
-clean clone of 7b0bb1f on signoff-11's build. CI (ci-3) passed on a4995fb. The commits after 3c5e1e8 change no design, constraint or flow
-file; they add records, documents, checks and the unit bench tests.
+**Release 3.1, commit a6b3680: SIGNOFF PASS at both grades.** Release 3.1
+mends five defects of release 3.0 that showed at the ports: two fill beats
+written into one cache bank group for AC refinement bands of 2 or 6 fetched
+beats, wrong pixels or a hang in an output pass after an aborted one,
+operations with no block that never ended, `pix_tlast` and `pix_tuser` high
+or unknown without a beat after reset, and block changes that cost the
+entropy decoder cycles on short blocks. Each mend has a test that fails on
+release 3.0's RTL (runs/release_3_1.rst), and the short-block rates are now
+held by sign-off goals. The reset check now runs a clear, every scan and an
+output pass after the resets. The RTL was laid out again (route-13, with
+global routing keeping no capacity back on M2 and M6), and `signoff run
+--record` of each configuration on that build (signoff-13) gave SIGNOFF
+PASS, 28 passed each; the project's 19 checks passed on the same build. An
+earlier run of the 1 GHz configuration without `--record` (signoff-12)
+failed its record check alone, since runs/signoff.csv still held release
+3.0's figures. The commits after
+a6b3680 change no design, constraint or flow file; they add records,
+documents, the memory map and unit bench checks.
 
-Release 2.0 (commit 6b20e82, signoff-9 and release-4) is rebuilt with
-`git checkout 6b20e82 && make signoff`; it added 25 clock gates for power,
-so the RTL has 30 in all against release 1.1's 5.
-Release 1.1 (commit 35e08fa, signoff-7 and release-3) added
+Release 3.0 (commit a4995fb, signoff-11, release-5 and release-6) added the
+1 GHz grade with release 2.0's RTL. Release 2.0 (commit 6b20e82, signoff-9
+and release-4) is rebuilt with `git checkout 6b20e82 && make signoff`; it
+added 25 clock gates for power, so the RTL has 30 in all against release
+1.1's 5. Release 1.1 (commit 35e08fa, signoff-7 and release-3) added
 STATUS.BUS_ERROR as a functional ECO on release 1.0's layout, and is rebuilt
 with `git checkout 35e08fa && make signoff`. Release 1.0 is commit b376c23
 (signoff-5, release-1). The ECO stage (flow/eco.tcl, scripts/eco_cones.py,
-`make eco`) stays as the flow's ECO stage; `make eco` without a patch in
-eco/ stops with a message.
+`make eco`) stays as the flow's ECO stage and last ran at 35e08fa; `make
+eco` without a patch in eco/ stops with a message. Release 3.1 needed no
+ECO, since it was laid out again.
 
 ## Targets and results
 
 Figures at 1 GHz come from the run of `signoff/jdec_1ghz.toml` in
-signoff-11, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
-the last column names another run. signoff-10 gave the same figures.
+signoff-13, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
+the last column names another run.
 
-| target | specification | release 3.0, 1 GHz | release 3.0, 900 MHz | release 2.0, 900 MHz | from (release 3.0) |
+| target | specification | release 3.1, 1 GHz | release 3.1, 900 MHz | release 3.0, 1 GHz | from (release 3.1) |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +47.4 ps at 1.0 ns | +158.4 ps | +51.3 ps (-59.7 ps at 1.0 ns, speed-1) | signoff-11 (slack), both modes at SS, TT and FF |
-| hold | at SS, TT and FF, both modes | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | signoff-11 |
-| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 28.8 mW (estimate) | 27.9 mW (estimate) | 28.1 mW (29.0 mW at 1 GHz, speed-1-power) | signoff-11 (power, goals) |
-| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 9.27 mW (9.54 mW for release 2.0 at 1 GHz, power-3) | 8.54 mW, 57.3% below release 1.1's 19.98 mW | 8.78 mW, 56.1% below | power-5 (`make power-breakdown-1ghz`), power-4 (`make power-breakdown`, `make check-power-saving`) |
+| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +8.4 ps at 1.0 ns (`m_axi_rvalid` into the fill buffer) | +111.8 ps (`rst_n` into the front end) | +47.4 ps | signoff-13 (slack), both modes at SS, TT and FF |
+| hold | at SS, TT and FF, both modes | +11.7 ps at FF | +11.7 ps at FF | +12.0 ps at FF | signoff-13 |
+| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 29.9 mW (estimate) | 28.9 mW (estimate) | 28.8 mW | signoff-13 (power, goals) |
+| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 10.39 mW | 9.59 mW, 52.0% below release 1.1's 19.98 mW | 9.27 mW | `make power-breakdown-1ghz`, `make power-breakdown`, `make check-power-saving` on route-13 |
 | Huffman symbols | at most 2.0 cycles each | 2.0000 | 2.0000 | 2.0000 | bench run test=workload |
 | correction bits | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.0000 | same run |
-| output pass | at most 15.745 cycles a block | 15.745 | 15.745 | 15.745 | same run |
-| DC refinement | at most 3.5 cycles a block | 3.5 | 3.5 | 3.5 | same run |
+| Huffman symbols, short blocks (an EOB alone, a coefficient and an EOB, a one-coefficient band) | at most 2.0 cycles each | 2.0000 | 2.0000 | 4.0000 (one-coefficient band) | test=rates, worst of its shapes at latencies 4 and 20 |
+| correction bits, short blocks (5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.5182 (8 bits in four beats) | same test |
+| output pass | at most 15.745 cycles a block | 15.745 | 15.745 | 15.745 | test=workload |
+| DC refinement | at most 3.5 cycles a block | 3.0 | 3.0 | 3.5 | same run |
 | IDCT columns | 4 | 4 | 4 | 4 | same run (CAPS register) |
 | cache read latency | 4 cycles | 4 | 4 | 4 | `make check-cache-latency` |
-| clock gates | every gated load under an open gate | 30 (release 1.1's 5 and the 25 that release 2.0 added), no load or chip enable behind a closed gate | same RTL | 30 | `make check-gate-enables` |
-| cells | about 50,000 | 94,079 after synthesis | same netlist | 92,939 | signoff-11 (size) |
-| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-11 (goals), `make check-pins` |
-| SLVT share | at most 32% of cells | 10.5% (IDCT 23.1%, front end 36.1%) | same layout | 3.8% | `make check-vt` |
-| scan | 12 chains within 10% | 12 chains, four of 1,569 and eight of 1,570 flops (18,836), shifted through on the routed netlist | same layout | 1,569 and 1,570 | `make check-scan`, `make check-floorplan`, signoff-11 |
-| static IR drop | at most 3% per rail | 0.96% on VDD, 0.99% on VSS | 0.95% on VDD, 0.98% on VSS | 0.98%, 0.93% | signoff-11 (ir), estimate |
-| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-11 (sdc, electrical, clocks, constrained) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.4%, branches 97.9% (98.0% at 900 MHz); mutants 27 of 30 (survivors 12, 17, 31), control mutants 19 of 20 at both grades | same RTL | 98.4%, 98.0%; 27 of 30, 20 of 20 | signoff-11 |
-| gate-level simulation, RTL match, equivalence, routing, DRC, LVS | bench on the netlists; netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-11 |
+| clock gates | every gated load under an open gate | 30, no load or chip enable behind a closed gate | same RTL | 30 | `make check-gate-enables` |
+| cells | about 50,000 | 93,512 after synthesis (19,671 flops) | same netlist | 94,079 | signoff-13 (size) |
+| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-13 (goals), `make check-pins` |
+| scan | 12 chains within 10% | 12 chains of 1,639 and 1,640 flops (19,671), shifted through on the routed netlist | same layout | 1,569 and 1,570 | `make check-scan`, `make check-floorplan` |
+| static IR drop | at most 3% per rail | 1.02% on VDD, 0.87% on VSS | 1.01% on VDD, 0.86% on VSS | 0.96%, 0.99% | signoff-13 (ir), estimate |
+| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-13 (sdc, electrical, clocks, constrained) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.6%, branches 98.0%; mutants 27 of 30 (survivors 0, 13, 32), control mutants 20 of 20 at both grades | same RTL | 98.4%, 97.9%; 27 of 30, 19 of 20 | signoff-13 |
+| gate-level simulation, RTL match, equivalence, routing, DRC, LVS | bench on the netlists; netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-13 |
+| no control output unknown after reset | four-state simulation | none, through a clear, every scan and an output pass of two cases, RTL and routed netlist | same | not checked through operations | `make check-reset`, `make check-reset-netlist` |
 
 Figures marked estimate rest on the SRAMs' typical-only views or on the
 SRAM power that the specification assumes. Sign-off's power adds the
@@ -76,6 +78,24 @@ limits' fixed SRAM figures (15.0 mW) to the views' power, which no clock
 rate changes. The 900 MHz setup figure is that of a layout closed at 1 GHz.
 
 ## Closed and open
+
+Closed in release 3.1: the cache arbiter grants the fill's second beat only
+to another bank group; an aborted output pass leaves nothing in the cache's
+streams or the IDCT for the next one; an output pass or a scan with no
+block ends with DONE; `pix_tlast` and `pix_tuser` load only with a beat; the
+entropy decoder takes its next block while decoding and reloads refinement
+beats behind a four-beat write-back queue, so block changes cost no cycle
+on the short shapes of the rates test. The top-level testbench has five new
+tests (refine_bands, output_after_abort, empty_operations, reset_output,
+rates; tb/README.rst), the reset check runs real operations, the short-block
+figures are sign-off goals, the entropy unit bench checks the beats that
+each block writes back and catches sign-off's new survivor (`make
+unit-mutants`), and the specification and interface settle ten points that
+a reader could not (section *Scan types*, *Segment end and errors*, *Abort
+and resets*, the ports table and the register notes). The layout of release
+3.0, its limits, pins and hand-off are kept; runs/release_3_1.rst has the
+defects, tests and layout runs, and the design review has the review of the
+block changes (rows D1 to D4).
 
 Closed in release 3.0: the 1 GHz grade's locked limits and configuration
 (`signoff/jdec_1ghz.toml`, with `design_1ghz.json`, design.json with the
@@ -94,34 +114,28 @@ configurations. Also closed: every reStructuredText file renders (`make
 check-docs` in CI), make names FLOW_HOME when it is unset, the clock gate
 count reads 30 in all wherever it is given, the register port's unit bench
 catches mutant 12 (`make unit-mutants`), and mutants 12, 31 and control
-mutant 98 are analysed (runs/mutants.rst). The RTL and the locked bench are
-release 2.0's.
+mutant 98 are analysed (runs/mutants.rst).
 
 Open, each with its figure and cause:
 
-- Three mutants survive the top-level bench in signoff-11 at both grades,
-  as in signoff-9 and signoff-10 (27 of 30, above the 85% bar), and control
-  mutant 98 survives (19 of 20, above the 70% bar), where signoff-9 set it
-  aside on the same RTL (runs/mutants.rst):
-  - Mutant 17, as in every release: a decoder write to working register 1
-    that leaves the coefficient's nonzero flag clear, which no input can
-    show at the ports (specification, section Scan types).
-  - Mutant 12 clears bit 4 of DC table 1's length-6 Huffman count on every
+- Three mutants survive the top-level bench in signoff-13 at both grades
+  (27 of 30, above the 85% bar); all 20 control mutants are caught, and the
+  control mutant on the cache's start kind was proved equivalent
+  (runs/mutants.rst):
+  - Mutant 0 marks beat 7 of every block as changed, so the entropy decoder
+    stores an unchanged beat back into its cache slot, which no port shows.
+    The entropy unit bench compares each block's stored beats with the
+    reference model's and catches it (`make unit-mutants`, in CI).
+  - Mutant 13 clears bit 4 of DC table 1's length-6 Huffman count on every
     table write. Only a register write of a count of 16 or more to that
     entry and its read-back show it, since an 8-bit DC table has at most 12
-    codes, and no locked case writes one. The register port's unit bench now
+    codes, and no locked case writes one. The register port's unit bench
     fills every entry with ones and zeros and catches it (`make
-    unit-mutants`, in CI); the locked top-level bench still does not.
-  - Mutant 31 inverts a constant in the entropy decoder's DC pending count,
+    unit-mutants`); the locked top-level bench does not.
+  - Mutant 32 inverts a constant in the entropy decoder's DC pending count,
     in a term that is read only in a state where both forms are 0, so no
     input shows it (from a reading of the RTL, with no proof). The entropy
     unit bench passes on it.
-  - Control mutant 98 lets the cache start on an operation kind of none.
-    The register file never starts with that kind (`make prove-start-kind`
-    proves it), so no input shows it. Sign-off's own analysis of it ended
-    undecided at its time limit in signoff-10 and signoff-11, on a loaded
-    machine, and finished in signoff-9; its logs of signoff-9 are gone, so
-    the cause is likely but not shown.
 - Sign-off set aside three mutants in the gate logic (the enables of a
   cache group gate, of the quantization gate and of the AC value gate stuck
   at 1). A gate that opens on more
@@ -158,6 +172,17 @@ Open, each with its figure and cause:
   which is optimistic for hold (integration notes, Timing models against the
   routed block). 30 data ports have no arc, and 7 of the 12 `scan_in` pins
   carry checks against `reg_clk` that the constraints do not.
+- Release 3.1 was not run through one `make signoff` from a clean clone.
+  route-13 was built by make from the committed files in the working tree
+  (the same DEF as route-12-m2m6), and each grade's `signoff run` and the
+  project's checks then ran on that build, one by one (runs/release_3_1.rst).
+- ir-single was not run on release 3.1's layout.
+- Power outside the SRAMs rose by 12% from release 3.0 (9.59 mW against
+  8.54 mW at 900 MHz, 10.39 against 9.27 mW at 1 GHz, `make power-breakdown`
+  and `make power-breakdown-1ghz` on route-13). The entropy decoder draws
+  3.21 mW of it at 900 MHz, the largest unit; release 3.0's breakdown by
+  unit was not run again to split the rise, which comes with the decoder's
+  835 added flops. Both grades stay inside their power goals.
 - The IR figure rests on each bump landing on a 16 um pad over its strap;
   with one feed point a bump release 3.0 reads 1.52% on VDD and 1.06% on
   VSS at 1 GHz (ir-single-12, `make ir-single IR_GRADE=jdec_1ghz`), against
@@ -191,10 +216,37 @@ Open, each with its figure and cause:
   (from a reading of the RTL, not simulated).
 - The cell count is about twice the plan's estimate, so the outline is
   423 x 106 um rather than the trial 354 x 88 um.
-- DC refinement scans run at 3.5 cycles a block (`FIGURE
+- DC refinement scans run at 3.0 cycles a block (`FIGURE
   dc_refinement_block_cycles`), below the plan's one a cycle: two working
   registers and the four-cycle cache read, both fixed by the requirements,
-  allow two block loads in flight.
+  allow two block loads in flight, and each register needs six cycles a
+  block.
+- The same turnaround bounds short refinement blocks in one-beat bands: with
+  two correction bits a block the decoder takes about 1.75 cycles a bit,
+  with three 1.33 and with four 1.13, against the requirements' 1.0; from
+  five bits it takes 1.0 (design review D1; figures from the entropy unit
+  testbench with the cache's four-cycle read, not from the top-level
+  testbench, whose rates test holds five bits a block). The specification
+  states the limit (section Rates).
+- The five new top-level tests also end five existing runs, since sign-off
+  takes at most twelve runs. `refine_bands` shows the arbiter fault of
+  release 3.0 in only 2 of its 17 scans, always the same two words, so a
+  partial mend could pass it; the cache unit bench fails 9 of its 24 scans
+  on that fault.
+- The reset check runs the greyscale and the 4:2:0 resident cases only, with
+  OKAY responses in order; it does not cover ABORT, a reset during an
+  operation, 4:2:2 and 4:4:4, restarts or long `pix_tready` stalls in four
+  states, and on the RTL an unknown `if` or `case` condition resolves
+  silently (the netlist run is stricter). A clock gate closed during reset
+  shows only in its random two-state starts.
+- The entropy unit bench's hazard checks were seen to fail on copies
+  without their guards while the bench still loaded the working register
+  a cycle early (design review D2); with the cache's four edges the checks
+  pass on the RTL, and the fault copies were not run again.
+- Setup at 1 GHz has +8.4 ps at SS in signoff-13, on `m_axi_rvalid` into the
+  cache's fill buffer (release 3.0: +47.4 ps); the cache moved up to 7.5 um
+  east with the larger entropy decoder. `make speed-report` was not run on
+  release 3.1.
 - The project lists no faults of its own for sign-off's faults check (its
   own checks carry fault targets in CI instead), and there is no hardened
   sub-block, so faults and levels have nothing to judge.
