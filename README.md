@@ -57,7 +57,7 @@ the last column names another run.
 | Huffman symbols | at most 2.0 cycles each | 2.0000 | 2.0000 | 2.0000 | bench run test=workload |
 | correction bits | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.0000 | same run |
 | Huffman symbols, short blocks (an EOB alone, a coefficient and an EOB, a one-coefficient band) | at most 2.0 cycles each | 2.0000 | 2.0000 | 4.0000 (one-coefficient band) | test=rates, worst of its shapes at latencies 4 and 20 |
-| correction bits, short blocks (5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.5182 (8 bits in four beats) | same test |
+| correction bits, short blocks (5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000; miss with 2 to 4 bits in one fetch beat, 1.75 to 1.13 (pending, design review D1) | 1.0000; the same miss | 1.5182 (8 bits in four beats) | same test |
 | output pass | at most 15.745 cycles a block | 15.745 | 15.745 | 15.745 | test=workload |
 | DC refinement | at most 3.5 cycles a block | 3.0 | 3.0 | 3.5 | same run |
 | IDCT columns | 4 | 4 | 4 | 4 | same run (CAPS register) |
@@ -227,7 +227,8 @@ Open, each with its figure and cause:
   five bits it takes 1.0 (design review D1; figures from the entropy unit
   testbench with the cache's four-cycle read, not from the top-level
   testbench, whose rates test holds five bits a block). The specification
-  states the limit (section Rates).
+  states the limit (section Rates), and signoff/pending lists the miss
+  (`short_refinement_turnaround`).
 - The five new top-level tests also end five existing runs, since sign-off
   takes at most twelve runs. `refine_bands` shows the arbiter fault of
   release 3.0 in only 2 of its 17 scans, always the same two words, so a
