@@ -177,6 +177,11 @@ signoff-12 and passed when run again beside signoff-13. Power outside the
 SRAMs is 9.592 mW at 900 MHz (52.0% below release 1.1's 19.984 mW; release
 3.0 8.538 mW) and 10.387 mW at 1 GHz (release 3.0 9.268 mW).
 
-Not run on release 3.1: ``make signoff`` from a clean clone, the
-release runs (``--release``), ``make speed-report`` and ``make ir-single``.
+ir-single-13 (``make ir-single IR_GRADE=jdec_1ghz`` on route-13, one feed
+point a bump) read 1.59% on VDD and 0.94% on VSS at 1 GHz, against 1.52%
+and 1.06% for release 3.0 (ir-single-12).
+
+Not run on release 3.1: ``make signoff`` from a clean clone, the release
+runs (``--release``), ``make speed-report`` and ``make ir-single`` at 900
+MHz.
 

@@ -176,19 +176,13 @@ Open, each with its figure and cause:
   route-13 was built by make from the committed files in the working tree
   (the same DEF as route-12-m2m6), and each grade's `signoff run` and the
   project's checks then ran on that build, one by one (runs/release_3_1.rst).
-- ir-single was not run on release 3.1's layout.
-- Power outside the SRAMs rose by 12% from release 3.0 (9.59 mW against
-  8.54 mW at 900 MHz, 10.39 against 9.27 mW at 1 GHz, `make power-breakdown`
-  and `make power-breakdown-1ghz` on route-13). The entropy decoder draws
-  3.21 mW of it at 900 MHz, the largest unit; release 3.0's breakdown by
-  unit was not run again to split the rise, which comes with the decoder's
-  835 added flops. Both grades stay inside their power goals.
 - The IR figure rests on each bump landing on a 16 um pad over its strap;
-  with one feed point a bump release 3.0 reads 1.52% on VDD and 1.06% on
-  VSS at 1 GHz (ir-single-12, `make ir-single IR_GRADE=jdec_1ghz`), against
-  1.53% and 1.00% for release 2.0 at 900 MHz (ir-single-11) and 2.97% and
-  2.08% for release 1.1's layout. It was not run at 900 MHz on release
-  3.0's layout, where the power is lower.
+  with one feed point a bump release 3.1 reads 1.59% on VDD and 0.94% on
+  VSS at 1 GHz (ir-single-13, `make ir-single IR_GRADE=jdec_1ghz` on
+  route-13), against 1.52% and 1.06% for release 3.0 (ir-single-12), 1.53%
+  and 1.00% for release 2.0 at 900 MHz (ir-single-11) and 2.97% and 2.08%
+  for release 1.1's layout. It was not run at 900 MHz on release 3.1's
+  layout, where the power is lower.
 - The 1 GHz grade closes on SLVT cells at SS with typical-only SRAM views:
   the AC value memory's reads into the front end (36.1% SLVT there) and the
   IDCT accumulators carry the least slack at 1.0 ns, and both rest on the
