@@ -88,6 +88,7 @@ route-13                  a6b3680 finish         +16.4    0        +12.2   0    
 signoff-12                a6b3680 sign-off       +8.4     0        +11.7   0        0         17,408
 signoff-13                a6b3680 sign-off       +8.4     0        +11.7   0        0         17,408
 ir-single-13              356cb37 power, IR      n/a      n/a      n/a     n/a      n/a       17,408
+ci-4                      48b8805 CI             n/a      n/a      n/a     n/a      n/a       n/a
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:

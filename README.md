@@ -277,9 +277,8 @@ synthesis through global placement with its checks, equivalence of that
 netlist with the RTL, the early sign-off on the placed design, the
 project's own checks with their fault tests (the clock gate check among
 them), and ends with a pass and fail count. In a clean clone of commit
-a4995fb with an empty HOME it gave "ci: 34 passed, 0 failed" in 47 minutes
-on a machine loaded with a sign-off run (ci-3; 21 minutes unloaded for
-release 2.0).
+48b8805 with an empty HOME it gave "ci: 34 passed, 0 failed" in 38 minutes
+(ci-4), beside one sign-off power and IR run.
 
 `make signoff` builds every stage to GDS, the layout picture and the
 hand-off views, runs the whole sign-off of each speed grade's
