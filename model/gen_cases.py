@@ -2,7 +2,7 @@
 
 Besides the cases that the case folder's README lists, three serve the
 bench's added tests. rates holds short-block rate pairs, a short and a long
-greyscale frame for each of six shapes, and lists them in pairs.hex.
+greyscale frame for each of twelve shapes, and lists them in pairs.hex.
 refine_bands refines AC bands of every fetch width, one to eight beats, in
 frames of 48 blocks in one row. reset_output is a 4:2:0 frame whose store
 holds its coefficients from the start, with just an output pass.
@@ -458,8 +458,13 @@ def wide():
 # rows, 16 blocks each, and a long one with SHORT_RATE_ROWS rows of extra
 # blocks between the same two. The frames follow one another in the store,
 # so the case's final store holds every scan's result. Shapes 0 to 2 are AC
-# first scans coded with an EOB in every block that ends before Se, shapes 3
-# to 5 AC refinement scans over history coefficients alone.
+# first scans coded with an EOB in every block that ends before Se, the
+# others AC refinement scans. Shapes 3 to 8 refine history coefficients
+# alone, so their blocks lie in EOB runs. Shapes 9 to 11 hold new
+# coefficients alone, each coded as one symbol, and each block ends by
+# placing one at Se, with no EOB. Every shape draws its blocks from one
+# random stream in turn, so new shapes go at the end to leave the earlier
+# pairs as they are.
 SHORT_RATE_ROWS = 6
 SHORT_RATE_WIDTH = 128
 
@@ -478,28 +483,58 @@ def history_block(rng, count, low, high):
     return block
 
 
+def new_coefficient_block(rng, low, high):
+    """Magnitude 1 at every k of the band: a history scan with Al = 1 codes
+    them as zero, so each is a new coefficient of the refinement."""
+    block = [0] * 64
+    for k in range(low, high + 1):
+        block[k] = rng.choice([1, -1])
+    return block
+
+
+def history_shape(rng, se, count, high):
+    """Band 1 to se, count history coefficients among k = 1 to high."""
+    return (Scan([0], 1, se, 1, 0), Scan([0], 1, se, 0, 1),
+            lambda column: history_block(rng, count, 1, high),
+            lambda column: history_block(rng, count, 1, high),
+            (None, count))
+
+
+def new_coefficient_shape(rng, low, high):
+    """Band low to high, a new coefficient at every k."""
+    return (Scan([0], low, high, 1, 0), Scan([0], low, high, 0, 1),
+            lambda column: new_coefficient_block(rng, low, high),
+            lambda column: new_coefficient_block(rng, low, high),
+            (high - low + 1, 0))
+
+
 def short_rate_shapes(rng):
     """Per shape: the timed scan, the first scan that gives its history (or
-    None), and the blocks of the outer and of the extra rows by column."""
+    None), the blocks of the outer and of the extra rows by column, and the
+    symbols and correction bits that each extra block carries (None where
+    the EOB runs decide)."""
     return [
         (Scan([0], 1, 63, 0, 0), None,
          lambda column: single_coefficient(rng, column, 1, 16),
-         lambda column: single_coefficient(rng, column, 1, 16)),
+         lambda column: single_coefficient(rng, column, 1, 16),
+         (2, 0)),
         (Scan([0], 1, 1, 0, 0), None,
          lambda column: single_coefficient(rng, column, 1, 1),
-         lambda column: single_coefficient(rng, column, 1, 1)),
+         lambda column: single_coefficient(rng, column, 1, 1),
+         (1, 0)),
         (Scan([0], 1, 63, 0, 0), None,
          lambda column: single_coefficient(rng, column, 1, 16),
-         lambda column: [0] * 64),
-        (Scan([0], 1, 63, 1, 0), Scan([0], 1, 63, 0, 1),
-         lambda column: history_block(rng, 12, 1, 63),
-         lambda column: history_block(rng, 12, 1, 63)),
-        (Scan([0], 1, 30, 1, 0), Scan([0], 1, 30, 0, 1),
-         lambda column: history_block(rng, 8, 1, 30),
-         lambda column: history_block(rng, 8, 1, 30)),
-        (Scan([0], 1, 7, 1, 0), Scan([0], 1, 7, 0, 1),
-         lambda column: history_block(rng, 5, 1, 7),
-         lambda column: history_block(rng, 5, 1, 7)),
+         lambda column: [0] * 64,
+         (1, 0)),
+        history_shape(rng, 63, 12, 63),
+        history_shape(rng, 30, 8, 30),
+        history_shape(rng, 7, 5, 7),
+        history_shape(rng, 7, 2, 2),
+        history_shape(rng, 7, 3, 3),
+        history_shape(rng, 7, 4, 4),
+        new_coefficient_shape(rng, 10, 10),
+        new_coefficient_shape(rng, 46, 46),
+        new_coefficient_shape(rng, 1, 7),
     ]
 
 
@@ -529,7 +564,7 @@ def rates():
         frames.append(pair)
     case = Case("rates", BASE, base - BASE, 113)
 
-    for number, ((timed, history, outer, middle), (short_frame, long_frame)) in enumerate(
+    for number, ((timed, history, outer, middle, promise), (short_frame, long_frame)) in enumerate(
             zip(shapes, frames)):
         rows = [[outer(column) for column in range(blocks_per_row)]]
         rows += [[middle(column) for column in range(blocks_per_row)]
@@ -559,12 +594,12 @@ def rates():
         short, long = (case.results[index] for index in packets)
         symbols = sum(long.symbols) - sum(short.symbols)
         corrections = sum(long.corrections) - sum(short.corrections)
-        if history:
-            fetch_beats = timed.se // 8 - timed.ss // 8 + 1
-            if corrections != extra * sum(1 for k in range(64) if rows[1][0][k]) or \
-                    corrections <= extra * fetch_beats:
-                raise ValueError("rate shape %d: %d correction bits" % (number, corrections))
-        elif symbols != extra * (2 if number == 0 else 1):
+        block_symbols, block_corrections = promise
+        fetch_beats = timed.se // 8 - timed.ss // 8 + 1
+        if corrections != extra * block_corrections or \
+                0 < corrections <= extra * fetch_beats:
+            raise ValueError("rate shape %d: %d correction bits" % (number, corrections))
+        if block_symbols is not None and symbols != extra * block_symbols:
             raise ValueError("rate shape %d: %d extra symbols" % (number, symbols))
         case.shape_pair(number, *packets)
 

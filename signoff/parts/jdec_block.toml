@@ -253,9 +253,11 @@ min = 4
 max = 4
 
 # The requirements' decoder rates hold on short blocks too: the worst of the
-# rates run's pairs (a coefficient and an EOB, a one-coefficient band, an EOB
-# alone; refinement blocks of 5, 8 and 12 correction bits), at both memory
-# latencies.
+# rates run's pairs at both memory latencies. Symbols: a coefficient and an
+# EOB, a one-coefficient band, an EOB alone, and refinement blocks of new
+# coefficients alone that end at Se (bands 10-10 and 46-46 with one, 1-7
+# with seven). Correction bits: refinement blocks of 12, 8 and 5 bits in
+# bands of 8, 4 and 1 beats, and of 2, 3 and 4 bits in band 1-7.
 [[goal]]
 figure = "bench_short_symbol_cycles"
 max = 2.0
