@@ -2,10 +2,11 @@
 // value index into the AC value memory, then the value decides the window
 // shift and the coefficient. Coefficient values are finished in two further
 // stages (extend, then predictor and Al scaling) and written into one of two
-// working registers. A register writes its block back and loads its next one
-// beat by beat, as soon as the block no longer needs a beat, so that block
-// changes cost no cycle. Refinement scans walk the nonzero mask of the
-// working register, one correction bit per cycle.
+// working registers. In a refinement scan each register queues its next two
+// blocks and their beats are read at once; a beat that the register still
+// needs waits in a load queue until the block before it has been written
+// back, so that block changes cost no cycle. Refinement scans walk the
+// nonzero mask of the working register, one correction bit per cycle.
 module jdec_entropy
   import jdec_pkg::*;
 (
@@ -149,24 +150,27 @@ module jdec_entropy
   logic        done_q;
 
   // Blocks alternate between the two working registers. A register takes its
-  // next block (incoming) while it still holds the current one, and loads
-  // each beat of it once the current block no longer needs that beat.
-  logic [1:0]       inc_valid_q;
-  logic [1:0][6:0]  inc_slot_q;
-  logic [1:0][1:0]  inc_comp_q;
-  logic [1:0]       inc_mcu_last_q;
-  logic [1:0]       inc_scan_last_q;
-  logic [1:0][2:0]  request_beat_q;
-  logic [1:0]       request_done_q;
-  logic [1:0][3:0]  arrived_q;
-  logic             fill_ptr_q;
-  logic             fetch_ptr_q;
-  logic [3:0]       outstanding_q;
+  // next blocks (incoming, two entries in a refinement scan and one in a
+  // first scan) while it still holds the current one. Their beats are read in
+  // block order, and each loads once the register no longer needs that beat.
+  logic [1:0][1:0]       inc_valid_q;
+  logic [1:0][1:0]       inc_read_q;
+  logic [1:0][1:0][6:0]  inc_slot_q;
+  logic [1:0][1:0][1:0]  inc_comp_q;
+  logic [1:0][1:0]       inc_mcu_last_q;
+  logic [1:0][1:0]       inc_scan_last_q;
+  logic [1:0]            inc_head_q;
+  logic [1:0]            inc_tail_q;
+  logic [1:0]            inc_fetch_q;
+  logic [1:0][2:0]       request_beat_q;
+  logic [1:0][3:0]       loaded_q;
+  logic                  fill_ptr_q;
+  logic                  fetch_ptr_q;
+  logic [3:0]            outstanding_q;
 
   // current block of each register
   logic [1:0]       cur_valid_q;
   logic [1:0]       cur_ready_q;
-  logic [1:0]       ended_q;
   logic [1:0]       settle_q;
   logic [1:0][6:0]  slot_q;
   logic [1:0][1:0]  comp_q;
@@ -189,15 +193,23 @@ module jdec_entropy
   logic [1:0][2:0]  wb_last_q;
   logic [1:0]       wb_empty_q;
   logic [1:0][7:0]  copied_q;
-  logic [1:0][7:0]  reserved_q;
   logic             copy_ptr_q;
-  logic [2:0]       early_q;
 
-  // Written-back beats wait here for the cache. A load lands four edges after
-  // its request, so up to four beats that a load replaces can still be
-  // waiting to be written back; each gets an entry before its load goes out.
+  // Written-back beats wait here for the cache.
   localparam int STAGE_BEATS = 4;
   localparam int SEAL_ENTRIES = 4;
+
+  // Read beats that the register cannot take yet wait in the load queue.
+  // Every read in flight has an entry set aside, and six entries keep one
+  // read a cycle going over the four-cycle read.
+  localparam int QUEUE_BEATS = 6;
+
+  logic [QUEUE_BEATS-1:0][127:0] queue_data_q;
+  logic [QUEUE_BEATS-1:0]        queue_tag_q;
+  logic [QUEUE_BEATS-1:0][2:0]   queue_beat_q;
+  logic [2:0]       queue_write_q;
+  logic [2:0]       queue_read_q;
+  logic [2:0]       queue_count_q;
 
   logic [STAGE_BEATS-1:0][127:0] stage_data_q;
   logic [STAGE_BEATS-1:0][6:0]   stage_slot_q;
@@ -289,6 +301,8 @@ module jdec_entropy
   // working registers
   logic [1:0][7:0]   wreg_clear;
   logic [1:0]        wreg_load;
+  logic [2:0]        load_beat;
+  logic [127:0]      load_data;
   logic [1:0]        wreg_write;
   logic [5:0]        wreg_write_index;
   logic [15:0]       wreg_write_data;
@@ -313,8 +327,8 @@ module jdec_entropy
       .clk         (working_register_clk),
       .clear       (wreg_clear[i]),
       .load        (wreg_load[i]),
-      .load_beat   (ld_data_beat),
-      .load_data   (ld_data),
+      .load_beat   (load_beat),
+      .load_data   (load_data),
       .write       (wreg_write[i]),
       .write_index (wreg_write_index),
       .write_data  (wreg_write_data),
@@ -584,6 +598,8 @@ module jdec_entropy
   logic          sign_next;
   logic          mid_next;
   logic          walk_step;
+  logic          place_end;
+  logic          next_ready;
 
   always_comb begin
     state_next = state_q;
@@ -606,6 +622,7 @@ module jdec_entropy
     sign_next = sign_q;
     mid_next = mid_q;
     walk_step = 1'b0;
+    place_end = 1'b0;
 
     case (state_q)
       D_RUN: begin
@@ -799,6 +816,7 @@ module jdec_entropy
         from_k_next = after_target;
         if (walk_target == {1'b0, se_q}) begin
           block_end = 1'b1;
+          place_end = 1'b1;
         end else if (win_full) begin
           // this cycle's lookup already saw the window after the last bit
           state_next = D_SYMBOL;
@@ -817,6 +835,11 @@ module jdec_entropy
         state_next = D_STOP;
       end else if (restart_due) begin
         state_next = D_RESTART;
+      end else if (place_end && next_ready && win_full) begin
+        // This cycle's lookup already saw the next block's first code, so
+        // the block change costs no cycle.
+        state_next = D_SYMBOL;
+        mid_next = 1'b1;
       end else begin
         state_next = D_RUN;
       end
@@ -867,7 +890,7 @@ module jdec_entropy
         finished_q <= 1'b0;
       end else if (running) begin
         if (state_q == D_STOP) begin
-          if (inc_valid_q == 2'b00 && cur_valid_q == 2'b00 && settle_q == 2'b00 && wb_valid_q == 2'b00
+          if (inc_valid_q == '0 && cur_valid_q == 2'b00 && queue_count_q == 3'd0 && settle_q == 2'b00 && wb_valid_q == 2'b00
               && stage_count_q == 3'd0 && seal_count_q == 3'd0 && outstanding_q == 4'd0 && dropped_q == error_q
               && x_kind_q == X_NONE && y_kind_q == X_NONE && dc_seal_ptr_q == dc_push_ptr_q) begin
             state_q <= D_FINISH;
@@ -1068,10 +1091,12 @@ module jdec_entropy
   logic        request;
   logic        block_done;
   logic        drop;
-  logic [1:0]  arriving;
-  logic [1:0]  all_arrived;
+  logic [1:0]  front_valid;
+  logic [1:0]  queue_room;
+  logic [1:0]  all_loaded;
   logic [1:0]  move;
   logic [3:0]  fetch_beats;
+  logic [3:0]  load_need;
   logic        x_writes;
   logic [7:0]  x_beat_select;
   logic [7:0]  beat_passed;
@@ -1095,8 +1120,15 @@ module jdec_entropy
   end
 
   // block intake
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      front_valid[i] = inc_valid_q[i][inc_head_q[i]];
+      queue_room[i] = refine_scan ? !inc_valid_q[i][inc_tail_q[i]] : (inc_valid_q[i] == 2'b00);
+    end
+  end
+
   assign eb_ready = running && !error_q && (state_q != D_STOP) && (state_q != D_FINISH)
-                    && !inc_valid_q[fill_ptr_q];
+                    && queue_room[fill_ptr_q];
   assign accept = eb_valid && eb_ready;
 
   // Copies go in block order, one beat a cycle, from the oldest block not yet
@@ -1104,22 +1136,24 @@ module jdec_entropy
   // copied while it is still decoded, whenever no correction reads that
   // register. Only written beats are copied in refinement scans, because the
   // cache slot still holds every other beat as it was fetched.
-  logic [7:0]  copy_pending;
-  logic [7:0]  copy_candidates;
-  logic [7:0]  copy_select;
-  logic        copy_reserved;
-  logic        copy_port_free;
-  logic        copy_room;
-  logic        seal_room;
-  logic        seal_push;
-  logic        stage_pop;
-  logic        seal_pop;
-  logic        seal_waiting;
+  logic [7:0]   copy_pending;
+  logic [7:0]   copy_candidates;
+  logic [7:0]   copy_select;
+  logic [127:0] copy_data;
+  logic         copy_port_free;
+  logic         copy_room;
+  logic         seal_room;
+  logic         seal_push;
+  logic         stage_pop;
+  logic         seal_pop;
+  logic         seal_waiting;
 
+  // A refinement block's write-back starts in the cycle its last write lands,
+  // and that write is merged into the copied beat.
   always_comb begin
     copy_pending = wb_mask_q[copy_ptr_q] & ~copied_q[copy_ptr_q];
     if (wb_valid_q[copy_ptr_q]) begin
-      copy_candidates = wb_ready_q[copy_ptr_q] ? copy_pending : 8'd0;
+      copy_candidates = (wb_ready_q[copy_ptr_q] || kind_q == SCAN_AC_REFINE) ? copy_pending : 8'd0;
     end else if (kind_q == SCAN_AC_REFINE && cur_valid_q[copy_ptr_q]) begin
       copy_candidates = modified_q[copy_ptr_q] & settled_q[copy_ptr_q] & ~copied_q[copy_ptr_q];
     end else begin
@@ -1135,9 +1169,15 @@ module jdec_entropy
     copy_select = 8'd1 << copy_beat;
   end
 
+  always_comb begin
+    copy_data = wreg_read_data[copy_ptr_q];
+    if (kind_q == SCAN_AC_REFINE && wreg_write[copy_ptr_q] && y_index_q[5:3] == copy_beat) begin
+      copy_data[16*y_index_q[2:0] +: 16] = wreg_write_data;
+    end
+  end
+
   assign copy_port_free = !(((x_kind_q == X_CORRECT) || (x_kind_q == X_DC_REFINE)) && (x_tag_q == copy_ptr_q));
-  assign copy_reserved = |(reserved_q[copy_ptr_q] & copy_select);
-  assign copy_room = copy_reserved || (({1'b0, stage_count_q} + {1'b0, early_q}) < 4'(STAGE_BEATS));
+  assign copy_room = stage_count_q < 3'(STAGE_BEATS);
   assign copy = running && ac_scan && (|copy_candidates) && copy_port_free && copy_room;
 
   // the seal goes with the last copy, or alone for a block with nothing left to copy
@@ -1145,42 +1185,58 @@ module jdec_entropy
   assign seal_push = running && ac_scan && wb_valid_q[copy_ptr_q] && seal_room
                      && ((copy_pending == 8'd0) || (copy && (copy_pending == copy_select)));
 
-  // loads of the incoming block, in beat order
-  logic [2:0]  load_beat;
-  logic        load_free;
-  logic        load_reserve;
-  logic        reserve_take;
+  // Reads of the incoming blocks, in block and beat order, as long as the
+  // load queue has an entry for every read in flight.
+  logic fetch_entry;
 
-  assign load_beat = request_beat_q[fetch_ptr_q];
-  assign load_free = !hold_q[fetch_ptr_q][load_beat]
-                     || (settle_q[fetch_ptr_q] && !modified_now[fetch_ptr_q][load_beat])
-                     || (copy && copy_ptr_q == fetch_ptr_q && copy_beat == load_beat);
-
-  // A beat still to be written back may be replaced by a load once its block
-  // has ended, is next to copy and has a staging entry set aside, because its
-  // copy then comes at least two cycles before the load lands.
-  assign load_reserve = ended_q[fetch_ptr_q] && (copy_ptr_q == fetch_ptr_q)
-                        && (({1'b0, stage_count_q} + {1'b0, early_q} + {3'd0, copy && !copy_reserved})
-                            < 4'(STAGE_BEATS));
-
-  assign ld_valid = running && !error_q && refine_scan && inc_valid_q[fetch_ptr_q] && !request_done_q[fetch_ptr_q]
-                    && (load_free || load_reserve);
-  assign ld_slot = inc_slot_q[fetch_ptr_q];
-  assign ld_beat = load_beat;
+  assign fetch_entry = inc_fetch_q[fetch_ptr_q];
+  assign ld_valid = running && !error_q && refine_scan && inc_valid_q[fetch_ptr_q][fetch_entry]
+                    && !inc_read_q[fetch_ptr_q][fetch_entry]
+                    && (({1'b0, outstanding_q} + {2'd0, queue_count_q}) < 5'(QUEUE_BEATS));
+  assign ld_slot = inc_slot_q[fetch_ptr_q][fetch_entry];
+  assign ld_beat = request_beat_q[fetch_ptr_q];
   assign ld_tag = fetch_ptr_q;
   assign request = ld_valid && ld_ready;
-  assign reserve_take = request && !load_free;
 
   assign fetch_beats = {1'b0, fetch_last_q} - {1'b0, fetch_first_q} + 4'd1;
+  assign load_need = refine_scan ? fetch_beats : 4'd0;
 
+  // A read beat loads at once when its register no longer needs that beat
+  // and holds every earlier beat of the block, and waits in the load queue
+  // otherwise. A beat is free once the walk has passed it unchanged, once its
+  // block has ended without changing it, or in the cycle it is copied out.
+  logic         arrival;
+  logic         queue_empty;
+  logic         load_valid;
+  logic         load_tag;
+  logic         load_free;
+  logic         load;
+  logic         queue_push;
+  logic         queue_pop;
+
+  assign arrival = ld_data_valid && (inc_valid_q[ld_data_tag] != 2'b00) && !error_q;
+  assign queue_empty = (queue_count_q == 3'd0);
+  assign load_valid = queue_empty ? arrival : 1'b1;
+  assign load_tag = queue_empty ? ld_data_tag : queue_tag_q[queue_read_q];
+  assign load_beat = queue_empty ? ld_data_beat : queue_beat_q[queue_read_q];
+  assign load_data = queue_empty ? ld_data : queue_data_q[queue_read_q];
+
+  assign load_free = (loaded_q[load_tag] != load_need)
+                     && (!hold_q[load_tag][load_beat]
+                         || (settle_q[load_tag] && !modified_now[load_tag][load_beat])
+                         || (copy && copy_ptr_q == load_tag && copy_beat == load_beat));
+  assign load = load_valid && load_free;
+  assign queue_push = arrival && !(queue_empty && load);
+  assign queue_pop = !queue_empty && load;
+
+  // A block becomes current once all its beats are in the register and the
+  // block before it has been sealed.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      arriving[i] = ld_data_valid && (ld_data_tag == 1'(i)) && inc_valid_q[i];
-      all_arrived[i] = request_done_q[i]
-                       && (({1'b0, arrived_q[i]} + {4'd0, arriving[i]}) == {1'b0, (refine_scan ? fetch_beats : 4'd0)});
-      move[i] = inc_valid_q[i] && !cur_valid_q[i] && all_arrived[i] && !error_q
-                && (!refine_scan || (!settle_q[i] && !wb_valid_q[i]));
-      wreg_load[i] = arriving[i];
+      wreg_load[i] = load && (load_tag == 1'(i));
+      all_loaded[i] = (loaded_q[i] + {3'd0, wreg_load[i]}) == load_need;
+      move[i] = front_valid[i] && !cur_valid_q[i] && all_loaded[i] && !error_q
+                && (!refine_scan || (!settle_q[i] && (!wb_valid_q[i] || (seal_push && copy_ptr_q == 1'(i)))));
       if (scan_begin) begin
         wreg_clear[i] = 8'hFF;
       end else if (copy && copy_ptr_q == 1'(i) && kind_q == SCAN_AC_FIRST) begin
@@ -1192,6 +1248,8 @@ module jdec_entropy
                       && (y_tag_q == 1'(i));
     end
   end
+
+  assign next_ready = cur_ready_q[!dec_ptr_q] || move[!dec_ptr_q];
 
   // An AC first block may start once every older copy and seal fits in the
   // two cycles before it can end (a block inside an end-of-band run takes
@@ -1283,23 +1341,28 @@ module jdec_entropy
   // register and queue state
   always_ff @(posedge clk) begin
     if (!rst_n || op_abort || scan_begin) begin
-      inc_valid_q <= 2'b00;
+      inc_valid_q <= '0;
+      inc_read_q <= '0;
+      inc_head_q <= 2'b00;
+      inc_tail_q <= 2'b00;
+      inc_fetch_q <= 2'b00;
+      loaded_q <= '0;
       cur_valid_q <= 2'b00;
       cur_ready_q <= 2'b00;
-      ended_q <= 2'b00;
       settle_q <= 2'b00;
       wb_valid_q <= 2'b00;
       wb_ready_q <= 2'b00;
       hold_q <= '0;
       copied_q <= '0;
-      reserved_q <= '0;
       modified_q <= '0;
       written_q <= 2'b00;
       fill_ptr_q <= 1'b0;
       fetch_ptr_q <= 1'b0;
       copy_ptr_q <= 1'b0;
-      early_q <= 3'd0;
       outstanding_q <= 4'd0;
+      queue_write_q <= 3'd0;
+      queue_read_q <= 3'd0;
+      queue_count_q <= 3'd0;
       dropped_q <= 1'b0;
       stage_write_q <= 2'd0;
       stage_read_q <= 2'd0;
@@ -1313,19 +1376,40 @@ module jdec_entropy
       if (accept) begin
         fill_ptr_q <= !fill_ptr_q;
       end
-      if (request && load_beat == fetch_last_q) begin
+      if (request && ld_beat == fetch_last_q) begin
         fetch_ptr_q <= !fetch_ptr_q;
+        inc_fetch_q[fetch_ptr_q] <= !inc_fetch_q[fetch_ptr_q];
       end
       outstanding_q <= outstanding_q + {3'd0, request} - {3'd0, ld_data_valid && outstanding_q != 4'd0};
-      early_q <= early_q + {2'd0, reserve_take} - {2'd0, copy && copy_reserved};
+
+      if (queue_push) begin
+        queue_write_q <= (queue_write_q == 3'(QUEUE_BEATS - 1)) ? 3'd0 : queue_write_q + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_read_q <= (queue_read_q == 3'(QUEUE_BEATS - 1)) ? 3'd0 : queue_read_q + 3'd1;
+      end
+      queue_count_q <= queue_count_q + {2'd0, queue_push} - {2'd0, queue_pop};
 
       for (int i = 0; i < 2; i++) begin
         logic [7:0] hold_next;
 
+        if (request && ld_beat == fetch_last_q && fetch_ptr_q == 1'(i)) begin
+          inc_read_q[i][fetch_entry] <= 1'b1;
+        end
         if (accept && fill_ptr_q == 1'(i)) begin
-          inc_valid_q[i] <= 1'b1;
-        end else if (move[i]) begin
-          inc_valid_q[i] <= 1'b0;
+          inc_valid_q[i][inc_tail_q[i]] <= 1'b1;
+          inc_read_q[i][inc_tail_q[i]] <= 1'b0;
+          inc_tail_q[i] <= refine_scan ? !inc_tail_q[i] : inc_tail_q[i];
+        end
+        if (move[i]) begin
+          inc_valid_q[i][inc_head_q[i]] <= 1'b0;
+          inc_head_q[i] <= refine_scan ? !inc_head_q[i] : inc_head_q[i];
+        end
+
+        if (move[i]) begin
+          loaded_q[i] <= 4'd0;
+        end else if (wreg_load[i]) begin
+          loaded_q[i] <= loaded_q[i] + 4'd1;
         end
 
         settle_q[i] <= block_done && dec_ptr_q == 1'(i);
@@ -1333,11 +1417,9 @@ module jdec_entropy
         if (block_end && dec_ptr_q == 1'(i)) begin
           cur_valid_q[i] <= 1'b0;
           cur_ready_q[i] <= 1'b0;
-          ended_q[i] <= block_done;
         end else if (move[i]) begin
           cur_valid_q[i] <= 1'b1;
           cur_ready_q[i] <= refine_scan;
-          ended_q[i] <= 1'b0;
         end else if (cur_valid_q[i] && !cur_ready_q[i]) begin
           if (kind_q == SCAN_DC_FIRST) begin
             cur_ready_q[i] <= 1'b1;
@@ -1362,8 +1444,6 @@ module jdec_entropy
         if (copy && copy_ptr_q == 1'(i)) begin
           copied_q[i] <= copied_q[i] | copy_select;
         end
-        reserved_q[i] <= (reserved_q[i] & ~((copy && copy_ptr_q == 1'(i)) ? copy_select : 8'd0))
-                         | ((reserve_take && fetch_ptr_q == 1'(i)) ? (8'd1 << load_beat) : 8'd0);
         if (seal_push && copy_ptr_q == 1'(i)) begin
           copied_q[i] <= 8'd0;
           wb_valid_q[i] <= 1'b0;
@@ -1414,9 +1494,12 @@ module jdec_entropy
       // after an error the block in progress and every later block are dropped
       if (drop) begin
         dropped_q <= 1'b1;
-        inc_valid_q <= 2'b00;
+        inc_valid_q <= '0;
         cur_valid_q <= 2'b00;
         cur_ready_q <= 2'b00;
+        queue_write_q <= 3'd0;
+        queue_read_q <= 3'd0;
+        queue_count_q <= 3'd0;
       end
     end
   end
@@ -1433,30 +1516,23 @@ module jdec_entropy
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       if (accept && fill_ptr_q == 1'(i)) begin
-        inc_slot_q[i] <= eb_slot;
-        inc_comp_q[i] <= eb_comp;
-        inc_mcu_last_q[i] <= eb_mcu_last;
-        inc_scan_last_q[i] <= eb_scan_last;
-        request_beat_q[i] <= fetch_first_q;
-        request_done_q[i] <= !refine_scan;
-        arrived_q[i] <= 4'd0;
-      end else begin
-        if (request && fetch_ptr_q == 1'(i)) begin
-          request_beat_q[i] <= request_beat_q[i] + 3'd1;
-          if (request_beat_q[i] == fetch_last_q) begin
-            request_done_q[i] <= 1'b1;
-          end
-        end
-        if (arriving[i]) begin
-          arrived_q[i] <= arrived_q[i] + 4'd1;
-        end
+        inc_slot_q[i][inc_tail_q[i]] <= eb_slot;
+        inc_comp_q[i][inc_tail_q[i]] <= eb_comp;
+        inc_mcu_last_q[i][inc_tail_q[i]] <= eb_mcu_last;
+        inc_scan_last_q[i][inc_tail_q[i]] <= eb_scan_last;
+      end
+
+      if (scan_begin) begin
+        request_beat_q[i] <= scan_cfg.ss[5:3];
+      end else if (request && fetch_ptr_q == 1'(i)) begin
+        request_beat_q[i] <= (request_beat_q[i] == fetch_last_q) ? fetch_first_q : request_beat_q[i] + 3'd1;
       end
 
       if (move[i]) begin
-        slot_q[i] <= inc_slot_q[i];
-        comp_q[i] <= inc_comp_q[i];
-        mcu_last_q[i] <= inc_mcu_last_q[i];
-        scan_last_q[i] <= inc_scan_last_q[i];
+        slot_q[i] <= inc_slot_q[i][inc_head_q[i]];
+        comp_q[i] <= inc_comp_q[i][inc_head_q[i]];
+        mcu_last_q[i] <= inc_mcu_last_q[i][inc_head_q[i]];
+        scan_last_q[i] <= inc_scan_last_q[i][inc_head_q[i]];
       end
 
       passed_q[i] <= (dec_ptr_q == 1'(i) && cur_valid_q[i]) ? beat_passed : 8'd0;
@@ -1497,7 +1573,7 @@ module jdec_entropy
   // staging and seal entries
   always_ff @(posedge clk) begin
     if (copy) begin
-      stage_data_q[stage_write_q] <= wreg_read_data[copy_ptr_q];
+      stage_data_q[stage_write_q] <= copy_data;
       stage_slot_q[stage_write_q] <= wb_valid_q[copy_ptr_q] ? wb_slot_q[copy_ptr_q] : slot_q[copy_ptr_q];
       stage_beat_q[stage_write_q] <= copy_beat;
     end
@@ -1507,6 +1583,27 @@ module jdec_entropy
       seal_last_q[seal_write_q] <= wb_last_q[copy_ptr_q];
       seal_empty_q[seal_write_q] <= wb_empty_q[copy_ptr_q];
       seal_mark_q[seal_write_q] <= copies_q + {6'd0, copy};
+    end
+  end
+
+  // load queue entries
+  logic load_queue_clock_enable;
+  logic load_queue_clk;
+
+  assign load_queue_clock_enable = queue_push;
+
+  jdec_clock_gate u_load_queue_clock_gate (
+    .clk         (clk),
+    .enable      (load_queue_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_queue_clk)
+  );
+
+  always_ff @(posedge load_queue_clk) begin
+    if (queue_push) begin
+      queue_data_q[queue_write_q] <= ld_data;
+      queue_tag_q[queue_write_q] <= ld_data_tag;
+      queue_beat_q[queue_write_q] <= ld_data_beat;
     end
   end
 

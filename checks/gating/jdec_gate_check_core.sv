@@ -119,6 +119,14 @@ bind jdec_entropy jdec_gate_check_core_gate #(
 );
 
 bind jdec_entropy jdec_gate_check_core_gate #(
+  .GATE ("load_queue")
+) u_gate_check_load_queue (
+  .clk    (u_load_queue_clock_gate.clk),
+  .enable (u_load_queue_clock_gate.enable),
+  .load   (queue_push)
+);
+
+bind jdec_entropy jdec_gate_check_core_gate #(
   .GATE ("scan_parameters")
 ) u_gate_check_scan_parameters (
   .clk    (u_scan_parameters_clock_gate.clk),

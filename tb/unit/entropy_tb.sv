@@ -314,15 +314,13 @@ module entropy_tb;
         // the block's own last write lands the cycle before its copies may start
         pending = (u_entropy.wb_valid_q[i] && u_entropy.wb_ready_q[i])
                   ? (u_entropy.wb_mask_q[i] & ~u_entropy.copied_q[i] & ~copying) : 8'd0;
-        if (u_entropy.wreg_load[i] && u_entropy.hold_q[i][ld_data_beat] && !copying[ld_data_beat]) begin
-          fail($sformatf("register %0d beat %0d loaded while still held", i, ld_data_beat));
+        // a beat that its ended block left unchanged is free in the block's settle cycle
+        if (u_entropy.wreg_load[i] && u_entropy.hold_q[i][u_entropy.load_beat] && !copying[u_entropy.load_beat]
+            && !(u_entropy.settle_q[i] && !u_entropy.modified_now[i][u_entropy.load_beat])) begin
+          fail($sformatf("register %0d beat %0d loaded while still held", i, u_entropy.load_beat));
         end
         if (u_entropy.wreg_write[i] && pending != 8'd0) begin
           fail($sformatf("register %0d written with beats %b still to copy", i, pending));
-        end
-        if ((u_entropy.reserved_q[i] & ~u_entropy.hold_q[i]) != 8'd0) begin
-          fail($sformatf("register %0d keeps a reservation for beats %b it no longer holds", i,
-                         u_entropy.reserved_q[i] & ~u_entropy.hold_q[i]));
         end
         if (u_entropy.settle_q[i] && u_entropy.ac_scan && u_entropy.wb_valid_q[i]
             && !(u_entropy.seal_push && u_entropy.copy_ptr_q == 1'(i))) begin
