@@ -113,6 +113,8 @@ module jdec_axi_mgr (
   logic        write_queue_tail;
   logic        write_load;
   logic [7:0]  writes_outstanding;
+  logic [7:0]  writes_more;
+  logic [7:0]  writes_fewer;
   logic        response_valid;
   logic        response_error;
 
@@ -396,6 +398,11 @@ module jdec_axi_mgr (
   end
 
   // write responses
+  // The count's sums come from the register alone, so that the AW handshake,
+  // which arrives late from its port, only selects one.
+  assign writes_more = writes_outstanding + 8'd1;
+  assign writes_fewer = writes_outstanding - 8'd1;
+
   always_ff @(posedge clk) begin
     if (tracking_reset) begin
       m_axi_bready <= 1'b0;
@@ -406,7 +413,11 @@ module jdec_axi_mgr (
       m_axi_bready <= 1'b1;
       response_valid <= m_axi_bvalid && m_axi_bready;
       response_error <= m_axi_bresp[1];
-      writes_outstanding <= writes_outstanding + {7'd0, write_load} - {7'd0, response_valid};
+      if (write_load && !response_valid) begin
+        writes_outstanding <= writes_more;
+      end else if (!write_load && response_valid) begin
+        writes_outstanding <= writes_fewer;
+      end
     end
   end
 
