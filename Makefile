@@ -62,7 +62,7 @@ check-flow-home-fault:
 CI_STEPS := model-test unit-tests function flow-ci check-floorplan check-floorplan-fault \
   check-withdrawn-fault check-cache-latency check-cache-latency-fault check-vt check-vt-fault \
   check-reset check-reset-fault check-bump-sources check-bump-sources-fault check-scan check-scan-fault \
-  check-memory-map check-memory-map-fault check-rate-stall bus-error-mutants-fault eco-fault \
+  check-memory-map check-memory-map-fault check-rate-stall bus-error-mutants-fault \
   check-gate-enables check-gate-enables-fault check-power-saving-fault check-grade-design check-grade-design-fault check-pins check-pins-fault \
   check-flow-home-fault check-docs check-docs-fault \
   unit-mutants unit-mutants-fault

@@ -349,8 +349,8 @@ between blocks, DC refinement with the early take, and scans with no block.
    * - D1
      - A one-beat refinement band whose blocks carry two correction bits each has more bits than fetch beats, so the plan called it dense, yet each working register needs six cycles to request, read and start a block: about 1.75 cycles a bit (1.33 with three bits, 1.13 with four, 1.0 from five).
      - moderate
-     - None in release 3.1: two working registers and the four-cycle read are fixed by the requirements. The specification states the turnaround and the figures, and the README lists the miss.
-     - entropy unit testbench cases of the review (not committed); test=rates holds five bits a block at 1.0
+     - Release 3.2: each register queues its next two blocks and their beats are read at once; a beat that the register still needs waits in a six-beat load queue, and a block's write-back starts in the cycle its last write lands, so a register starts a block three cycles after its last one ended.
+     - test=rates, shapes of two, three and four bits in band 1-7, at 1.0
    * - D2
      - The entropy unit testbench loaded the working register three edges after the request register, where the cache takes four, so its rates and hazard checks ran at a latency that the cache never has.
      - minor

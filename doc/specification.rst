@@ -500,7 +500,9 @@ ld_valid/ready       (from the decoder) read request: beat ``ld_beat`` of slot
                      ``ld_slot`` for working register ``ld_tag``; taken into the
                      cache's request register
 ld_data_valid  1     read beat, from the staging register, 3 edges after the
-                     request register; the working register takes it on the 4th
+                     request register; the working register takes it on the
+                     4th, or the load queue while the register still needs
+                     that beat
 ld_data_beat   3
 ld_data_tag    1
 ld_data        128
@@ -619,30 +621,43 @@ the cache's unit testbench with no other stream active; it must be 4.
 Rates
 -----
 
-The entropy decoder takes one Huffman symbol every two cycles on first scans,
-and one correction bit per cycle on AC refinement scans. Block changes cost
-no cycle: one working register is decoded while the other is written back and
-reloaded. A register takes its next block from the cache while it still
-decodes its current one. In a refinement scan it then loads the next
-block's beats one at a time, as soon as the walk has passed them: a beat
-that the block did not change is reloaded at once, and a changed beat is
-first copied into a write-back queue of four beats, so the load can be
-issued before the write-back has finished. Only changed beats are written
-back from the working register into the cache. The DRAM writes are the
-scan type's written beats as before. In a first scan each beat is cleared
-as it is copied, so a register needs no whole clear between blocks. Short
-blocks keep the rates too: an EOB alone, a coefficient and an EOB, a band
-of one coefficient, and refinement blocks with only a few more correction
-bits than fetch beats (the testbench's rates test).
+The entropy decoder takes one Huffman symbol every two cycles, on first and
+refinement scans alike, and one correction bit per cycle on AC refinement
+scans. Block changes cost no cycle: one working register is decoded while
+the other is written back and reloaded. Short blocks keep the rates too: an
+EOB alone, a coefficient and an EOB, a band of one coefficient, refinement
+blocks of two or more correction bits in a one-beat band, and refinement
+blocks of new coefficients alone that end at Se (the testbench's rates
+test).
+
+Each register takes its next two blocks from the cache while it still
+decodes its current one, and in a refinement scan their beats are read at
+once, in block order. A beat that the register no longer needs loads four
+cycles after its request. Any other beat waits in a load queue of six
+beats, which sets an entry aside for every read in flight. A beat is free
+once the walk has passed it unchanged, once its block has ended without
+changing it, or in the cycle it is copied into the write-back queue of four
+beats. Only changed beats are written back from the working register into
+the cache. A block's write-back starts in the cycle its last write lands,
+and that write is merged into the copied beat. The next block becomes
+current once all its beats are loaded and the block before it has been
+sealed, so a register can start a block three cycles after its last one
+ended. The DRAM writes are the scan type's written beats as before. In a
+first scan each beat is cleared as it is copied, so a register needs no
+whole clear between blocks.
+
+A refinement symbol takes a decode cycle and a step of the walk, and that
+step looks up the next code. A block that ends by placing a coefficient at
+Se carries no EOB, so the next block's first symbol is decoded in the
+following cycle when its register is ready.
 
 DC refinement scans carry one bit per block, so block handling sets their
 rate. The cache sustains one DC refinement block per cycle (one fill, one
 read, one write and one drain beat, each in its own group), but the entropy
-decoder reaches one block every 3.0 cycles: with two working registers and a
-4-cycle read, only two loads are in flight, and each register needs six
-cycles a block (one to request the beat, four for the read and one to decode
-the bit). This is below the plan's one block a cycle. ``FIGURE
-dc_refinement_block_cycles`` records it.
+decoder reaches one block every 1.5 cycles: a register decodes its block's
+bit in one cycle and takes its next block two cycles later, so each
+register needs three cycles a block. This is below the plan's one block a
+cycle. ``FIGURE dc_refinement_block_cycles`` records it.
 
 The top-level testbench measures the rates at the block's ports, with a
 memory model that returns one beat per cycle after a fixed latency and with
@@ -677,13 +692,9 @@ The extra blocks of the AC refinement pair must be dense, with more
 correction bits in each than its fetch takes beats, so that the decoder and
 not the memory sets the rate. Where a refinement scan's blocks carry fewer
 correction bits than their fetch takes beats (a sparse block), the memory, at
-one beat per cycle, sets the rate instead. A block also needs about five
-decoder cycles (its correction bits and two for each symbol), since a
-working register takes six cycles to request, read and start a block, as in
-DC refinement. Shorter blocks run at that turnaround instead: a one-beat
-band with two correction bits a block takes about 1.75 cycles a bit, with
-three 1.33 and with four 1.13, and with five 1.0 (from the entropy unit
-testbench with the cache's four-cycle read, not the top-level testbench).
+one beat per cycle, sets the rate instead. A refinement pair whose extra
+blocks hold new coefficients alone has no correction bit, and its figure is
+dC / dS, as for a first scan.
 
 Clocks and modes
 ----------------
@@ -1053,6 +1064,8 @@ shorter codes       ``clk``        a 4-bit count of settling cycles,      the sh
                                    while ``rst_n`` is asserted, not zero
 working register    entropy clock  a beat of the register is cleared,     one working register each
 0 and 1                            loaded or written                      (1,088 flops)
+load queue          entropy clock  a read beat that waits for its         the load queue's six beats
+                                   working register                       (792)
 scan parameters     entropy clock  the start of a scan operation          the scan's parameters (202)
 block buffer 0, 1   dequantizer    a beat for that buffer from the cache  one coefficient buffer each
                     clock                                                 (1,033)

@@ -1,6 +1,7 @@
 # The ECO stage: an RTL change applied to the routed database of the last
 # release. Included by the top Makefile from the project's root, after the
-# flow. Release 1.1 (the bus-error ECO on release 1.0) last ran it.
+# flow. Release 1.1 (the bus-error ECO on release 1.0, commit 35e08fa) last
+# ran it; neither make signoff nor make ci runs it.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
