@@ -1169,10 +1169,16 @@ module jdec_entropy
     copy_select = 8'd1 << copy_beat;
   end
 
+  logic copy_merge;
+
+  assign copy_merge = (kind_q == SCAN_AC_REFINE) && wreg_write[copy_ptr_q] && (y_index_q[5:3] == copy_beat);
+
   always_comb begin
     copy_data = wreg_read_data[copy_ptr_q];
-    if (kind_q == SCAN_AC_REFINE && wreg_write[copy_ptr_q] && y_index_q[5:3] == copy_beat) begin
-      copy_data[16*y_index_q[2:0] +: 16] = wreg_write_data;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (copy_merge && y_index_q[2:0] == 3'(lane)) begin
+        copy_data[16*lane +: 16] = wreg_write_data;
+      end
     end
   end
 
