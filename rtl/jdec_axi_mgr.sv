@@ -101,6 +101,8 @@ module jdec_axi_mgr (
   logic        read_queue_tail;
   logic        read_load;
   logic [7:0]  reads_outstanding;
+  logic [7:0]  reads_more;
+  logic [7:0]  reads_fewer;
   logic        read_beat_valid;
   logic        read_beat_last;
   logic        read_beat_drop;
@@ -227,12 +229,18 @@ module jdec_axi_mgr (
 
   assign fill_valid = read_beat_valid && !read_beat_drop;
 
+  // The count's sums come from the register alone, so that the AR handshake,
+  // which arrives late from its port, only selects one.
+  assign reads_more = reads_outstanding + 8'd1;
+  assign reads_fewer = reads_outstanding - 8'd1;
+
   always_ff @(posedge clk) begin
     if (tracking_reset) begin
       reads_outstanding <= '0;
-    end else begin
-      reads_outstanding <= reads_outstanding + {7'd0, read_load}
-                           - {7'd0, read_beat_valid && read_beat_last};
+    end else if (read_load && !(read_beat_valid && read_beat_last)) begin
+      reads_outstanding <= reads_more;
+    end else if (!read_load && read_beat_valid && read_beat_last) begin
+      reads_outstanding <= reads_fewer;
     end
   end
 
