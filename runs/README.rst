@@ -89,6 +89,14 @@ signoff-12                a6b3680 sign-off       +8.4     0        +11.7   0    
 signoff-13                a6b3680 sign-off       +8.4     0        +11.7   0        0         17,408
 ir-single-13              356cb37 power, IR      n/a      n/a      n/a     n/a      n/a       17,408
 ci-4                      48b8805 CI             n/a      n/a      n/a     n/a      n/a       n/a
+route-14                  e5996d3 finish         -24.0    -40.6    +12.2   0        0         n/a
+route-15                  d7063fd finish         +31.9    0        +11.8   0        0         n/a
+signoff-16                f11830e stopped        n/a      n/a      n/a     n/a      n/a       n/a
+route-16                  7e1e31c finish         -10.4    -18.7    +11.0   0        0         n/a
+signoff-17                7e1e31c stopped        n/a      n/a      n/a     n/a      n/a       n/a
+route-17                  9f23d8a finish         +28.3    0        +12.0   0        0         n/a
+ci-6                      9f23d8a CI             n/a      n/a      n/a     n/a      n/a       n/a
+signoff-18                9f23d8a sign-off       +16.5    0        +11.7   0        0         17,577
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -123,6 +131,9 @@ Records:
 * ``mutants.rst``: the survivors of sign-off's mutant draw in signoff-11
   (mutants 12 and 31, control mutant 98), the inputs that would show them,
   and the unit bench test that catches mutant 12.
+* ``release_3_2.rst``: release 3.2, the two block-change losses in AC
+  refinement scans, their tests, the AXI4 manager's counts, route-14 to
+  route-17 and signoff-16 to signoff-18.
 * ``release_3_1.rst``: release 3.1, the five defects of release 3.0 with
   their tests before and after, the short-block rates, and the layout runs
   route-12 to route-13 and their sign-off.
