@@ -10,11 +10,14 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-This page describes release 3.0, release 2.0's function laid out again so
-that one layout serves two speed grades, 900 MHz and 1 GHz (see `Changes
-from release 2.0`_), as grade-6. Its power, IR, model and port figures come
-from signoff-10, ``make signoff`` with both grades' sign-off and the
-project's own checks from a clean checkout, where they name it. Figures
+This page describes release 3.2 (route-17, signed off in signoff-18), whose
+changes from release 3.1 and 3.0 are listed at the end. Its pins, outline,
+grid and port budgets are release 3.0's (grade-6), and the power, IR, model
+and port figures below come from release 3.0's signoff-10, ``make signoff``
+with both grades' sign-off and the project's own checks from a clean
+checkout, where they name it; they were not measured again on route-17.
+Sign-off's own figures for release 3.2 (power 30.0 and 29.1 mW, IR drop
+1.01% and 1.00%) are in the README. Figures
 that name signoff-9 or route-11 were read on release 2.0's layout (release
 2.0, commit 6b20e82) and were not measured again: the pins, the outline and
 the grid are the same, but the clock arrivals, the scan chain lengths and
@@ -303,6 +306,26 @@ expects no response to an earlier request after that reset. The port has no
 lock, cache, protection, QoS, region or user signals, and the
 interconnect supplies its own values for them.
 
+Changes from release 3.1
+------------------------
+
+Release 3.2 mends two losses of decoder cycles at block changes in AC
+refinement scans, and is laid out again from the same floorplan script:
+
+* Refinement blocks of two to four correction bits in a one-beat band take
+  one cycle a correction bit; release 3.1 took 1.75 to 1.13. Each working
+  register queues its next two blocks and reads their beats at once, and a
+  beat that it still needs waits in a six-beat load queue.
+* A refinement block that ends by placing a coefficient at Se costs no
+  extra cycle, so blocks of new coefficients alone take two cycles a symbol;
+  release 3.1 took 4.0 with one coefficient a block and 2.14 with seven.
+* DC refinement scans take 1.5 cycles a block instead of 3.0. No other
+  cycle count changed.
+* Ports, pins, pin order, registers, reset values and port budgets are
+  release 3.1's. The design has about 800 more flops (20,482 in all), and
+  the macros of the entropy decoder, the cache and the dequantizer moved
+  about 2 um west (memory map).
+
 Changes from release 3.0
 ------------------------
 
@@ -320,9 +343,11 @@ is laid out again from the same floorplan script:
   could emit rows of the aborted pass first, or hang.
 * AC refinement scans of bands with 2 or 6 fetched beats write the right
   coefficients; release 3.0 could write wrong ones back to DRAM.
-* Short blocks keep the entropy decoder's rates (2.0 cycles a symbol, 1.0 a
-  correction bit), and DC refinement scans take 3.0 cycles a block instead
-  of 3.5. No other cycle count changed.
+* The short blocks of release 3.1's rates test keep the entropy decoder's
+  rates (2.0 cycles a symbol, 1.0 a correction bit), and DC refinement scans
+  take 3.0 cycles a block instead of 3.5. Shorter refinement blocks still
+  lost cycles (see `Changes from release 3.1`_). No other cycle count
+  changed.
 * Ports, pins, pin order, registers, reset values and port budgets are
   release 3.0's. The decoder has about 800 more flops, so the cache and the
   AC value SRAM moved 3.4 to 7.5 um east (memory map).

@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 3.2
+-----------
+
+Release 3.2 of ``jdec`` is commit 9f23d8a. It mends two losses of entropy
+decoder cycles at block changes in AC refinement scans (integration notes,
+Changes from release 3.1), changes how the AXI4 manager forms its two
+outstanding-transfer counts so that the new netlist closes at 1 GHz, and
+lays the RTL out again with the same floorplan script, limits, pins and pin
+order (run records, *Release 3.2*). The rates test has six new shapes, and
+the short-block goals hold them at both grades.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 9f23d8a
+(signoff-18) built the layout (route-17), ran both configurations one after
+the other and then the project's checks on that build.
+
+============ ========================================================== ===============
+run          command                                                    verdict
+============ ========================================================== ===============
+signoff-18   ``signoff run signoff/jdec.toml --record``                 SIGNOFF PASS, 27
+signoff-18   ``signoff run signoff/jdec_1ghz.toml --record``            SIGNOFF PASS, 27
+============ ========================================================== ===============
+
+The lock check had no locked copy to compare in the clean clone and stood
+as not applicable, so 27 checks passed rather than release 3.1's 28. Of the
+project's checks in the same run, 20 of 21 passed. check-memory-map failed because the memory map at 9f23d8a had been written from route-15; written again from route-17 (commit 0ba53d7), it passes on signoff-18's build.
+
+==================================== ============================ ============== ============== ==============
+figure                               limit or target              3.2, 1 GHz     3.2, 900 MHz   3.1, 1 GHz
+==================================== ============================ ============== ============== ==============
+power at TT, workload                at most 33.0 / 30.0 mW       30.0 mW        29.1 mW        29.9 mW
+setup, function, SS                  met                          +16.5 ps       +83.1 ps       +8.4 ps
+hold, FF, both modes                 met                          +11.7 ps       +11.7 ps       +11.7 ps
+Huffman symbols, short blocks too    at most 2.0 cycles each      2.0000         2.0000         4.0000
+correction bits, short blocks too    at most 1.0 cycle each       1.0000         1.0000         1.7500
+output pass                          at most 15.745 cycles        15.745         15.745         15.745
+DC refinement                        at most 3.5 cycles a block   1.5            1.5            3.0
+IR drop, VDD and VSS                 at most 3%                   1.01%, 1.00%   1.00%, 0.99%   1.02%, 0.87%
+cells after synthesis                about 50,000                 101,929        101,929        93,512
+lines, branches covered              at least 90%                 98.6%, 98.0%   98.6%, 98.0%   98.6%, 98.0%
+mutants, control mutants             26 of 30, 14 of 20           27, 20         27, 20         27, 20
+==================================== ============================ ============== ============== ==============
+
+Release 3.1's short-block figures are those of release 3.2's rates test run
+on release 3.1's RTL; its own rates test held neither shape.
+
 Release 3.1
 -----------
 

@@ -6,96 +6,103 @@ block decodes each scan's entropy-coded segment into a whole-image
 coefficient store in DRAM through a 128-block tile cache, and an output pass
 then dequantizes, transforms and upsamples every block and streams 4:4:4
 YCbCr MCU tiles. It is hardened flat as one level, `jdec`, on ASAP7, with
-about 94,000 cells and 15 SRAM macros, and one layout is sold at two core
+about 102,000 cells and 15 SRAM macros, and one layout is sold at two core
 clock grades, 900 MHz and 1 GHz.
 
-![Routed layout of release 3.1 (route-13): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
+![Routed layout of release 3.2 (route-17): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
 
-**Release 3.1, commit a6b3680: SIGNOFF PASS at both grades.** Release 3.1
-mends five defects of release 3.0 that showed at the ports: two fill beats
-written into one cache bank group for AC refinement bands of 2 or 6 fetched
-beats, wrong pixels or a hang in an output pass after an aborted one,
-operations with no block that never ended, `pix_tlast` and `pix_tuser` high
-or unknown without a beat after reset, and block changes that cost the
-entropy decoder cycles on short blocks. Each mend has a test that fails on
-release 3.0's RTL (runs/release_3_1.rst), and the short-block rates are now
-held by sign-off goals. The reset check now runs a clear, every scan and an
-output pass after the resets. The RTL was laid out again (route-13, with
-global routing keeping no capacity back on M2 and M6), and `signoff run
---record` of each configuration on that build (signoff-13) gave SIGNOFF
-PASS, 28 passed each; the project's 19 checks passed on the same build. An
-earlier run of the 1 GHz configuration without `--record` (signoff-12)
-failed its record check alone, since runs/signoff.csv still held release
-3.0's figures. The commits after
-a6b3680 change no design, constraint or flow file; they add records,
-documents, the memory map and unit bench checks.
+**Release 3.2, commit 9f23d8a: SIGNOFF PASS at both grades, from one `make
+signoff` in a clean clone (signoff-18).** Release 3.2 mends the two cases in
+which block changes in AC refinement scans still cost the entropy decoder
+cycles: refinement blocks of two to four correction bits in a one-beat band
+(1.75 to 1.13 cycles a bit in release 3.1) and blocks that end by placing a
+coefficient at Se (4.0 cycles a symbol with one coefficient a block). Each
+working register now queues its next two blocks and reads their beats at
+once, a beat that the register still needs waits in a six-beat load queue,
+and a block that ends at Se goes straight to the next block's symbol. The
+rates test has six new shapes that fail on release 3.1's RTL and pass now,
+and DC refinement went from 3.0 to 1.5 cycles a block. The AXI4 manager's
+two outstanding-transfer counts select a precomputed sum, since synthesis of
+the new netlist had mapped them as ripples behind the AR and AW handshakes.
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of 9f23d8a rebuilt
+the layout (route-17), gave SIGNOFF PASS for both configurations, 27 passed
+each, and ran the project's checks on that build (20 of 21 passed; check-memory-map failed, since the map at that commit had been written from route-15, and it passes on route-17 with the map of 0ba53d7).
+The commits after 9f23d8a change no design, constraint or flow file; they
+add the memory map, the layout picture, records and documents
+(runs/release_3_2.rst).
 
+Release 3.1 (commit a6b3680, signoff-13) mended five port-level defects.
 Release 3.0 (commit a4995fb, signoff-11, release-5 and release-6) added the
 1 GHz grade with release 2.0's RTL. Release 2.0 (commit 6b20e82, signoff-9
 and release-4) is rebuilt with `git checkout 6b20e82 && make signoff`; it
-added 25 clock gates for power, so the RTL has 30 in all against release
-1.1's 5. Release 1.1 (commit 35e08fa, signoff-7 and release-3) added
-STATUS.BUS_ERROR as a functional ECO on release 1.0's layout, and is rebuilt
-with `git checkout 35e08fa && make signoff`. Release 1.0 is commit b376c23
-(signoff-5, release-1). The ECO stage (flow/eco.tcl, scripts/eco_cones.py,
-`make eco`) stays as the flow's ECO stage and last ran at 35e08fa; `make
-eco` without a patch in eco/ stops with a message. Release 3.1 needed no
-ECO, since it was laid out again.
+added 25 clock gates for power. Release 1.1 (commit 35e08fa, signoff-7 and
+release-3) added STATUS.BUS_ERROR as a functional ECO on release 1.0's
+layout, and is rebuilt with `git checkout 35e08fa && make signoff`. Release
+1.0 is commit b376c23 (signoff-5, release-1). The ECO stage (flow/eco.mk,
+flow/eco.tcl, scripts/eco_cones.py, eco/) and the mutant proof
+(tools/mutant_wreg_proof.sh with tests/faults/mutant_wreg_nonzero.patch)
+stay in the tree outside the build and CI: they run at commit 35e08fa
+(release 1.1), and `make eco` without a patch in eco/ stops with a message.
+Release 3.2 needed no ECO, since it was laid out again.
 
 ## Targets and results
 
 Figures at 1 GHz come from the run of `signoff/jdec_1ghz.toml` in
-signoff-13, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
+signoff-18, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
 the last column names another run.
 
-| target | specification | release 3.1, 1 GHz | release 3.1, 900 MHz | release 3.0, 1 GHz | from (release 3.1) |
+| target | specification | release 3.2, 1 GHz | release 3.2, 900 MHz | release 3.1, 1 GHz | from (release 3.2) |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +8.4 ps at 1.0 ns (`m_axi_rvalid` into the fill buffer) | +111.8 ps (`rst_n` into the front end) | +47.4 ps | signoff-13 (slack), both modes at SS, TT and FF |
-| hold | at SS, TT and FF, both modes | +11.7 ps at FF | +11.7 ps at FF | +12.0 ps at FF | signoff-13 |
-| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 29.9 mW (estimate) | 28.9 mW (estimate) | 28.8 mW | signoff-13 (power, goals) |
-| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 10.39 mW | 9.59 mW, 52.0% below release 1.1's 19.98 mW | 9.27 mW | `make power-breakdown-1ghz`, `make power-breakdown`, `make check-power-saving` on route-13 |
+| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +16.5 ps at 1.0 ns (`scan_in[0]` into the register port, path-delay group) | +83.1 ps (`scan_in[0]` into the register port, path-delay group) | +8.4 ps | signoff-18 (slack), both modes at SS, TT and FF |
+| hold | at SS, TT and FF, both modes | +11.7 ps at FF | +11.7 ps at FF | +11.7 ps at FF | signoff-18 |
+| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 30.0 mW (estimate) | 29.1 mW (estimate) | 29.9 mW | signoff-18 (power, goals) |
+| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 10.56 mW | 9.75 mW, 51.2% below release 1.1's 19.98 mW | 10.39 mW | `make power-breakdown-1ghz`, `make power-breakdown`, `make check-power-saving` in signoff-18 |
 | Huffman symbols | at most 2.0 cycles each | 2.0000 | 2.0000 | 2.0000 | bench run test=workload |
 | correction bits | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.0000 | same run |
-| Huffman symbols, short blocks (an EOB alone, a coefficient and an EOB, a one-coefficient band) | at most 2.0 cycles each | 2.0000 | 2.0000 | 4.0000 (one-coefficient band) | test=rates, worst of its shapes at latencies 4 and 20 |
-| correction bits, short blocks (5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000; miss with 2 to 4 bits in one fetch beat, 1.75 to 1.13 (pending, design review D1) | 1.0000; the same miss | 1.5182 (8 bits in four beats) | same test |
+| Huffman symbols, short blocks (an EOB alone, a coefficient and an EOB, a one-coefficient band, refinement blocks of new coefficients alone that end at Se) | at most 2.0 cycles each | 2.0000 | 2.0000 | 4.0000 (refinement, one coefficient a block) | test=rates, worst of its twelve shapes at latencies 4 and 20 |
+| correction bits, short blocks (2, 3, 4 and 5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.7500 (2 bits in one beat) | same test |
 | output pass | at most 15.745 cycles a block | 15.745 | 15.745 | 15.745 | test=workload |
-| DC refinement | at most 3.5 cycles a block | 3.0 | 3.0 | 3.5 | same run |
+| DC refinement | at most 3.5 cycles a block | 1.5 | 1.5 | 3.0 | same run |
 | IDCT columns | 4 | 4 | 4 | 4 | same run (CAPS register) |
 | cache read latency | 4 cycles | 4 | 4 | 4 | `make check-cache-latency` |
-| clock gates | every gated load under an open gate | 30, no load or chip enable behind a closed gate | same RTL | 30 | `make check-gate-enables` |
-| cells | about 50,000 | 93,512 after synthesis (19,671 flops) | same netlist | 94,079 | signoff-13 (size) |
-| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-13 (goals), `make check-pins` |
-| scan | 12 chains within 10% | 12 chains of 1,639 and 1,640 flops (19,671), shifted through on the routed netlist | same layout | 1,569 and 1,570 | `make check-scan`, `make check-floorplan` |
-| static IR drop | at most 3% per rail | 1.02% on VDD, 0.87% on VSS | 1.01% on VDD, 0.86% on VSS | 0.96%, 0.99% | signoff-13 (ir), estimate |
-| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-13 (sdc, electrical, clocks, constrained) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.6%, branches 98.0%; mutants 27 of 30 (survivors 0, 13, 32), control mutants 20 of 20 at both grades | same RTL | 98.4%, 97.9%; 27 of 30, 19 of 20 | signoff-13 |
-| gate-level simulation, RTL match, equivalence, routing, DRC, LVS | bench on the netlists; netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-13 |
-| no control output unknown after reset | four-state simulation | none, through a clear, every scan and an output pass of two cases, RTL and routed netlist | same | not checked through operations | `make check-reset`, `make check-reset-netlist` |
+| clock gates | every gated load under an open gate | 31, no load or chip enable behind a closed gate | same RTL | 30 | `make check-gate-enables` |
+| cells | about 50,000 | 101,929 after synthesis (20,482 flops) | same netlist | 93,512 | signoff-18 (size) |
+| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-18 (goals), `make check-pins` |
+| scan | 12 chains within 10% | 12 chains of 1,706 and 1,707 flops (20,482), shifted through on the routed netlist | same layout | 1,639 and 1,640 | `make check-scan`, `make check-floorplan` |
+| static IR drop | at most 3% per rail | 1.01% on VDD, 1.00% on VSS | 1.00% on VDD, 0.99% on VSS | 1.02%, 0.87% | signoff-18 (ir), estimate |
+| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-18 (sdc, electrical, clocks, constrained) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.6%, branches 98.0%; mutants 27 of 30 (survivors 0, 13, 33), control mutants 20 of 20 | same RTL | 98.6%, 98.0%; 27 of 30, 20 of 20 | signoff-18 |
+| gate-level simulation, RTL match, equivalence, routing, DRC, LVS | bench on the netlists; netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-18 |
+| no control output unknown after reset | four-state simulation | none, through a clear, every scan and an output pass of two cases, RTL and routed netlist | same | same check | `make check-reset`, `make check-reset-netlist` in signoff-18 |
 
 Figures marked estimate rest on the SRAMs' typical-only views or on the
 SRAM power that the specification assumes. Sign-off's power adds the
 limits' fixed SRAM figures (15.0 mW) to the views' power, which no clock
 rate changes. The 900 MHz setup figure is that of a layout closed at 1 GHz.
+Sign-off's lock check read no locked copy in the clean clone, so it stood
+as not applicable there (27 checks passed rather than 28); `signoff lock`
+in the working tree compares the limits with the locked ones.
 
 ## Closed and open
+
+Closed in release 3.2: refinement blocks of two to four correction bits in a
+one-beat band take one cycle a bit, and refinement blocks that end by
+placing a coefficient at Se take two cycles a symbol; each has shapes in the
+rates test and a sign-off goal at both grades (runs/release_3_2.rst). The
+specification's Rates section states the rates once and how the decoder's
+reads, load queue and write-back give them, and the pending list is empty.
+Release 3.2 was signed off from one `make signoff` in a clean clone.
 
 Closed in release 3.1: the cache arbiter grants the fill's second beat only
 to another bank group; an aborted output pass leaves nothing in the cache's
 streams or the IDCT for the next one; an output pass or a scan with no
-block ends with DONE; `pix_tlast` and `pix_tuser` load only with a beat; the
-entropy decoder takes its next block while decoding and reloads refinement
-beats behind a four-beat write-back queue, so block changes cost no cycle
-on the short shapes of the rates test. The top-level testbench has five new
-tests (refine_bands, output_after_abort, empty_operations, reset_output,
-rates; tb/README.rst), the reset check runs real operations, the short-block
-figures are sign-off goals, the entropy unit bench checks the beats that
-each block writes back and catches sign-off's new survivor (`make
+block ends with DONE; `pix_tlast` and `pix_tuser` load only with a beat.
+The top-level testbench has five tests for them (refine_bands,
+output_after_abort, empty_operations, reset_output, rates; tb/README.rst),
+the reset check runs real operations, the entropy unit bench checks the
+beats that each block writes back and catches sign-off's survivor 0 (`make
 unit-mutants`), and the specification and interface settle ten points that
-a reader could not (section *Scan types*, *Segment end and errors*, *Abort
-and resets*, the ports table and the register notes). The layout of release
-3.0, its limits, pins and hand-off are kept; runs/release_3_1.rst has the
-defects, tests and layout runs, and the design review has the review of the
-block changes (rows D1 to D4).
+a reader could not (runs/release_3_1.rst, design review rows D1 to D4).
 
 Closed in release 3.0: the 1 GHz grade's locked limits and configuration
 (`signoff/jdec_1ghz.toml`, with `design_1ghz.json`, design.json with the
@@ -118,7 +125,7 @@ mutant 98 are analysed (runs/mutants.rst).
 
 Open, each with its figure and cause:
 
-- Three mutants survive the top-level bench in signoff-13 at both grades
+- Three mutants survive the top-level bench in signoff-18 at both grades
   (27 of 30, above the 85% bar); all 20 control mutants are caught, and the
   control mutant on the cache's start kind was proved equivalent
   (runs/mutants.rst):
@@ -132,7 +139,8 @@ Open, each with its figure and cause:
     codes, and no locked case writes one. The register port's unit bench
     fills every entry with ones and zeros and catches it (`make
     unit-mutants`); the locked top-level bench does not.
-  - Mutant 32 inverts a constant in the entropy decoder's DC pending count,
+  - Mutant 33 (release 3.1's 32) inverts a constant in the entropy
+    decoder's DC pending count,
     in a term that is read only in a state where both forms are 0, so no
     input shows it (from a reading of the RTL, with no proof). The entropy
     unit bench passes on it.
@@ -172,27 +180,33 @@ Open, each with its figure and cause:
   which is optimistic for hold (integration notes, Timing models against the
   routed block). 30 data ports have no arc, and 7 of the 12 `scan_in` pins
   carry checks against `reg_clk` that the constraints do not.
-- Release 3.1 was not run through one `make signoff` from a clean clone.
-  route-13 was built by make from the committed files in the working tree
-  (the same DEF as route-12-m2m6), and each grade's `signoff run` and the
-  project's checks then ran on that build, one by one (runs/release_3_1.rst).
+- In signoff-18, `make check-memory-map` failed: the memory map at 9f23d8a
+  had been written from route-15, whose macros sit up to 0.054 um from
+  route-17's. The map was written again from route-17 at 0ba53d7, and the
+  check passes on route-17's DEF; that one check was not run again inside a
+  `make signoff`.
 - The IR figure rests on each bump landing on a 16 um pad over its strap;
   with one feed point a bump release 3.1 reads 1.59% on VDD and 0.94% on
   VSS at 1 GHz (ir-single-13, `make ir-single IR_GRADE=jdec_1ghz` on
   route-13), against 1.52% and 1.06% for release 3.0 (ir-single-12), 1.53%
   and 1.00% for release 2.0 at 900 MHz (ir-single-11) and 2.97% and 2.08%
-  for release 1.1's layout. It was not run at 900 MHz on release 3.1's
-  layout, where the power is lower.
+  for release 1.1's layout. It was not run on release 3.2's layout
+  (route-17), where sign-off's drop at 1 GHz is 1.01% on VDD and 1.00% on
+  VSS, against release 3.1's 1.02% and 0.87%.
 - The 1 GHz grade closes on SLVT cells at SS with typical-only SRAM views:
   the AC value memory's reads into the front end (36.1% SLVT there) and the
   IDCT accumulators carry the least slack at 1.0 ns, and both rest on the
   SRAMs' estimated read times. The RTL reserves of the plan (specification,
   Speed grades) were not needed and are not built or tested.
 - The speed report (`make speed-report`) loads both corners in one session
-  and reads setup about 2 ps lower than sign-off on the same layout.
-- Most figures in the integration notes that name signoff-9 or route-11
-  (clock arrivals, scan chain lengths, pin and strap checks) were read on
-  release 2.0's layout and were not measured again on release 3.0's.
+  and reads setup about 2 ps lower than sign-off on the same layout. It was
+  not run on release 3.1 or 3.2.
+- Most figures in the integration notes that name signoff-9, route-11 or
+  signoff-10 (clock arrivals, scan chain lengths, pin and strap checks, the
+  timing models against the routed block) were read on release 2.0's or
+  3.0's layout and were not measured again on release 3.2's; `make
+  handoff` in signoff-18 wrote build/handoff/model_compare.rst for route-17,
+  which the notes do not yet quote.
 - Sign-off's DRC deck ran on a sample of the die's windows. ASAP7 has no LVS
   deck, so LVS traced the metal to the cells' pins without extracting
   devices, and it has no antenna rules. The SRAMs have empty layouts and
@@ -210,19 +224,20 @@ Open, each with its figure and cause:
   (from a reading of the RTL, not simulated).
 - The cell count is about twice the plan's estimate, so the outline is
   423 x 106 um rather than the trial 354 x 88 um.
-- DC refinement scans run at 3.0 cycles a block (`FIGURE
-  dc_refinement_block_cycles`), below the plan's one a cycle: two working
-  registers and the four-cycle cache read, both fixed by the requirements,
-  allow two block loads in flight, and each register needs six cycles a
-  block.
-- The same turnaround bounds short refinement blocks in one-beat bands: with
-  two correction bits a block the decoder takes about 1.75 cycles a bit,
-  with three 1.33 and with four 1.13, against the requirements' 1.0; from
-  five bits it takes 1.0 (design review D1; figures from the entropy unit
-  testbench with the cache's four-cycle read, not from the top-level
-  testbench, whose rates test holds five bits a block). The specification
-  states the limit (section Rates), and signoff/pending lists the miss
-  (`short_refinement_turnaround`).
+- DC refinement scans run at 1.5 cycles a block (`FIGURE
+  dc_refinement_block_cycles`), below the plan's one a cycle: a working
+  register decodes a block's bit in one cycle and takes its next block two
+  cycles later, so each register needs three cycles a block.
+- A probe of twelve further dense refinement shapes (a scratch case through
+  the rates test, not committed; runs/release_3_2.rst) read 1.0 on most of
+  them, but 1.06 with 4 bits in band 1-23 and with 9 bits at k = 1 to 9 in
+  band 1-63, and two eight-beat shapes with one bit in each beat got slower
+  than in release 3.1 (1.1296 to 1.1678 and 1.1748 to 1.2153 cycles a bit).
+  A trace of one showed the write-back's seal queue full, with the cache
+  taking about one seal a block; that cause was not mended.
+- Synthesis mapped the IDCT with 3,487 more cells than in release 3.1,
+  although its RTL did not change, since it maps for timing over the whole
+  netlist.
 - The five new top-level tests also end five existing runs, since sign-off
   takes at most twelve runs. `refine_bands` shows the arbiter fault of
   release 3.0 in only 2 of its 17 scans, always the same two words, so a
@@ -236,12 +251,14 @@ Open, each with its figure and cause:
   shows only in its random two-state starts.
 - The entropy unit bench's hazard checks were seen to fail on copies
   without their guards while the bench still loaded the working register
-  a cycle early (design review D2); with the cache's four edges the checks
-  pass on the RTL, and the fault copies were not run again.
-- Setup at 1 GHz has +8.4 ps at SS in signoff-13, on `m_axi_rvalid` into the
-  cache's fill buffer (release 3.0: +47.4 ps); the cache moved up to 7.5 um
-  east with the larger entropy decoder. `make speed-report` was not run on
-  release 3.1.
+  a cycle early (design review D2). Release 3.2 widened its load check to a
+  beat freed in its block's settle cycle; the checks pass on the RTL, and no
+  fault copy was run against the new load queue.
+- Setup at 1 GHz has +16.5 ps at SS in signoff-18, on `scan_in[0]` into the
+  register port (path-delay group); the flow's own worst function path is
+  +28.3 ps (route-17). The AXI4 manager's counts behind `m_axi_arready` and
+  `m_axi_awready` needed an RTL change to close at 1.0 ns with this netlist
+  (runs/release_3_2.rst).
 - The project lists no faults of its own for sign-off's faults check (its
   own checks carry fault targets in CI instead), and there is no hardened
   sub-block, so faults and levels have nothing to judge.
@@ -277,8 +294,10 @@ synthesis through global placement with its checks, equivalence of that
 netlist with the RTL, the early sign-off on the placed design, the
 project's own checks with their fault tests (the clock gate check among
 them), and ends with a pass and fail count. In a clean clone of commit
-48b8805 with an empty HOME it gave "ci: 34 passed, 0 failed" in 38 minutes
-(ci-4), beside one sign-off power and IR run.
+9f23d8a with an empty HOME it gave "ci: 32 passed, 1 failed" in 34 minutes
+(ci-6), beside signoff-18's sign-off runs; the one miss was
+check-memory-map, since that commit's map was route-15's (see Closed and
+open).
 
 `make signoff` builds every stage to GDS, the layout picture and the
 hand-off views, runs the whole sign-off of each speed grade's
@@ -287,9 +306,8 @@ on the routed layout (the power breakdown and the power saving, the clock
 gate check, the worst-path report and the bus-error hand mutants among
 them); the sign-off run counts as passed only on SIGNOFF PASS. `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
-It took 4 h 11 min in signoff-11, on 15 cores shared with the release runs
-and CI. Stages are
-redone when their sources' content changes. Other targets: `make place`,
+It took 3 h 16 min in signoff-18, on 15 cores shared with CI for its
+first 35 minutes. Stages are redone when their sources' content changes. Other targets: `make place`,
 `make route`, `make gds`, `make eco`, `make layout-picture`, `make
 handoff`, `make power-breakdown`, `make power-breakdown-1ghz`, `make
 check-power-saving`, `make speed-report` (the speed record's tables, from a
