@@ -151,9 +151,7 @@ Decoding follows T.81 Annex G.1.2 bit for bit:
 
 What the block does with a band outside the table (Se below Ss, or Ss = 0
 with Se > 0) is not defined, and software must write only the bands of the
-table. From a reading of the RTL, not a simulation, an AC refinement band
-with Se / 8 below Ss / 8 fetches no beat and never ends. ABORT ends such a
-scan, as it ends any other.
+table.
 
 Each working register keeps a nonzero flag beside each of its 64
 coefficients, and only AC refinement scans read the flags, to find the

@@ -219,9 +219,7 @@ Open, each with its figure and cause:
   than sign-off's.
 - Two scan input pins, `scan_in[3]` and `scan_in[9]`, sit on the M4 track
   next to another pin (48 nm apart, against 96 nm elsewhere).
-- A band outside the specification's scan type table is undefined, and an
-  AC refinement band with Se / 8 below Ss / 8 does not end until ABORT
-  (from a reading of the RTL, not simulated).
+- A band outside the specification's scan type table is undefined.
 - The cell count is about twice the plan's estimate, so the outline is
   423 x 106 um rather than the trial 354 x 88 um.
 - DC refinement scans run at 1.5 cycles a block (`FIGURE
