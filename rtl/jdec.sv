@@ -298,6 +298,7 @@ module jdec
   logic [2:0]   sb_first;
   logic [2:0]   sb_last;
   logic         sb_empty;
+  logic [7:0]   sb_mask;
   logic         ent_finished;
 
   jdec_entropy u_entropy (
@@ -349,6 +350,7 @@ module jdec
     .sb_first       (sb_first),
     .sb_last        (sb_last),
     .sb_empty       (sb_empty),
+    .sb_mask        (sb_mask),
     .ent_finished   (ent_finished),
     .ent_done       (ent_done),
     .ent_error      (ent_error),
@@ -418,6 +420,7 @@ module jdec
     .sb_first      (sb_first),
     .sb_last       (sb_last),
     .sb_empty      (sb_empty),
+    .sb_mask       (sb_mask),
     .ent_finished  (ent_finished),
     .ob_valid      (ob_valid),
     .ob_beat       (ob_beat),

@@ -55,6 +55,7 @@ module jdec_ccache
   input  logic [2:0]    sb_first,
   input  logic [2:0]    sb_last,
   input  logic          sb_empty,
+  input  logic [7:0]    sb_mask,
   input  logic          ent_finished,
 
   // dequantizer
@@ -117,6 +118,7 @@ module jdec_ccache
   logic [15:0]      rows;
   logic [2:0]       first_beat;
   logic [2:0]       last_beat;
+  logic [1:0]       span;
 
   // block counters
   logic [7:0]  allocated;
@@ -246,6 +248,7 @@ module jdec_ccache
 
     first_beat = outputting ? 3'd0 : scan_cfg.ss[5:3];
     last_beat = outputting ? 3'd7 : scan_cfg.se[5:3];
+    span = last_beat[1:0] - first_beat[1:0] + 2'd1;
   end
 
   // operation state
@@ -370,6 +373,7 @@ module jdec_ccache
     .discard     (discarding),
     .first_beat  (first_beat),
     .last_beat   (last_beat),
+    .span        (span),
     .fill_valid  (fill_valid),
     .fill_data   (fill_data),
     .fill_room   (fill_room),
@@ -466,12 +470,12 @@ module jdec_ccache
     if (out_issue) begin
       request_slot <= handed[6:0];
       request_beat <= out_beat;
-      request_group <= out_beat[1:0] + handed[1:0];
+      request_group <= cache_group(handed[1:0], out_beat[1:0], span);
       request_tag <= 1'b0;
     end else begin
       request_slot <= ld_slot;
       request_beat <= ld_beat;
-      request_group <= ld_beat[1:0] + ld_slot[1:0];
+      request_group <= cache_group(ld_slot[1:0], ld_beat[1:0], span);
       request_tag <= ld_tag;
     end
     request_meta <= {hand_component, hand_index, hand_mcu_last, hand_last};
@@ -531,7 +535,7 @@ module jdec_ccache
     if (st_valid && st_ready) begin
       store_slot <= st_slot;
       store_half <= st_beat[2];
-      store_group <= st_beat[1:0] + st_slot[1:0];
+      store_group <= cache_group(st_slot[1:0], st_beat[1:0], span);
       store_data <= st_data;
     end
   end
@@ -572,12 +576,14 @@ module jdec_ccache
     .stop           (state == ABORTING),
     .band_start     (scan_cfg.ss),
     .band_end       (scan_cfg.se),
+    .span           (span),
     .sb_valid       (sb_valid && scanning && ((state == RUN) || (state == ENDING))),
     .sb_ready       (drain_sb_ready),
     .sb_slot        (sb_slot),
     .sb_first       (sb_first),
     .sb_last        (sb_last),
     .sb_empty       (sb_empty),
+    .sb_mask        (sb_mask),
     .block_valid    (drain_block_valid),
     .block_address  (drain_block_address),
     .block_take     (drain_block_take),

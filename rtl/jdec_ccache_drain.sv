@@ -11,6 +11,7 @@ module jdec_ccache_drain (
   input  logic              stop,
   input  logic [5:0]        band_start,
   input  logic [5:0]        band_end,
+  input  logic [1:0]        span,
 
   // write-back handed over by the entropy decoder
   input  logic              sb_valid,
@@ -19,6 +20,7 @@ module jdec_ccache_drain (
   input  logic [2:0]        sb_first,
   input  logic [2:0]        sb_last,
   input  logic              sb_empty,
+  input  logic [7:0]        sb_mask,
 
   // block address from the drain sequencer
   input  logic              block_valid,
@@ -54,6 +56,10 @@ module jdec_ccache_drain (
   logic [6:0]  slot;
   logic [2:0]  beat;
   logic [2:0]  last;
+  logic [7:0]  mask;
+  logic        skip;
+  logic        read_skip;
+  logic        data_skip;
   logic        room;
   logic        issue;
   logic        ending;
@@ -75,11 +81,12 @@ module jdec_ccache_drain (
   // beat issue
   assign in_flight = {1'b0, read_valid} + {1'b0, data_valid} + {1'b0, beat_valid};
   assign room = ({1'b0, beat_count} + {2'd0, in_flight}) < 4'(WRITE_BUFFER);
-  assign request_valid = active && !zero && room && !stop;
+  assign skip = !mask[beat];
+  assign request_valid = active && !zero && !skip && room && !stop;
   assign request_pending = active && !zero;
-  assign request_group = beat[1:0] + slot[1:0];
+  assign request_group = jdec_pkg::cache_group(slot[1:0], beat[1:0], span);
   assign request_word = {slot, beat[2]};
-  assign issue = active && room && !stop && (zero || request_grant);
+  assign issue = active && room && !stop && (zero || skip || request_grant);
   assign ending = issue && (beat == last);
 
   // block intake
@@ -111,6 +118,7 @@ module jdec_ccache_drain (
       slot <= clearing ? 7'd0 : sb_slot;
       beat <= clearing ? 3'd0 : sb_first;
       last <= clearing ? 3'd7 : sb_last;
+      mask <= clearing ? 8'hff : sb_mask;
     end else if (issue) begin
       beat <= beat + 3'd1;
     end
@@ -131,9 +139,11 @@ module jdec_ccache_drain (
 
   always_ff @(posedge clk) begin
     read_zero <= zero;
+    read_skip <= skip;
     read_group <= request_group;
     read_beat <= beat;
     data_zero <= read_zero;
+    data_skip <= read_skip;
     data_group <= read_group;
     data_beat <= read_beat;
   end
@@ -148,8 +158,8 @@ module jdec_ccache_drain (
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      beat_data <= data_zero ? 128'd0 : group_data[data_group];
-      beat_strobe <= data_zero ? 16'hffff : band_strobe;
+      beat_data <= (data_zero || data_skip) ? 128'd0 : group_data[data_group];
+      beat_strobe <= data_zero ? 16'hffff : (data_skip ? 16'h0000 : band_strobe);
     end
   end
 

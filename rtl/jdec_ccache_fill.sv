@@ -11,6 +11,7 @@ module jdec_ccache_fill (
   input  logic               discard,
   input  logic [2:0]         first_beat,
   input  logic [2:0]         last_beat,
+  input  logic [1:0]         span,
 
   // R beats from the AXI4 manager
   input  logic               fill_valid,
@@ -58,8 +59,8 @@ module jdec_ccache_fill (
 
   assign beat_valid[0] = (count != 3'd0);
   assign beat_valid[1] = (count > 3'd1);
-  assign beat_group[0] = beat[1:0] + slot[1:0];
-  assign beat_group[1] = second_beat[1:0] + second_slot[1:0];
+  assign beat_group[0] = jdec_pkg::cache_group(slot[1:0], beat[1:0], span);
+  assign beat_group[1] = jdec_pkg::cache_group(second_slot[1:0], second_beat[1:0], span);
   assign beat_word[0] = {slot, beat[2]};
   assign beat_word[1] = {second_slot, second_beat[2]};
   assign beat_data[0] = entry[head];

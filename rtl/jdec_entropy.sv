@@ -70,6 +70,7 @@ module jdec_entropy
   output logic [2:0]   sb_first,
   output logic [2:0]   sb_last,
   output logic         sb_empty,
+  output logic [7:0]   sb_mask,
   output logic         ent_finished,
 
   // scan result
@@ -224,6 +225,7 @@ module jdec_entropy
   logic [SEAL_ENTRIES-1:0][2:0] seal_first_q;
   logic [SEAL_ENTRIES-1:0][2:0] seal_last_q;
   logic [SEAL_ENTRIES-1:0]      seal_empty_q;
+  logic [SEAL_ENTRIES-1:0][7:0] seal_mask_q;
   logic [SEAL_ENTRIES-1:0][6:0] seal_mark_q;
   logic [1:0]       seal_write_q;
   logic [1:0]       seal_read_q;
@@ -1326,6 +1328,7 @@ module jdec_entropy
       sb_first = seal_first_q[seal_read_q];
       sb_last = seal_last_q[seal_read_q];
       sb_empty = seal_empty_q[seal_read_q];
+      sb_mask = seal_mask_q[seal_read_q];
     end else begin
       st_valid = (dc_store_ptr_q != dc_push_ptr_q);
       st_slot = dc_slot_q[dc_store_ptr_q[1:0]];
@@ -1336,6 +1339,7 @@ module jdec_entropy
       sb_first = 3'd0;
       sb_last = 3'd0;
       sb_empty = 1'b0;
+      sb_mask = 8'h01;
     end
   end
 
@@ -1552,9 +1556,23 @@ module jdec_entropy
       end
 
       if (settle_q[i]) begin
+        logic [2:0] modified_low;
+        logic [2:0] modified_high;
         logic       written_now;
         logic [2:0] low_now;
         logic [2:0] high_now;
+        modified_low = 3'd0;
+        modified_high = 3'd0;
+        for (int j = 7; j >= 0; j--) begin
+          if (modified_now[i][j]) begin
+            modified_low = 3'(j);
+          end
+        end
+        for (int j = 0; j < 8; j++) begin
+          if (modified_now[i][j]) begin
+            modified_high = 3'(j);
+          end
+        end
         written_now = written_q[i] || (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i));
         low_now = written_q[i] ? beat_low_q[i] : x_index_q[5:3];
         high_now = (x_kind_q == X_AC_FIRST && x_tag_q == 1'(i)) ? x_index_q[5:3] : beat_high_q[i];
@@ -1568,9 +1586,9 @@ module jdec_entropy
           wb_empty_q[i] <= !written_now;
         end else begin
           wb_mask_q[i] <= modified_now[i];
-          wb_first_q[i] <= fetch_first_q;
-          wb_last_q[i] <= fetch_last_q;
-          wb_empty_q[i] <= 1'b0;
+          wb_first_q[i] <= modified_low;
+          wb_last_q[i] <= modified_high;
+          wb_empty_q[i] <= (modified_now[i] == 8'd0);
         end
       end
     end
@@ -1588,6 +1606,7 @@ module jdec_entropy
       seal_first_q[seal_write_q] <= wb_first_q[copy_ptr_q];
       seal_last_q[seal_write_q] <= wb_last_q[copy_ptr_q];
       seal_empty_q[seal_write_q] <= wb_empty_q[copy_ptr_q];
+      seal_mask_q[seal_write_q] <= wb_mask_q[copy_ptr_q];
       seal_mark_q[seal_write_q] <= copies_q + {6'd0, copy};
     end
   end

@@ -72,4 +72,12 @@ package jdec_pkg;
     CAUSE_BAD_CODE = 2'd3
   } error_cause_t;
 
+  // Bank group of a beat (its low two bits) of cache slot `slot` in an operation whose
+  // blocks span `span` beats (mod 4): the beats of consecutive slots follow
+  // one another around the four groups without a jump at a block change.
+  function automatic logic [1:0] cache_group(input logic [1:0] slot, input logic [1:0] beat,
+                                             input logic [1:0] span);
+    return beat + 2'(slot * span);
+  endfunction
+
 endpackage

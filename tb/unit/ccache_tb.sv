@@ -54,6 +54,7 @@ module ccache_tb;
   logic [2:0]   sb_first = '0;
   logic [2:0]   sb_last = '0;
   logic         sb_empty = 1'b0;
+  logic [7:0]   sb_mask = '0;
   logic         ent_finished = 1'b0;
 
   // dequantizer side
@@ -152,6 +153,7 @@ module ccache_tb;
     .sb_first      (sb_first),
     .sb_last       (sb_last),
     .sb_empty      (sb_empty),
+    .sb_mask       (sb_mask),
     .ent_finished  (ent_finished),
     .ob_valid      (ob_valid),
     .ob_beat       (ob_beat),
@@ -568,6 +570,7 @@ module ccache_tb;
     logic [2:0]  first;
     logic [2:0]  last;
     logic        empty;
+    logic [7:0]  mask;
     logic [31:0] stores_before;
   } handback_t;
 
@@ -608,11 +611,15 @@ module ccache_tb;
     end
   endtask
 
-  // beats that a block writes back, and its hand-back
+  // beats that a block writes back, and its hand-back. An AC refinement
+  // block writes back only the beats that it changes: here every beat but
+  // those with (block + beat) % 3 == 0, so some blocks skip beats inside
+  // their span and some one-beat blocks write nothing.
   task automatic queue_write_back(input int block, input logic [6:0] slot);
     int first;
     int last;
     bit empty;
+    logic [7:0] mask;
     first = int'(scan_cfg.ss[5:3]);
     last = int'(scan_cfg.se[5:3]);
     empty = 1'b0;
@@ -623,9 +630,24 @@ module ccache_tb;
         first = first + 1;
       end
     end
+    mask = 8'd0;
+    for (int beat = first; beat <= last; beat++) begin
+      mask[beat] = !empty && !(decode == DECODE_AC_REFINE && ((block + beat) % 3) == 0);
+    end
+    if (decode == DECODE_AC_REFINE) begin
+      empty = (mask == 8'd0);
+      for (int beat = 7; beat >= 0; beat--)
+        if (mask[beat])
+          first = beat;
+      for (int beat = 0; beat < 8; beat++)
+        if (mask[beat])
+          last = beat;
+    end
     if (!empty) begin
       for (int beat = first; beat <= last; beat++) begin
         logic [127:0] data;
+        if (!mask[beat])
+          continue;
         case (decode)
           DECODE_DC_REFINE: begin
             data = {~work[slot][beat][127:16],
@@ -643,7 +665,7 @@ module ccache_tb;
         stores_queued++;
       end
     end
-    handback_queue.push_back('{slot: slot, first: 3'(first), last: 3'(last), empty: empty,
+    handback_queue.push_back('{slot: slot, first: 3'(first), last: 3'(last), empty: empty, mask: mask,
                                stores_before: 32'(stores_queued)});
   endtask
 
@@ -762,6 +784,7 @@ module ccache_tb;
         sb_first <= handback_queue[0].first;
         sb_last <= handback_queue[0].last;
         sb_empty <= handback_queue[0].empty;
+        sb_mask <= handback_queue[0].mask;
       end else begin
         sb_valid <= 1'b0;
       end
@@ -1030,7 +1053,7 @@ module ccache_tb;
 
     // hand it back and end the scan
     @(negedge clk);
-    handback_queue.push_back('{slot: 7'd0, first: 3'd3, last: 3'd3, empty: 1'b0,
+    handback_queue.push_back('{slot: 7'd0, first: 3'd3, last: 3'd3, empty: 1'b0, mask: 8'h08,
                                stores_before: 32'd1});
     finish_scan("latency scan", 1000);
     check_store("latency scan");

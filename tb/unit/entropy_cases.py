@@ -684,11 +684,15 @@ def written_beats(case, n):
             return 0, 0, 0, 1
         first, last = min(nonzero), max(nonzero)
         return ((1 << (last + 1)) - 1) & ~((1 << first) - 1), first, last, 0
+    # a refinement block writes the beats from the first to the last that it changes
     mask = 0
     for k in band:
         if before[k] != after[k]:
             mask |= 1 << (k // 8)
-    return mask, scan['ss'] // 8, scan['se'] // 8, 0
+    if not mask:
+        return 0, 0, 0, 1
+    changed = [j for j in range(8) if mask >> j & 1]
+    return mask, min(changed), max(changed), 0
 
 
 def write_case(case, path):

@@ -69,6 +69,7 @@ module entropy_tb;
   logic [2:0]   sb_first;
   logic [2:0]   sb_last;
   logic         sb_empty;
+  logic [7:0]   sb_mask;
   logic         ent_finished;
   logic         ent_done;
   error_cause_t ent_error;
@@ -145,6 +146,7 @@ module entropy_tb;
     .sb_first       (sb_first),
     .sb_last        (sb_last),
     .sb_empty       (sb_empty),
+    .sb_mask        (sb_mask),
     .ent_finished   (ent_finished),
     .ent_done       (ent_done),
     .ent_error      (ent_error),
@@ -280,6 +282,10 @@ module entropy_tb;
       end
       if (stored_beats[sb_slot] !== expect_beats[n]) begin
         fail($sformatf("block %0d: beats %b stored, expected %b", n, stored_beats[sb_slot], expect_beats[n]));
+      end
+      // the drain reads the stored beats and sends the others without strobes
+      if (!sb_empty && sb_mask !== expect_beats[n]) begin
+        fail($sformatf("block %0d: beats %b marked for the drain, expected %b", n, sb_mask, expect_beats[n]));
       end
       sent = 8'd0;
       for (int j = int'(sb_first); j <= int'(sb_last); j++) begin
