@@ -2,7 +2,7 @@
 
 Besides the cases that the case folder's README lists, three serve the
 bench's added tests. rates holds short-block rate pairs, a short and a long
-greyscale frame for each of twelve shapes, and lists them in pairs.hex.
+greyscale frame for each of 28 shapes, and lists them in pairs.hex.
 refine_bands refines AC bands of every fetch width, one to eight beats, in
 frames of 48 blocks in one row. reset_output is a 4:2:0 frame whose store
 holds its coefficients from the start, with just an output pass.
@@ -462,7 +462,11 @@ def wide():
 # others AC refinement scans. Shapes 3 to 8 refine history coefficients
 # alone, so their blocks lie in EOB runs. Shapes 9 to 11 hold new
 # coefficients alone, each coded as one symbol, and each block ends by
-# placing one at Se, with no EOB. Every shape draws its blocks from one
+# placing one at Se, with no EOB. Shapes 12 to 27 are dense refinement
+# blocks of history coefficients at fixed positions, one or two more than the
+# band's fetched beats and spread one or two a beat over bands of 3, 4, 7 and
+# 8 beats, each with random correction bits (about half of them 1) and with
+# every correction bit 1. Every shape draws its blocks from one
 # random stream in turn, so new shapes go at the end to leave the earlier
 # pairs as they are.
 SHORT_RATE_ROWS = 6
@@ -483,6 +487,17 @@ def history_block(rng, count, low, high):
     return block
 
 
+def fixed_history_block(rng, positions, all_ones):
+    """History coefficients at the given k and nowhere else; each correction
+    bit (bit 0 of the magnitude) is 1 when all_ones is set and random
+    otherwise."""
+    block = [0] * 64
+    for k in positions:
+        magnitude = 2 * rng.randrange(1, 128) + (1 if all_ones else rng.randrange(2))
+        block[k] = rng.choice([1, -1]) * magnitude
+    return block
+
+
 def new_coefficient_block(rng, low, high):
     """Magnitude 1 at every k of the band: a history scan with Al = 1 codes
     them as zero, so each is a new coefficient of the refinement."""
@@ -498,6 +513,28 @@ def history_shape(rng, se, count, high):
             lambda column: history_block(rng, count, 1, high),
             lambda column: history_block(rng, count, 1, high),
             (None, count))
+
+
+def dense_shape(rng, se, positions, all_ones):
+    """Band 1 to se, history coefficients at the given positions only."""
+    return (Scan([0], 1, se, 1, 0), Scan([0], 1, se, 0, 1),
+            lambda column: fixed_history_block(rng, positions, all_ones),
+            lambda column: fixed_history_block(rng, positions, all_ones),
+            (None, len(positions)))
+
+
+# Dense shapes: band end, then the history positions, with one bit more than
+# beats and with two more.
+DENSE_SHAPES = [
+    (23, [1, 8, 15, 23]),
+    (23, [1, 8, 15, 16, 22, 23]),
+    (31, [1, 8, 15, 16, 24]),
+    (31, [1, 8, 15, 16, 24, 31]),
+    (55, [1, 8, 16, 24, 31, 39, 47, 55]),
+    (55, [1, 8, 15, 16, 24, 32, 39, 47, 55]),
+    (63, [1, 8, 16, 24, 32, 40, 48, 56, 63]),
+    (63, [1, 8, 15, 16, 24, 32, 40, 47, 48, 56]),
+]
 
 
 def new_coefficient_shape(rng, low, high):
@@ -535,7 +572,8 @@ def short_rate_shapes(rng):
         new_coefficient_shape(rng, 10, 10),
         new_coefficient_shape(rng, 46, 46),
         new_coefficient_shape(rng, 1, 7),
-    ]
+    ] + [dense_shape(rng, se, positions, all_ones)
+         for se, positions in DENSE_SHAPES for all_ones in (False, True)]
 
 
 def shared_tables(encoder, scan, frames):
