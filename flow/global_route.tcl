@@ -15,8 +15,15 @@ load_stage 6_cts
 # decoder's write-back queue single edges of M2 and M6 in the cache channels
 # ran one track over (route-12); without the reserve none does, and
 # detailed routing ends with no violation.
+#
+# M4 keeps 0.05 back. With the cache's beat-to-group map following the
+# block's beat count (release 3.3), one M4 edge at the north end of bank
+# group 0's pin channel, in the die's top row of gcells, stayed a track over
+# its 0.10 capacity through every incremental round (route-18); 0.05 gives
+# that edge three more tracks.
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2 0.0
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.0
 
 # The AC value SRAM stands alone on the south edge, and nets between the
