@@ -290,7 +290,8 @@ responses                        expected in order; bit 1 of ``rresp`` and
                                  ``bresp`` checked (release 1.1), bit 0 not
                                  read
 write strobes                    exactly the coefficients of the scan's band;
-                                 all set for the clear
+                                 all set for the clear; none on an unchanged
+                                 beat inside an AC refinement burst
 ordering                         no address read that the same operation
                                  wrote; every B response waited for before
                                  DONE
@@ -306,6 +307,25 @@ expects no response to an earlier request after that reset. The port has no
 lock, cache, protection, QoS, region or user signals, and the
 interconnect supplies its own values for them.
 
+Changes from release 3.2
+------------------------
+
+Release 3.3 mends the cycles that dense AC refinement blocks lost in the
+coefficient cache, and is laid out again from the same floorplan script:
+
+* Dense refinement blocks, with more correction bits than fetched beats,
+  take one cycle a correction bit wherever their bits lie; release 3.2 took
+  up to 1.29 on blocks whose bits were spread over 3 to 8 beats. The cache's
+  bank groups now follow the beats of consecutive blocks without a jump,
+  and only changed beats are written back and read by the drain.
+* AC refinement scans write only the beats from the first that a block
+  changes to the last, with zero strobes on an unchanged beat between them,
+  and no burst for a block that they leave unchanged. The chip sees fewer
+  and shorter write bursts, and W beats with no strobe set; the values left
+  in DRAM are the same. No other cycle count of the rates test changed.
+* Ports, pins, pin order, registers, reset values and port budgets are
+  release 3.2's.
+
 Changes from release 3.1
 ------------------------
 
@@ -319,8 +339,11 @@ refinement scans, and is laid out again from the same floorplan script:
 * A refinement block that ends by placing a coefficient at Se costs no
   extra cycle, so blocks of new coefficients alone take two cycles a symbol;
   release 3.1 took 4.0 with one coefficient a block and 2.14 with seven.
-* DC refinement scans take 1.5 cycles a block instead of 3.0. No other
-  cycle count changed.
+* DC refinement scans take 1.5 cycles a block instead of 3.0. Dense
+  refinement blocks whose correction bits are spread over 3 to 8 fetched
+  beats still took up to about 1.3 cycles a correction bit, some of them
+  more than in release 3.1 (see `Changes from release 3.2`_); the other
+  rates of the rates test were unchanged.
 * Ports, pins, pin order, registers, reset values and port budgets are
   release 3.1's. The design has about 800 more flops (20,482 in all), and
   the macros of the entropy decoder, the cache and the dequantizer moved

@@ -110,7 +110,7 @@ type                       band                  fetched beats            writte
 DC first                   Ss = Se = 0, Ah = 0   none                     beat 0
 DC refinement              Ss = Se = 0, Ah > 0   beat 0                   beat 0
 AC first                   1 <= Ss <= Se, Ah = 0 none                     first to last nonzero
-AC refinement              1 <= Ss <= Se, Ah > 0 Ss / 8 to Se / 8         Ss / 8 to Se / 8
+AC refinement              1 <= Ss <= Se, Ah > 0 Ss / 8 to Se / 8         first to last changed
 ========================== ===================== ======================== =====================
 
 Writes carry AXI write strobes for exactly the band's coefficients, so a scan
@@ -119,7 +119,10 @@ the beats from the one holding its first nonzero coefficient to the one
 holding its last, and nothing for a block with no nonzero coefficient in the
 band: the clear has already zeroed the rest. This keeps sparse first scans,
 whose blocks often have a single symbol and an end of band, at the symbol
-rate.
+rate. An AC refinement scan writes only the beats from the first that the
+block changes to the last, an unchanged beat between them with zero
+strobes, and nothing for a block that it leaves unchanged: DRAM already
+holds every beat as it was fetched.
 
 Decoding follows T.81 Annex G.1.2 bit for bit:
 
@@ -508,7 +511,9 @@ st_valid/ready       (from the decoder) write of beat ``st_beat`` of slot
                      ``st_slot`` with ``st_data`` (7, 3 and 128 bits)
 sb_valid/ready       (from the decoder) the block's write-back, after its beats:
                      ``sb_slot``, the first and last beat to send to DRAM
-                     (``sb_first``, ``sb_last``), or ``sb_empty``
+                     (``sb_first``, ``sb_last``), or ``sb_empty``, and
+                     ``sb_mask`` (8 bits), the beats written back; the drain
+                     reads those and sends the others with zero strobes
 ent_finished   1     (from the decoder) level, from the last block's hand-back or
                      the error until the next start or abort; the cache then
                      quiesces
@@ -585,9 +590,13 @@ Memories and the cache
 
 The coefficient cache holds 128 blocks in four bank groups. Each group is a
 pair of 256 x 64 macros side by side at one address, 256 x 128 bits. Beat k
-of cache slot b lives in group ``(k + b) mod 4`` at word ``2b + k / 4``, so
-consecutive blocks' DC beats fall in different groups. Slots are used in
-ring order: block n of an operation goes to slot n mod 128.
+of cache slot b lives in group ``(k + b * n) mod 4`` at word ``2b + k / 4``,
+where n is the operation's beats a block (Se / 8 - Ss / 8 + 1 in a scan, 8
+in the output pass). The beats of consecutive blocks thus follow one another
+around the four groups with no jump at a block change, so every stream
+that walks them at one beat a cycle keeps its own group, and consecutive
+blocks' DC beats fall in different groups. Slots are used in ring order:
+block n of an operation goes to slot n mod 128.
 
 Each group is arbitrated on its own, one access a cycle, between the read
 (to a working register or the dequantizer), the fill (R beats from DRAM,
@@ -624,9 +633,17 @@ refinement scans alike, and one correction bit per cycle on AC refinement
 scans. Block changes cost no cycle: one working register is decoded while
 the other is written back and reloaded. Short blocks keep the rates too: an
 EOB alone, a coefficient and an EOB, a band of one coefficient, refinement
-blocks of two or more correction bits in a one-beat band, and refinement
-blocks of new coefficients alone that end at Se (the testbench's rates
-test).
+blocks of two or more correction bits in a one-beat band, dense refinement
+blocks with one or two correction bits more than fetched beats spread over
+bands of 3 to 8 beats, and refinement blocks of new coefficients alone that
+end at Se (the testbench's rates test).
+
+A dense refinement block of n fetched beats takes n + 1 or more cycles, and
+in that time the cache serves n reads, n fills, a write-back of each changed
+beat and a drain read of each changed beat. Because the beats of
+consecutive blocks follow one another around the groups, these streams
+rarely meet, and because unchanged beats are neither written back nor read
+by the drain, the drain keeps up with the decoder.
 
 Each register takes its next two blocks from the cache while it still
 decodes its current one, and in a refinement scan their beats are read at
@@ -640,7 +657,7 @@ the cache. A block's write-back starts in the cycle its last write lands,
 and that write is merged into the copied beat. The next block becomes
 current once all its beats are loaded and the block before it has been
 sealed, so a register can start a block three cycles after its last one
-ended. The DRAM writes are the scan type's written beats as before. In a
+ended. The DRAM writes are the scan type's written beats. In a
 first scan each beat is cleared as it is copied, so a register needs no
 whole clear between blocks.
 
