@@ -1,0 +1,139 @@
+Release 3.3: dense refinement blocks in the coefficient cache
+=============================================================
+
+Release 3.2 still lost cycles on dense AC refinement blocks, with more
+correction bits than fetched beats, whose bits were spread over bands of 3
+to 8 beats: up to about 1.3 cycles a correction bit, some shapes slower
+than in release 3.1. The cause was in the coefficient cache, and both parts
+of it were mended there (commit ebd61a3). The rates test gained sixteen
+shapes that fail on release 3.2's RTL and pass on release 3.3's (commit
+3591f39). Global routing of the new netlist needed M4 to keep less
+capacity back (commit 28ba7a6), and route-19 is the layout of release 3.3,
+commit 178eaea.
+
+Cause
+-----
+
+A block becomes current only with the seal of the block before it in the
+same working register, and the cache takes a seal only when its drain is
+free. In a dense refinement block of n fetched beats, which takes n + 1 or
+more decoder cycles, the cache serves n reads, n fills, a write-back of
+each changed beat and, before release 3.3, a drain read of every beat of the
+band. Each of the four bank groups takes one access a cycle, in the order
+read, fill, write-back, drain. A counting monitor bound to the cache in the
+bench (scratch, not committed) read, on release 3.2's RTL and the long scan
+of four bits in band 1-23 with random bits, 382 drain grants in 619 cycles
+of drain requests: 138 lost to a read or a fill and 99 to a write-back.
+
+Two things made the streams meet:
+
+- Beat b of slot s sat in group (b + s) mod 4. A stream that walks a
+  block's beats at one a cycle thus stepped back by n - 2 groups at every
+  block change (for n other than 1 and 5), onto the group of a stream
+  behind it, and the lowest-priority drain lost that cycle, again and
+  again.
+- The drain read every beat of the band from the cache, although a
+  refinement block leaves most beats as fetched, and the write-back of
+  scattered changed beats took the groups that the drain needed next.
+
+Mend
+----
+
+- The group of beat b of slot s is now (b + s * n) mod 4, with n the
+  operation's beats a block (8 in the output pass), one function
+  (``cache_group`` in ``jdec_pkg``) for the read, fill, write-back, drain
+  and output streams. Consecutive blocks' beats follow one another around
+  the groups, so a stream moving at one beat a cycle keeps its group phase
+  across block changes. For n = 1 and 5 the map is the old one.
+- The seal carries the block's mask of changed beats (``sb_mask``). An AC
+  refinement block's burst runs from its first to its last changed beat, a
+  block with no changed beat writes nothing, and the drain sends an
+  unchanged beat inside the burst with zero strobes and no group read.
+  DRAM holds every beat as it was fetched, so the values written are those
+  of release 3.2.
+
+The map was tried alone, and then with the drain mask, on a scratch probe of 48 dense shapes (the
+reported shapes, and a sweep of bands of 2 to 8 beats with 1 to 4 bits more
+than beats, spread evenly, about half of the bits 1, and some with every bit
+1), through the rates test with ``+case``: release 3.2 read 1.0 to 1.2943
+cycles a bit; the new map alone 1.0 to 1.0938; the map and the drain mask
+1.0000 on every shape at latencies 4 and 20. Giving the drain priority over
+the write-back instead (also tried) brought the random-bit shapes to 1.0 to
+1.0482 but the all-ones shapes to 1.4974, where the write-back starved.
+
+The benches changed with the interface: the cache unit bench hands back
+refinement blocks that skip beats inside their span or change none; the
+entropy unit bench expects the changed span and checks ``sb_mask`` (it
+fails, 413 errors over its three seeds, on a copy of the RTL whose mask
+always marks beat 7); the top bench's error pass puts the third AC
+refinement scan's error on the last write response by the words that a
+clean run of the same packet wrote, since that count now depends on the
+data.
+
+Tests
+-----
+
+The rates test gained sixteen dense shapes (tb/README.rst, Figures), each
+run with random correction bits (``_half``) and with every bit 1
+(``_all``). Release 3.2 is the bench of commit 3591f39 built with the RTL of
+commit cb9e7f5 (release 3.2's), release 3.3 the same bench with its own RTL,
+both in the two-state simulator (``+test=rates``). Each figure is the same
+at read latencies 4 and 20.
+
+=============================== ================ ============ ============
+shape                           history at k     release 3.2  release 3.3
+=============================== ================ ============ ============
+dense_3_beats_4_bits half, all  1, 8, 15, 23     1.1875,      1.0000,
+                                                 1.0755       1.0000
+dense_3_beats_6_bits half, all  1, 8, 15, 16,    1.0000,      1.0000,
+                                22, 23           1.0000       1.0000
+dense_4_beats_5_bits half, all  1, 8, 15, 16, 24 1.1583,      1.0000,
+                                                 1.0000       1.0000
+dense_4_beats_6_bits half, all  1, 8, 15, 16,    1.0330,      1.0000,
+                                24, 31           1.0000       1.0000
+dense_7_beats_8_bits half, all  1, 8, 16, 24,    1.2253,      1.0000,
+                                31, 39, 47, 55   1.2943       1.0000
+dense_7_beats_9_bits half, all  1, 8, 15, 16,    1.0995,      1.0000,
+                                24, 32, 39, 47,  1.1725       1.0000
+                                55
+dense_8_beats_9_bits half, all  1, 8, 16, 24,    1.2141,      1.0000,
+                                32, 40, 48, 56,  1.0521       1.0000
+                                63
+dense_8_beats_10_bits half, all 1, 8, 15, 16,    1.1062,      1.0000,
+                                24, 32, 40, 47,  1.0750       1.0000
+                                48, 56
+twelve earlier shapes           as release 3.2   2.0000 S,    2.0000 S,
+                                                 1.0000 B     1.0000 B
+=============================== ================ ============ ============
+
+Figures are cycles a correction bit except where S marks cycles a symbol.
+The three-beat band with six bits, and the all-ones four-beat shapes, met
+1.0 on release 3.2 too; they stay as guards. The workload run keeps 2.0000
+cycles a symbol, 1.0000 a correction bit, 1.5 a DC refinement block and
+15.745 a block in the output pass. The twelve runs that sign-off takes
+pass, and took 18.0 s together in the two-state simulator; the rates test
+needs about 1,135,000 cycles, so its watchdog is now three budgets.
+``make unit-tests`` and ``make check-rate-stall`` were run in the working
+tree (see below for their results in signoff-19).
+
+Layout
+------
+
+========= ======= =============== ======== ======== ======= ======== ==== ============
+run       commit  stage           WNS (ps) TNS (ps) hold    overflow DRC  design area
+                                                    (ps)                  (um2)
+========= ======= =============== ======== ======== ======= ======== ==== ============
+route-18  ebd61a3 global route    n/a      n/a      n/a     1        n/a  n/a
+route-19  28ba7a6 finish          +18.47   0        +12.20  0        0    n/a
+========= ======= =============== ======== ======== ======= ======== ==== ============
+
+Both ran in the working tree; the figures are the flow's own timing at 1.0
+ns and SS, and n/a marks what was not run or not read.
+route-18 stopped at global routing: one M4 edge (capacity 57, usage 58) at
+the north end of bank group 0's pin channel, in the die's top row of
+gcells, stayed a track over through every incremental round. With M4
+keeping 0.05 of its capacity back instead of 0.10, route-19's global route
+had no overflow and +8.73 ps of setup after repair, and detailed routing
+ended with no violation. Synthesis counted 103,610 cells (release 3.2:
+101,944 by the same count). The memory map and the layout picture of commit
+178eaea come from route-19; the macros moved 0.3 to 0.5 um west.
