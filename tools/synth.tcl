@@ -41,9 +41,12 @@ read_rtl -top $top {*}$rtl_files
 source flow/grade.tcl
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesis aims 5% past the layout's late derate: its estimate of the
-# dequantizer's and IDCT's adder chains ran about 1% short of placement.
-set_timing_derate -late -cell_delay 1.10
+# Synthesis aims 1% past the layout's late derate (1.05), since its estimate
+# of the dequantizer's and IDCT's adder chains ran about 1% short of
+# placement. It aimed 5% past until release 3.2; with release 3.3's netlist
+# the placed cells filled 58.36% of the frozen core, over the floorplan
+# check's 58%, and aiming 1% past takes 192 um2 off the netlist.
+set_timing_derate -late -cell_delay 1.06
 
 # stages guide the equivalence check
 synthesize -stages $out_dir/stages
