@@ -99,6 +99,10 @@ ci-6                      9f23d8a CI             n/a      n/a      n/a     n/a  
 signoff-18                9f23d8a sign-off       +16.5    0        +11.7   0        0         17,577
 route-18                  ebd61a3 global route   n/a      n/a      n/a     1        not run   n/a
 route-19                  28ba7a6 finish         +18.5    0        +12.2   0        0         n/a
+ci-7                      178eaea CI             n/a      n/a      n/a     n/a      n/a       n/a
+signoff-19                178eaea stopped        n/a      n/a      n/a     n/a      n/a       n/a
+route-20                  draft   finish         +13.7    0        +11.9   0        0         n/a
+route-21                  draft   finish         +15.2    0        +11.7   0        0         n/a
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -135,7 +139,8 @@ Records:
   and the unit bench test that catches mutant 12.
 * ``release_3_3.rst``: release 3.3, dense refinement blocks in the
   coefficient cache, the beat-to-group map and the drain's beat mask, the
-  sixteen dense shapes of the rates test, route-18 and route-19.
+  sixteen dense shapes of the rates test, the synthesis margin, route-18 to
+  route-21, ci-7 and signoff-19.
 * ``release_3_2.rst``: release 3.2, the two block-change losses in AC
   refinement scans, their tests, the AXI4 manager's counts, route-14 to
   route-17 and signoff-16 to signoff-18.

@@ -8,8 +8,8 @@ than in release 3.1. The cause was in the coefficient cache, and both parts
 of it were mended there (commit ebd61a3). The rates test gained sixteen
 shapes that fail on release 3.2's RTL and pass on release 3.3's (commit
 3591f39). Global routing of the new netlist needed M4 to keep less
-capacity back (commit 28ba7a6), and route-19 is the layout of release 3.3,
-commit 178eaea.
+capacity back (commit 28ba7a6), and synthesis a smaller timing margin to fit
+the floorplan check (commit 1e34dcd); route-21 is the layout of release 3.3.
 
 Cause
 -----
@@ -125,15 +125,34 @@ run       commit  stage           WNS (ps) TNS (ps) hold    overflow DRC  design
 ========= ======= =============== ======== ======== ======= ======== ==== ============
 route-18  ebd61a3 global route    n/a      n/a      n/a     1        n/a  n/a
 route-19  28ba7a6 finish          +18.47   0        +12.20  0        0    n/a
+route-20  draft   finish          +13.70   0        +11.92  0        0    n/a
+route-21  draft   finish          +15.18   0        +11.67  0        0    n/a
 ========= ======= =============== ======== ======== ======= ======== ==== ============
 
-Both ran in the working tree; the figures are the flow's own timing at 1.0
-ns and SS, and n/a marks what was not run or not read.
+route-18 and route-19 ran in the working tree, route-20 and route-21 in
+clones with the synthesis derate changed (route-20 at 1.05, not committed);
+the figures are the flow's own timing at 1.0 ns and SS, and n/a marks what
+was not run or not read.
 route-18 stopped at global routing: one M4 edge (capacity 57, usage 58) at
 the north end of bank group 0's pin channel, in the die's top row of
 gcells, stayed a track over through every incremental round. With M4
 keeping 0.05 of its capacity back instead of 0.10, route-19's global route
 had no overflow and +8.73 ps of setup after repair, and detailed routing
 ended with no violation. Synthesis counted 103,610 cells (release 3.2:
-101,944 by the same count). The memory map and the layout picture of commit
-178eaea come from route-19; the macros moved 0.3 to 0.5 um west.
+101,944 by the same count).
+
+The CI run on commit 178eaea (ci-7) then failed the project's floorplan
+check: the placed cells and macros filled 58.36% of the frozen core (24,825
+um2 of 42,541), over its 58% (release 3.2: 57.91%). Of the 134 um2 that
+synthesis added, about 84 um2 are the entropy decoder's and the cache's
+(the seal mask, the drain's mask and the group selects) and 57 um2 the
+IDCT's, whose RTL did not change. A ``make signoff`` on that commit
+(signoff-19) was stopped in its first sign-off run. Synthesis had aimed 5%
+past the layout's late derate; with 1% past (``set_timing_derate -late
+1.06``, commit 1e34dcd), the margin that its short estimate of the adder
+chains needs, it gives 101,654 cells and 22,189 um2 with macros (192
+less), and route-21 fills 57.95% after placement, routes with no overflow
+or violation and keeps +15.18 ps at 1 GHz. At 1.05 (route-20) the fill was
+57.87% and the slack +13.70 ps. The memory map and the layout picture of
+release 3.3 come from route-21; its macros sit 0.4 to 0.7 um east of
+route-17's.

@@ -9,7 +9,7 @@ YCbCr MCU tiles. It is hardened flat as one level, `jdec`, on ASAP7, with
 about 102,000 cells and 15 SRAM macros, and one layout is sold at two core
 clock grades, 900 MHz and 1 GHz.
 
-![Routed layout of release 3.3 (route-19): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
+![Routed layout of release 3.3 (route-21): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
 
 **Release 3.2, commit 9f23d8a: SIGNOFF PASS at both grades, from one `make
 signoff` in a clean clone (signoff-18).** Release 3.2 mends the two cases in
