@@ -1,8 +1,9 @@
 """Writes the top-level testbench's cases: python3 -m model.gen_cases --out tests/cases
 
-Besides the cases that the case folder's README lists, three serve the
+Besides the cases that the case folder's README lists, four serve the
 bench's added tests. rates holds short-block rate pairs, a short and a long
-greyscale frame for each of 28 shapes, and lists them in pairs.hex.
+greyscale frame for each of twelve shapes, and lists them in pairs.hex;
+dense_rates holds sixteen more shapes the same way.
 refine_bands refines AC bands of every fetch width, one to eight beats, in
 frames of 48 blocks in one row. reset_output is a 4:2:0 frame whose store
 holds its coefficients from the start, with just an output pass.
@@ -462,11 +463,11 @@ def wide():
 # others AC refinement scans. Shapes 3 to 8 refine history coefficients
 # alone, so their blocks lie in EOB runs. Shapes 9 to 11 hold new
 # coefficients alone, each coded as one symbol, and each block ends by
-# placing one at Se, with no EOB. Shapes 12 to 27 are dense refinement
-# blocks of history coefficients at fixed positions, one or two more than the
-# band's fetched beats and spread one or two a beat over bands of 3, 4, 7 and
-# 8 beats, each with random correction bits (about half of them 1) and with
-# every correction bit 1. Every shape draws its blocks from one
+# placing one at Se, with no EOB. The dense_rates case holds shapes 12 to
+# 27, dense refinement blocks of history coefficients at fixed positions, one
+# or two more than the band's fetched beats and spread one or two a beat over
+# bands of 3, 4, 7 and 8 beats, each with random correction bits (about half
+# of them 1) and with every correction bit 1. Every shape draws its blocks from one
 # random stream in turn, so new shapes go at the end to leave the earlier
 # pairs as they are.
 SHORT_RATE_ROWS = 6
@@ -572,8 +573,13 @@ def short_rate_shapes(rng):
         new_coefficient_shape(rng, 10, 10),
         new_coefficient_shape(rng, 46, 46),
         new_coefficient_shape(rng, 1, 7),
-    ] + [dense_shape(rng, se, positions, all_ones)
-         for se, positions in DENSE_SHAPES for all_ones in (False, True)]
+    ]
+
+
+def dense_rate_shapes(rng):
+    """The dense shapes, numbered on from the twelve of short_rate_shapes."""
+    return [dense_shape(rng, se, positions, all_ones)
+            for se, positions in DENSE_SHAPES for all_ones in (False, True)]
 
 
 def shared_tables(encoder, scan, frames):
@@ -585,9 +591,17 @@ def shared_tables(encoder, scan, frames):
 
 
 def rates():
-    rng = random.Random(113)
+    return rate_case("rates", 113, short_rate_shapes, 0)
+
+
+def dense_rates():
+    return rate_case("dense_rates", 116, dense_rate_shapes, 12)
+
+
+def rate_case(name, seed, make_shapes, first_number):
+    rng = random.Random(seed)
     qtables = [[1] * 64]
-    shapes = short_rate_shapes(rng)
+    shapes = make_shapes(rng)
     blocks_per_row = SHORT_RATE_WIDTH // 8
     extra = blocks_per_row * SHORT_RATE_ROWS
 
@@ -600,7 +614,7 @@ def rates():
             pair.append(frame)
             base += frame.store_bytes
         frames.append(pair)
-    case = Case("rates", BASE, base - BASE, 113)
+    case = Case(name, BASE, base - BASE, seed)
 
     for number, ((timed, history, outer, middle, promise), (short_frame, long_frame)) in enumerate(
             zip(shapes, frames)):
@@ -639,7 +653,7 @@ def rates():
             raise ValueError("rate shape %d: %d correction bits" % (number, corrections))
         if block_symbols is not None and symbols != extra * block_symbols:
             raise ValueError("rate shape %d: %d extra symbols" % (number, symbols))
-        case.shape_pair(number, *packets)
+        case.shape_pair(first_number + number, *packets)
 
     case.output()
     return case
@@ -742,6 +756,7 @@ CASES = [
     symbols,
     wide,
     rates,
+    dense_rates,
     refine_bands,
     reset_output,
 ]

@@ -265,3 +265,16 @@ max = 2.0
 [[goal]]
 figure = "bench_short_correction_bit_cycles"
 max = 1.0
+
+# Dense refinement blocks with one or two correction bits more than fetched
+# beats, spread one or two a beat over bands of 3, 4, 7 and 8 beats, with
+# random and with all-one bits: the worst of the dense_rates pairs at each
+# memory latency, each latency at the end of a run of its own (formats and
+# padding) so that no gate-level run outgrows sign-off's time limit.
+[[goal]]
+figure = "bench_short_correction_bit_cycles_dense_latency4"
+max = 1.0
+
+[[goal]]
+figure = "bench_short_correction_bit_cycles_dense_latency20"
+max = 1.0
