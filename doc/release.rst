@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 3.3
+-----------
+
+Release 3.3 of ``jdec`` is commit deb574b. It mends the cycles that dense
+AC refinement blocks lost in the coefficient cache (integration notes,
+Changes from release 3.2) and lays the RTL out again with the same
+floorplan script, limits, pins and pin order; global routing keeps less of
+M4 back and synthesis aims 1% rather than 5% past the layout's derate (run
+records, *Release 3.3*). The rates test has sixteen new dense shapes, and
+the short-block goals hold them at both grades.
+
+Sign-off
+~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of deb574b
+(signoff-20) built the layout (route-21), ran both configurations one after
+the other and then the project's checks on that build.
+
+============ ========================================================== ===============
+run          command                                                    verdict
+============ ========================================================== ===============
+signoff-20   ``signoff run signoff/jdec.toml --record``                 SIGNOFF PASS, 27
+signoff-20   ``signoff run signoff/jdec_1ghz.toml --record``            SIGNOFF FAIL, 26
+============ ========================================================== ===============
+
+At 1 GHz every check passed but gatesim: the bench's back_to_back run,
+which then ended with all 28 rate shapes at two read latencies, gave no
+verdict in its four gate-level runs within sign-off's 20 minutes (at 900
+MHz it took 1,180 s). Release 3.3 is therefore signed off at 900 MHz only.
+Commit f55e17d moves the sixteen dense shapes to a case of their own, run
+at each latency at the end of another run, so that no run is longer than
+0.65 ms of simulated time; it has not been through a whole sign-off. The
+lock check had no locked copy in the clean clone and stood as not
+applicable. All nineteen of the project's checks passed in the same run.
+
+==================================== ============================ ============== ============== ==============
+figure                               limit or target              3.3, 1 GHz     3.3, 900 MHz   3.2, 1 GHz
+==================================== ============================ ============== ============== ==============
+power at TT, workload                at most 33.0 / 30.0 mW       30.3 mW        29.3 mW        30.0 mW
+setup, function, SS                  met                          +19.5 ps       +98.8 ps       +16.5 ps
+hold, FF, both modes                 met                          +11.5 ps       +11.5 ps       +11.7 ps
+Huffman symbols, short blocks too    at most 2.0 cycles each      2.0000         2.0000         2.0000
+correction bits, short blocks too    at most 1.0 cycle each       1.0000         1.0000         1.0000
+correction bits, dense blocks        at most 1.0 cycle each       1.0000         1.0000         1.2943
+output pass                          at most 15.745 cycles        15.745         15.745         15.745
+DC refinement                        at most 3.5 cycles a block   1.5            1.5            1.5
+IR drop, VDD and VSS                 at most 3%                   1.14%, 0.97%   1.13%, 0.96%   1.01%, 1.00%
+cells after synthesis                about 50,000                 101,639        101,639        101,929
+lines, branches covered              at least 90%                 98.6%, 98.0%   98.6%, 98.0%   98.6%, 98.0%
+mutants, control mutants             26 of 30, 14 of 20           29, 20         29, 20         27, 20
+gate-level simulation                the bench on the netlists    failed         passed         passed
+==================================== ============================ ============== ============== ==============
+
+Release 3.2's dense-block figure is that of release 3.3's rates test run
+on release 3.2's RTL; its own rates test held none of the dense shapes.
+
 Release 3.2
 -----------
 

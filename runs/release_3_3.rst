@@ -156,3 +156,68 @@ or violation and keeps +15.18 ps at 1 GHz. At 1.05 (route-20) the fill was
 57.87% and the slack +13.70 ps. The memory map and the layout picture of
 release 3.3 come from route-21; its macros sit 0.4 to 0.7 um east of
 route-17's.
+
+CI
+--
+
+ci-8 is ``.ci/run`` in a clean clone of deb574b with an empty HOME, beside
+signoff-20: "ci: 33 passed, 0 failed" in 38 min 19 s. ci-9, the same on
+f55e17d (the bench split), gave "ci: 33 passed, 0 failed" in 41 min. ci-7, the same on
+178eaea, had given "ci: 32 passed, 1 failed", the miss being
+check-floorplan at 58.4%. route-21's DEFs (global placement and final)
+and signoff-20's build are identical byte for byte.
+
+Sign-off
+--------
+
+signoff-20 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+deb574b, with FLOW_HOME set and nothing else prepared, beside ci-8 for its
+first 40 minutes. It built route-21 (identical to the working build), ran
+both configurations and then the project's checks::
+
+    SIGNOFF PASS jdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL jdec_1ghz (not signed off): 26 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The 1 GHz gatesim item that failed::
+
+    final/test=back_to_back: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
+The back_to_back run then ended with the rates test over all 28 shapes at
+read latencies 4 and 20, 1.315 ms of simulated time; at 900 MHz its four
+gate-level runs took 1,180 s each, 20 s inside the limit, and at 1 GHz they
+were still in the dense shapes at the limit. Commit f55e17d moves the dense
+shapes to the dense_rates case, whose latency-4 and latency-20 passes end
+the formats and padding runs (0.564 and 0.653 ms; back_to_back 0.598 ms, in
+the two-state simulator at 1.111 ns). gatesim-22 is ``signoff run
+signoff/jdec_1ghz.toml --only bench,gatesim,goals`` with that bench on a
+copy of signoff-20's build: it was still running when these records were written and gave no verdict.
+
+Worst paths::
+
+    setup/func/SS 0.098837 ns (at least 0), scan_in[4] to u_regport.request_data[11]$_DFF_P_/SI   (900 MHz)
+    setup/func/SS 0.019509 ns (at least 0), bs_tvalid to u_bsfe.buf_data_q[16]$_DFFE_PP_/D   (1 GHz)
+    hold/func/FF 0.011548 ns (at least 0), u_csr.access_address[3]$_DFFE_PP_/QN to u_csr.access_address[4]$_DFFE_PP_/SI
+
+========================== ============== ============== ==============
+figure                     3.3, 1 GHz     3.3, 900 MHz   3.2, 1 GHz
+========================== ============== ============== ==============
+setup at SS                +19.5 ps       +98.8 ps       +16.5 ps
+hold at FF                 +11.5 ps       +11.5 ps       +11.7 ps
+power at TT, workload      30.27 mW       29.28 mW       30.03 mW
+IR drop, VDD and VSS       1.14%, 0.97%   1.13%, 0.96%   1.01%, 1.00%
+cells after synthesis      101,639        same           101,929
+cell area                  17,490 um2     same           17,577 um2
+lines, branches            98.6%, 98.0%   same           98.6%, 98.0%
+mutants, control mutants   29/30, 20/20   29/30, 20/20   27/30, 20/20
+gate-level simulation      failed         passed         passed
+========================== ============== ============== ==============
+
+Mutant 13 survives as before; mutant 0 is now caught by test=padding, and
+mutant 6 (an inverted bit of the chroma upsampler's line word) was proved
+equivalent. The power breakdown read 9.964 mW outside the SRAMs at 900 MHz
+(50.1% below release 1.1's 19.984 mW) and 10.792 mW at 1 GHz. All nineteen project checks passed: the make run ended
+"signoff: 20 passed, 1 failed", the miss being the 1 GHz sign-off run. The
+whole ``make signoff`` took 3 h 53 min.
+
+Not run on release 3.3: ``make ir-single``, ``make speed-report`` and the
+``--release`` runs.
