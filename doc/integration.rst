@@ -10,14 +10,15 @@ four-phase register port on its own clock, and streams MCU tiles out of its
 east edge. The ports and registers are in the interface description, and the
 behaviour behind them in the specification.
 
-This page describes release 3.3 (route-21, judged in signoff-20), whose
+This page describes release 3.3 (route-21, judged in signoff-21), whose
 changes from release 3.2, 3.1 and 3.0 are listed at the end. Its pins, outline,
 grid and port budgets are release 3.0's (grade-6), and the power, IR, model
 and port figures below come from release 3.0's signoff-10, ``make signoff``
 with both grades' sign-off and the project's own checks from a clean
 checkout, where they name it; they were not measured again on route-21.
 Sign-off's own figures for release 3.3 (power 30.3 and 29.3 mW, IR drop
-1.14% and 1.13%) are in the README; release 3.3 is signed off at 900 MHz only. Figures
+1.14% and 1.13%) are in the README; release 3.3 is signed off at both
+grades. Figures
 that name signoff-9 or route-11 were read on release 2.0's layout (release
 2.0, commit 6b20e82) and were not measured again: the pins, the outline and
 the grid are the same, but the clock arrivals, the scan chain lengths and

@@ -4,37 +4,38 @@ Releases
 Release 3.3
 -----------
 
-Release 3.3 of ``jdec`` is commit deb574b. It mends the cycles that dense
-AC refinement blocks lost in the coefficient cache (integration notes,
-Changes from release 3.2) and lays the RTL out again with the same
-floorplan script, limits, pins and pin order; global routing keeps less of
-M4 back and synthesis aims 1% rather than 5% past the layout's derate (run
-records, *Release 3.3*). The rates test has sixteen new dense shapes, and
-the short-block goals hold them at both grades.
+Release 3.3 of ``jdec`` is commit e7fd595, whose RTL, constraints, flow and
+layout are those of commit deb574b. It mends the cycles that dense AC
+refinement blocks lost in the coefficient cache (integration notes, Changes
+from release 3.2) and lays the RTL out again with the same floorplan
+script, limits, pins and pin order; global routing keeps less of M4 back
+and synthesis aims 1% rather than 5% past the layout's derate (run records,
+*Release 3.3*). The bench has sixteen new dense shapes in a case of their
+own, run at read latencies 4 and 20 at the end of the formats and padding
+runs, and their own goals hold them at both grades.
 
 Sign-off
 ~~~~~~~~
 
-One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of deb574b
-(signoff-20) built the layout (route-21), ran both configurations one after
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of e7fd595
+(signoff-21) built the layout (route-21), ran both configurations one after
 the other and then the project's checks on that build.
 
 ============ ========================================================== ===============
 run          command                                                    verdict
 ============ ========================================================== ===============
-signoff-20   ``signoff run signoff/jdec.toml --record``                 SIGNOFF PASS, 27
-signoff-20   ``signoff run signoff/jdec_1ghz.toml --record``            SIGNOFF FAIL, 26
+signoff-21   ``signoff run signoff/jdec.toml --record``                 SIGNOFF PASS, 27
+signoff-21   ``signoff run signoff/jdec_1ghz.toml --record``            SIGNOFF PASS, 27
 ============ ========================================================== ===============
 
-At 1 GHz every check passed but gatesim: the bench's back_to_back run,
-which then ended with all 28 rate shapes at two read latencies, gave no
-verdict in its four gate-level runs within sign-off's 20 minutes (at 900
-MHz it took 1,180 s). Release 3.3 is therefore signed off at 900 MHz only.
-Commit f55e17d moves the sixteen dense shapes to a case of their own, run
-at each latency at the end of another run, so that no run is longer than
-0.65 ms of simulated time; it has not been through a whole sign-off. The
-lock check had no locked copy in the clean clone and stood as not
-applicable. All nineteen of the project's checks passed in the same run.
+The lock check had no locked copy in the clean clone and stood as not
+applicable. All nineteen of the project's checks passed in the same run
+("signoff: 21 passed, 0 failed"). The netlist and parasitics are those of signoff-20, the run of deb574b,
+which failed at 1 GHz on its gate-level simulation alone: the bench's
+back_to_back run then ended with all 28 rate shapes at two latencies and
+gave no verdict within sign-off's 20 minutes. Commit f55e17d split the
+shapes, and the longest gate-level run is now test=errors, 1,009 s at
+1 GHz.
 
 ==================================== ============================ ============== ============== ==============
 figure                               limit or target              3.3, 1 GHz     3.3, 900 MHz   3.2, 1 GHz
@@ -50,12 +51,16 @@ DC refinement                        at most 3.5 cycles a block   1.5           
 IR drop, VDD and VSS                 at most 3%                   1.14%, 0.97%   1.13%, 0.96%   1.01%, 1.00%
 cells after synthesis                about 50,000                 101,639        101,639        101,929
 lines, branches covered              at least 90%                 98.6%, 98.0%   98.6%, 98.0%   98.6%, 98.0%
-mutants, control mutants             26 of 30, 14 of 20           29, 20         29, 20         27, 20
-gate-level simulation                the bench on the netlists    failed         passed         passed
+mutants, control mutants             26 of 30, 14 of 20           29, 20         29, 19         27, 20
+gate-level simulation                the bench on the netlists    passed         passed         passed
 ==================================== ============================ ============== ============== ==============
 
-Release 3.2's dense-block figure is that of release 3.3's rates test run
-on release 3.2's RTL; its own rates test held none of the dense shapes.
+At 900 MHz the control mutant on the cache's start kind stood as a
+survivor: sign-off's analysis and proof of it printed nothing before their
+CPU limits, while the 1 GHz run of the same draw proved it equivalent and
+the project's start-kind proof shows that no input reaches it. Release
+3.2's dense-block figure is that of release 3.3's dense shapes run on
+release 3.2's RTL; its own rates test held none of them.
 
 Release 3.2
 -----------

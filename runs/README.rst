@@ -107,6 +107,8 @@ ci-8                      deb574b CI             n/a      n/a      n/a     n/a  
 signoff-20                deb574b sign-off       +19.5    0        +11.5   0        0         17,490
 ci-9                      f55e17d CI             n/a      n/a      n/a     n/a      n/a       n/a
 gatesim-22                f55e17d gate-level sim n/a      n/a      n/a     n/a      n/a       n/a
+signoff-21                e7fd595 sign-off       +19.5    0        +11.5   0        0         17,490
+ci-10                     e7fd595 CI             n/a      n/a      n/a     n/a      n/a       n/a
 ========================= ======= ============== ======== ======== ======= ======== ========= ============
 
 Records:
@@ -144,7 +146,7 @@ Records:
 * ``release_3_3.rst``: release 3.3, dense refinement blocks in the
   coefficient cache, the beat-to-group map and the drain's beat mask, the
   sixteen dense shapes of the rates test, the synthesis margin, route-18 to
-  route-21, ci-7 to ci-9, signoff-19, signoff-20 and gatesim-22.
+  route-21, ci-7 to ci-10, signoff-19 to signoff-21 and gatesim-22.
 * ``release_3_2.rst``: release 3.2, the two block-change losses in AC
   refinement scans, their tests, the AXI4 manager's counts, route-14 to
   route-17 and signoff-16 to signoff-18.

@@ -145,6 +145,13 @@ its times. Neither proof can be repeated from this run, because sign-off
 removes the per-mutant models (``spread98.blif``, ``proof98.blif``) after
 use. Control mutants are at 19 of 20 with 98 surviving, above the 70% bar.
 
+Release 3.3's draw holds the same change as control mutant 100
+(``rtl/jdec_ccache.sv:275``). signoff-20 proved it equivalent at both
+grades (``spread100``: "Property proved" after 25.7 s and 26.9 s of its
+35 s of CPU), as did signoff-21 at 1 GHz (24.5 s); signoff-21 at 900 MHz left both of its logs empty
+again, so there it stood as a survivor and control mutants read 19 of 20
+(runs/release_3_3.rst, signoff-21).
+
 Files and commands
 ------------------
 

@@ -10,6 +10,8 @@ shapes that fail on release 3.2's RTL and pass on release 3.3's (commit
 3591f39). Global routing of the new netlist needed M4 to keep less
 capacity back (commit 28ba7a6), and synthesis a smaller timing margin to fit
 the floorplan check (commit 1e34dcd); route-21 is the layout of release 3.3.
+The bench's dense shapes then moved to a case of their own (commit
+f55e17d), and signoff-21 signed release 3.3 off at both grades.
 
 Cause
 -----
@@ -190,7 +192,8 @@ shapes to the dense_rates case, whose latency-4 and latency-20 passes end
 the formats and padding runs (0.564 and 0.653 ms; back_to_back 0.598 ms, in
 the two-state simulator at 1.111 ns). gatesim-22 is ``signoff run
 signoff/jdec_1ghz.toml --only bench,gatesim,goals`` with that bench on a
-copy of signoff-20's build: it was still running when these records were written and gave no verdict.
+copy of signoff-20's build: its session stopped before it gave a verdict,
+and signoff-21 took its place.
 
 Worst paths::
 
@@ -218,6 +221,63 @@ equivalent. The power breakdown read 9.964 mW outside the SRAMs at 900 MHz
 (50.1% below release 1.1's 19.984 mW) and 10.792 mW at 1 GHz. All nineteen project checks passed: the make run ended
 "signoff: 20 passed, 1 failed", the miss being the 1 GHz sign-off run. The
 whole ``make signoff`` took 3 h 53 min.
+
+signoff-21: release 3.3 at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff-21 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+e7fd595 (the bench of f55e17d, the design, constraints and flow of deb574b)
+with an empty HOME and FLOW_HOME set, alone on the machine for its two
+sign-off runs. The flow rebuilt route-21 in about 10 minutes: its netlist,
+parasitics, abstract, timing views and constraints in build/handoff are
+identical byte for byte to signoff-20's, and so are its placement and
+final DEFs. The two GDS files have the same size and differ in 1,230 bytes,
+all within the first 3.8 MB of 197 MB; which records those bytes belong to
+was not read. Both configurations passed::
+
+    SIGNOFF PASS jdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jdec_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure in runs/signoff.csv is signoff-20's again (setup +98.8 and
++19.5 ps, hold +11.5 ps, power 29.278 and 30.269 mW, 101,639 cells, cell
+area 17,490 um2); the run added the two dense goals' figures,
+``bench_short_correction_bit_cycles_dense_latency4`` and ``_latency20``,
+1.0 at both grades.
+
+The gate-level runs' wall times, from the simulator's last line in each
+log (the longest of the four runs of a test)::
+
+    test            simulated   900 MHz    1 GHz
+                    at 1 GHz
+    errors          0.96 ms     938 s      1,009 s
+    padding         0.64 ms     563 s        633 s
+    restarts        0.59 ms     564 s        624 s
+    back_to_back    0.59 ms     537 s        582 s
+    formats         0.55 ms     507 s        531 s
+    workload        0.19 ms     176 s        179 s
+
+test=errors, untouched by the split, is now the longest, 191 s under the
+20-minute limit at 1 GHz.
+
+Mutants: the draw is signoff-20's. Survivor 13 stays at both grades (29 of
+30). Control mutant 100, ``op_kind != OP_NONE`` stuck at 1 in the cache's
+start condition (control mutant 98 of an earlier draw, runs/mutants.rst),
+was proved equivalent at 1 GHz, as at both grades in signoff-20: the
+set-aside analysis (``spread100``, PDR) proved it after 24.5 s of its 35 s
+of CPU (25.7 s and 26.9 s in signoff-20). At 900 MHz
+both its logs, ``spread100.log`` and ``proof100.log``, are empty: neither
+printed a result before its CPU limit, so it stood as a survivor and
+control mutants read 19 of 20 there (20 of 20 at 1 GHz). The start-kind
+proof among the project's checks passed in the same run.
+
+The project's checks then ran on the same build, beside ci-10 for their
+first 40 minutes. All nineteen passed, and the make run ended "signoff: 21
+passed, 0 failed". The power breakdown read 9.964 mW outside the SRAMs at
+900 MHz (50.1% below release 1.1's 19.984 mW) and 10.792 mW at 1 GHz, as in
+signoff-20. The whole ``make signoff`` took 3 h 47 min.
+
+ci-10 is ``.ci/run`` in a clean clone of e7fd595 with an empty HOME:
+"ci: 33 passed, 0 failed" in 38 min 48 s.
 
 Not run on release 3.3: ``make ir-single``, ``make speed-report`` and the
 ``--release`` runs.

@@ -36,6 +36,8 @@ jdec,bench_short_correction_bit_cycles_dense_8_beats_9_bits_all_latency20,1
 jdec,bench_short_correction_bit_cycles_dense_8_beats_9_bits_all_latency4,1
 jdec,bench_short_correction_bit_cycles_dense_8_beats_9_bits_half_latency20,1
 jdec,bench_short_correction_bit_cycles_dense_8_beats_9_bits_half_latency4,1
+jdec,bench_short_correction_bit_cycles_dense_latency20,1
+jdec,bench_short_correction_bit_cycles_dense_latency4,1
 jdec,bench_short_correction_bit_cycles_refine_30_latency20,1
 jdec,bench_short_correction_bit_cycles_refine_30_latency4,1
 jdec,bench_short_correction_bit_cycles_refine_63_latency20,1
@@ -113,6 +115,8 @@ jdec_1ghz,bench_short_correction_bit_cycles_dense_8_beats_9_bits_all_latency20,1
 jdec_1ghz,bench_short_correction_bit_cycles_dense_8_beats_9_bits_all_latency4,1
 jdec_1ghz,bench_short_correction_bit_cycles_dense_8_beats_9_bits_half_latency20,1
 jdec_1ghz,bench_short_correction_bit_cycles_dense_8_beats_9_bits_half_latency4,1
+jdec_1ghz,bench_short_correction_bit_cycles_dense_latency20,1
+jdec_1ghz,bench_short_correction_bit_cycles_dense_latency4,1
 jdec_1ghz,bench_short_correction_bit_cycles_refine_30_latency20,1
 jdec_1ghz,bench_short_correction_bit_cycles_refine_30_latency4,1
 jdec_1ghz,bench_short_correction_bit_cycles_refine_63_latency20,1

@@ -11,30 +11,29 @@ clock grades, 900 MHz and 1 GHz.
 
 ![Routed layout of release 3.3 (route-21): M2 to M7, SRAM outlines in black, west edge on the left](doc/images/layout.png)
 
-**Release 3.3, commit deb574b: SIGNOFF PASS at 900 MHz; at 1 GHz every
-check passed but the gate-level simulation, whose longest bench run had no
-verdict within sign-off's time limit (signoff-20).** Release 3.3 mends the
-cycles that dense AC refinement blocks still lost in the coefficient cache
-when their correction bits were spread over 3 to 8 fetched beats (up to
-1.29 cycles a bit in release 3.2). The cache's bank group of a beat now
-follows the beats of consecutive blocks around the four groups, and the
-drain reads only the beats that a refinement block changed, sending an
-unchanged beat inside the burst with zero strobes. The bench has sixteen
-new dense shapes, with random and with all-one correction bits, that fail
-on release 3.2's RTL and read 1.0 cycle a bit now. Global routing keeps
-less of M4 back, and synthesis aims 1% rather than 5% past the layout's
-derate, so that the larger netlist fits the floorplan check
+**Release 3.3, commit e7fd595 (RTL and layout of deb574b): SIGNOFF PASS at
+900 MHz and at 1 GHz (signoff-21).** Release 3.3 mends the cycles that
+dense AC refinement blocks still lost in the coefficient cache when their
+correction bits were spread over 3 to 8 fetched beats (up to 1.29 cycles a
+bit in release 3.2). The cache's bank group of a beat now follows the beats
+of consecutive blocks around the four groups, and the drain reads only the
+beats that a refinement block changed, sending an unchanged beat inside the
+burst with zero strobes. The bench has sixteen new dense shapes, with
+random and with all-one correction bits, in a case of their own whose
+passes at read latencies 4 and 20 end the formats and padding runs; they
+fail on release 3.2's RTL and read 1.0 cycle a bit now. Global routing
+keeps less of M4 back, and synthesis aims 1% rather than 5% past the
+layout's derate, so that the larger netlist fits the floorplan check
 (runs/release_3_3.rst). `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of deb574b rebuilt the layout (route-21) and gave SIGNOFF PASS for
-`signoff/jdec.toml` (27 passed) and SIGNOFF FAIL for
-`signoff/jdec_1ghz.toml` (26 passed, gatesim failed), then ran the
-project's checks on that build (19 of 19 passed; "signoff: 20 passed, 1 failed", the miss being the 1 GHz sign-off run). The new shapes had made the
-back_to_back run 1.3 ms of simulated time, 1,180 s at gate level at 900 MHz
-and over the 20-minute limit at 1 GHz. Commit f55e17d moves them to a case
-of their own whose two latencies end the formats and padding runs (0.60,
-0.56 and 0.65 ms); it changes no design, constraint or flow file, and it
-has not been through a sign-off run. The commits after deb574b add that
-bench change, records and documents.
+clone of e7fd595 rebuilt the layout (route-21, the same netlist and
+parasitics as signoff-20's) and gave SIGNOFF PASS for `signoff/jdec.toml`
+and for `signoff/jdec_1ghz.toml` (27 passed each), then ran the project's
+checks on that build (all nineteen passed; the make run ended "signoff:
+21 passed, 0 failed"). An earlier run on deb574b
+(signoff-20) had failed at 1 GHz on the gate-level simulation alone, when
+the dense shapes still made the back_to_back run 1.3 ms long; commit
+f55e17d, the bench split, changed no design, constraint or flow file. The
+commit after e7fd595 adds the run's records and documents.
 
 Release 3.2 (commit 9f23d8a, signoff-18) mended two block-change losses in
 AC refinement scans. Release 3.1 (commit a6b3680, signoff-13) mended five port-level defects.
@@ -54,35 +53,34 @@ Releases 3.2 and 3.3 needed no ECO, since they were laid out again.
 ## Targets and results
 
 Figures at 1 GHz come from the run of `signoff/jdec_1ghz.toml` in
-signoff-20, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
-the last column names another run. The 1 GHz run ended SIGNOFF FAIL on its
-gate-level simulation alone (see Closed and open).
+signoff-21, figures at 900 MHz from the run of `signoff/jdec.toml`, unless
+the last column names another run. Both runs ended SIGNOFF PASS.
 
 | target | specification | release 3.3, 1 GHz | release 3.3, 900 MHz | release 3.2, 1 GHz | from (release 3.3) |
 |---|---|---|---|---|---|
-| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +19.5 ps at 1.0 ns (`bs_tvalid` into the front end's buffer) | +98.8 ps (`scan_in[4]` into the register port, path-delay group) | +16.5 ps | signoff-20 (slack), both modes at SS, TT and FF |
-| hold | at SS, TT and FF, both modes | +11.5 ps at FF | +11.5 ps at FF | +11.7 ps at FF | signoff-20 |
-| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 30.3 mW (estimate) | 29.3 mW (estimate) | 30.0 mW | signoff-20 (power, goals) |
-| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 10.79 mW | 9.96 mW, 50.1% below release 1.1's 19.98 mW | 10.56 mW | `make power-breakdown-1ghz`, `make power-breakdown`, `make check-power-saving` in signoff-20 |
+| core clock, setup at SS | 1.0 ns (1 GHz), 1.111 ns (900 MHz), 0.63 V, 100 C | +19.5 ps at 1.0 ns (`bs_tvalid` into the front end's buffer) | +98.8 ps (`scan_in[4]` into the register port, path-delay group) | +16.5 ps | signoff-21 (slack), both modes at SS, TT and FF |
+| hold | at SS, TT and FF, both modes | +11.5 ps at FF | +11.5 ps at FF | +11.7 ps at FF | signoff-21 |
+| power at TT on the workload | at most 33.0 mW (1 GHz), 30.0 mW (900 MHz) | 30.3 mW (estimate) | 29.3 mW (estimate) | 30.0 mW | signoff-21 (power, goals) |
+| power outside the SRAMs, by the project's breakdown | at least 15% below release 1.1 at 900 MHz | 10.79 mW | 9.96 mW, 50.1% below release 1.1's 19.98 mW | 10.56 mW | `make power-breakdown-1ghz`, `make power-breakdown`, `make check-power-saving` in signoff-21 |
 | Huffman symbols | at most 2.0 cycles each | 2.0000 | 2.0000 | 2.0000 | bench run test=workload |
 | correction bits | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.0000 | same run |
 | Huffman symbols, short blocks (an EOB alone, a coefficient and an EOB, a one-coefficient band, refinement blocks of new coefficients alone that end at Se) | at most 2.0 cycles each | 2.0000 | 2.0000 | 2.0000 | test=rates, worst of its twelve shapes at latencies 4 and 20 |
 | correction bits, short blocks (2, 3, 4 and 5 bits in one fetch beat, 8 in four, 12 in eight) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.0000 | same test |
-| correction bits, dense blocks (one or two bits more than beats, spread over 3, 4, 7 and 8 beats, random and all-one bits) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.2943 (8 bits over 7 beats, all ones) | signoff-20's bench run of the sixteen shapes in one case at both latencies; the bench of commit f55e17d splits them into dense_rates (runs/release_3_3.rst) |
+| correction bits, dense blocks (one or two bits more than beats, spread over 3, 4, 7 and 8 beats, random and all-one bits) | at most 1.0 cycle each | 1.0000 | 1.0000 | 1.2943 (8 bits over 7 beats, all ones; release 3.3's shapes on release 3.2's RTL) | test=formats (latency 4) and test=padding (latency 20), worst of the sixteen dense shapes (runs/release_3_3.rst) |
 | output pass | at most 15.745 cycles a block | 15.745 | 15.745 | 15.745 | test=workload |
 | DC refinement | at most 3.5 cycles a block | 1.5 | 1.5 | 1.5 | same run |
 | IDCT columns | 4 | 4 | 4 | 4 | same run (CAPS register) |
 | cache read latency | 4 cycles | 4 | 4 | 4 | `make check-cache-latency` |
 | clock gates | every gated load under an open gate | 31, no load or chip enable behind a closed gate | same RTL | 31 | `make check-gate-enables` |
-| cells | about 50,000 | 101,639 after synthesis (20,525 flops) | same netlist | 101,929 | signoff-20 (size) |
-| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-20 (goals), `make check-pins` |
+| cells | about 50,000 | 101,639 after synthesis (20,525 flops) | same netlist | 101,929 | signoff-21 (size) |
+| die, pins | 423.36 x 105.84 um; release 2.0's pins and pin order | 44,808 um2; 790 pins as release 2.0 | same layout | 44,808 um2 | signoff-21 (goals), `make check-pins` |
 | scan | 12 chains within 10% | 12 chains of 1,710 and 1,711 flops (20,525), shifted through on the routed netlist | same layout | 1,706 and 1,707 | `make check-scan`, `make check-floorplan` |
-| static IR drop | at most 3% per rail | 1.14% on VDD, 0.97% on VSS | 1.13% on VDD, 0.96% on VSS | 1.01%, 1.00% | signoff-20 (ir), estimate |
-| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-20 (sdc, electrical, clocks, constrained) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.6%, branches 98.0%; mutants 29 of 30 (survivor 13; one more proved equivalent), control mutants 20 of 20 | same RTL | 98.6%, 98.0%; 27 of 30, 20 of 20 | signoff-20 |
-| gate-level simulation | the bench on the netlists | failed: back_to_back had no verdict in 20 minutes | passed (back_to_back in 1,180 s) | passed | signoff-20 |
-| RTL match, equivalence, routing, DRC, LVS | netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-20 |
-| no control output unknown after reset | four-state simulation | none, through a clear, every scan and an output pass of two cases, RTL and routed netlist | same | same check | `make check-reset`, `make check-reset-netlist` in signoff-20 |
+| static IR drop | at most 3% per rail | 1.14% on VDD, 0.97% on VSS | 1.13% on VDD, 0.96% on VSS | 1.01%, 1.00% | signoff-21 (ir), estimate |
+| port budgets, crossings, slew, capacitance, fanout | see the specification | met | met | met | signoff-21 (sdc, electrical, clocks, constrained) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 98.6%, branches 98.0%; mutants 29 of 30 (survivor 13; one more proved equivalent), control mutants 20 of 20 (the cache start-kind mutant proved equivalent) | lines and branches the same; mutants 29 of 30 (survivor 13), control mutants 19 of 20 (the start-kind mutant undecided within sign-off's proof time; see Closed and open) | 98.6%, 98.0%; 27 of 30, 20 of 20 | signoff-21 |
+| gate-level simulation | the bench on the netlists | passed; longest run test=errors, 1,009 s of the 20-minute limit | passed; longest run test=errors, 938 s | passed | signoff-21 (Verilator wall times in its logs) |
+| RTL match, equivalence, routing, DRC, LVS | netlist equals the RTL; no router or deck marker | passed | passed | passed | signoff-21 |
+| no control output unknown after reset | four-state simulation | none, through a clear, every scan and an output pass of two cases, RTL and routed netlist | same | same check | `make check-reset`, `make check-reset-netlist` in signoff-21 |
 
 Figures marked estimate rest on the SRAMs' typical-only views or on the
 SRAM power that the specification assumes. Sign-off's power adds the
@@ -95,10 +93,12 @@ in the working tree compares the limits with the locked ones.
 ## Closed and open
 
 Closed in release 3.3: dense AC refinement blocks take one cycle a
-correction bit wherever their bits lie; sixteen shapes in the rates test,
-with one or two bits more than beats in bands of 3, 4, 7 and 8 beats, random
-and all-one bits, hold it at both grades through the short-block goal, and a
-probe of 48 such shapes read 1.0 on every one (runs/release_3_3.rst). The
+correction bit wherever their bits lie; sixteen shapes in the bench's
+dense_rates case, with one or two bits more than beats in bands of 3, 4, 7
+and 8 beats, random and all-one bits, hold it at both grades through their
+own goals, and a probe of 48 such shapes read 1.0 on every one
+(runs/release_3_3.rst). Release 3.3 is signed off at both grades from one
+`make signoff` in a clean clone (signoff-21). The
 specification states the cache's beat-to-group map and the refinement
 scans' written beats, and the integration notes state what release 3.2 left
 slower. A band outside the scan type table is simply undefined.
@@ -143,12 +143,17 @@ mutant 98 are analysed (runs/mutants.rst).
 
 Open, each with its figure and cause:
 
-- One mutant survives the top-level bench in signoff-20 at both grades
+- One mutant survives the top-level bench in signoff-21 at both grades
   (29 of 30, above the 85% bar; one more, an inverted bit of the chroma
-  upsampler's line word, was proved equivalent); all 20 control mutants are
-  caught, and the control mutant on the cache's start kind was proved
-  equivalent (runs/mutants.rst). Mutant 0, which marks beat 7 of every block
-  as changed, is now caught at the ports (test=padding), since a changed
+  upsampler's line word, was proved equivalent). At 1 GHz all 20 control
+  mutants are caught and the control mutant on the cache's start kind
+  (control mutant 100) was proved equivalent; at 900 MHz the same mutant's
+  analysis and proof printed nothing before their CPU limits, so it stood
+  as a survivor and control mutants read 19 of 20, above the 70% bar. The
+  project's start-kind proof (`make prove-start-kind`, among the project's
+  checks) shows that no input can reach it (runs/mutants.rst,
+  runs/release_3_3.rst). Mutant 0, which marks beat 7 of every block
+  as changed, is now caught at the ports (test=formats in signoff-21), since a changed
   beat is written to DRAM.
   - Mutant 13 clears bit 4 of DC table 1's length-6 Huffman count on every
     table write. Only a register write of a count of 16 or more to that
@@ -192,19 +197,19 @@ Open, each with its figure and cause:
   which is optimistic for hold (integration notes, Timing models against the
   routed block). 30 data ports have no arc, and 7 of the 12 `scan_in` pins
   carry checks against `reg_clk` that the constraints do not.
-- Sign-off's gate-level simulation at 1 GHz failed in signoff-20: the
-  back_to_back run, which then ended with all 28 rate shapes at two
-  latencies, gave no verdict within 20 minutes (at 900 MHz it took 1,180
-  s). The bench of f55e17d splits the shapes so that no run is longer than
-  0.65 ms; its gate-level runs were started on signoff-20's layout
-  (gatesim-22), which was still running when these records were written and gave no verdict. So release 3.3 is not signed off at 1 GHz.
+- Sign-off's gate-level simulation keeps a 20-minute limit a run. Its
+  longest run in signoff-21 is test=errors (0.96 ms simulated at 1 GHz): 1,009 s at
+  1 GHz and 938 s at 900 MHz, 16% under the limit; back_to_back, formats
+  and padding took 507 to 633 s. A slower or busier machine could reach
+  the limit. In signoff-20 the back_to_back run, which then ended with all
+  28 rate shapes at two latencies, had no verdict within it at 1 GHz.
 - The IR figure rests on each bump landing on a 16 um pad over its strap;
   with one feed point a bump release 3.1 reads 1.59% on VDD and 0.94% on
   VSS at 1 GHz (ir-single-13, `make ir-single IR_GRADE=jdec_1ghz` on
   route-13), against 1.52% and 1.06% for release 3.0 (ir-single-12), 1.53%
   and 1.00% for release 2.0 at 900 MHz (ir-single-11) and 2.97% and 2.08%
   for release 1.1's layout. It was not run on release 3.2's or 3.3's
-  layout (route-21), where sign-off's drop at 1 GHz is 1.14% on VDD and 0.97% on VSS, against
+  layout (route-21), where sign-off's drop at 1 GHz (signoff-21) is 1.14% on VDD and 0.97% on VSS, against
   release 3.2's 1.01% and 1.00%.
 - The 1 GHz grade closes on SLVT cells at SS with typical-only SRAM views:
   the AC value memory's reads into the front end (36.1% SLVT there) and the
@@ -218,7 +223,7 @@ Open, each with its figure and cause:
   signoff-10 (clock arrivals, scan chain lengths, pin and strap checks, the
   timing models against the routed block) were read on release 2.0's or
   3.0's layout and were not measured again on release 3.3's; `make
-  handoff` in signoff-20 wrote build/handoff/model_compare.rst for route-21,
+  handoff` in signoff-21 wrote build/handoff/model_compare.rst for route-21,
   which the notes do not yet quote.
 - Sign-off's DRC deck ran on a sample of the die's windows. ASAP7 has no LVS
   deck, so LVS traced the metal to the cells' pins without extracting
@@ -264,7 +269,7 @@ Open, each with its figure and cause:
   a cycle early (design review D2). Release 3.2 widened its load check to a
   beat freed in its block's settle cycle; the checks pass on the RTL, and no
   fault copy was run against the new load queue.
-- Setup at 1 GHz has +19.5 ps at SS in signoff-20, from `bs_tvalid` into
+- Setup at 1 GHz has +19.5 ps at SS in signoff-21, from `bs_tvalid` into
   the front end's buffer; the flow's own worst path is +15.2 ps (route-21),
   with synthesis now aiming only 1% past the layout's derate. The AXI4 manager's counts behind `m_axi_arready` and
   `m_axi_awready` needed an RTL change to close at 1.0 ns with this netlist
@@ -304,8 +309,8 @@ synthesis through global placement with its checks, equivalence of that
 netlist with the RTL, the early sign-off on the placed design, the
 project's own checks with their fault tests (the clock gate check among
 them), and ends with a pass and fail count. In a clean clone of commit
-deb574b with an empty HOME it gave "ci: 33 passed, 0 failed" in 38 minutes
-(ci-8), beside signoff-20's layout and first sign-off run.
+e7fd595 with an empty HOME it gave "ci: 33 passed, 0 failed" in 39 minutes
+(ci-10), beside signoff-21's project checks.
 
 `make signoff` builds every stage to GDS, the layout picture and the
 hand-off views, runs the whole sign-off of each speed grade's
@@ -314,8 +319,8 @@ on the routed layout (the power breakdown and the power saving, the clock
 gate check, the worst-path report and the bus-error hand mutants among
 them); the sign-off run counts as passed only on SIGNOFF PASS. `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
-It took 3 h 53 min in signoff-20, on 15 cores shared with CI for about 40
-minutes. Stages are redone when their sources' content changes. Other targets: `make place`,
+It took 3 h 47 min in signoff-21, on 15 cores shared with CI for about 40
+minutes of its project checks. Stages are redone when their sources' content changes. Other targets: `make place`,
 `make route`, `make gds`, `make eco`, `make layout-picture`, `make
 handoff`, `make power-breakdown`, `make power-breakdown-1ghz`, `make
 check-power-saving`, `make speed-report` (the speed record's tables, from a
